@@ -1,0 +1,555 @@
+Dalyan-DEP specification
+========================
+
+Dalyan-DEP is the multi-return depth estimator of an airborne photon-counting
+lidar's readout processor. For every pixel of a 128 x 32 detector it receives a
+histogram of 256 8-bit bins, finds up to four returns in it by greedy peeling,
+prunes the returns that no neighbor supports, links each kept return to its
+best neighbor and streams the kept returns to the point-cloud packer. It is one
+flat block in IHP SG13G2 with ten SRAMs, clocked at 140 MHz.
+
+This document is the plan of the block and the reference for its model, its
+testbench and its RTL. The port-level and register-level behaviour is given
+again, with its timing, in the interface description.
+
+Data flow
+---------
+
+Histograms arrive row by row on a 64-bit valid/ready stream. The input stage
+counts beats, columns, rows and frames. The dispatcher deals pixel pairs to the
+peeling lanes. Each lane holds two pixel pairs in two 64x64 SRAMs, filling one
+while it peels the other, and sends the up to four candidates of each finished
+pixel to the candidate store. The store keeps eight pixel rows in two 256x64
+SRAMs. The relink sweeps each 5 x 5 neighborhood twice and sends the kept
+returns to the output stage, which drives the 64-bit return stream.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Input stage
+     - ``dep_hist_in``
+     - skid buffer on the histogram stream, frame, row, column and beat counts
+     -
+   * - Dispatcher
+     - ``dep_dispatch``
+     - deals pixel pairs to lanes
+     -
+   * - Lane (``LANES`` copies)
+     - ``dep_lane``
+     - fill and read buffers, noise sum, peeling passes, link to the store
+     - two 64x64
+   * - Candidate store
+     - ``dep_store``
+     - ring of eight pixel rows, access arbiter, survivor write-back
+     - two 256x64
+   * - Relink
+     - ``dep_relink``
+     - window, 16 compare columns, support totals, links, return words
+     -
+   * - Output stage
+     - ``dep_ret_out``
+     - skid buffer and framing of the return stream
+     -
+   * - Register bank
+     - ``dep_regs``
+     - AHB-Lite slave, settings, snapshot registers
+     -
+   * - Crossings
+     - ``dep_cdc_settings``, ``dep_cdc_status``
+     - settings into the core clock domain, counters and status out
+     -
+   * - Wrappers
+     - ``dep_sram_64x64``, ``dep_sram_256x64``, ``dep_clock_gate``,
+       ``dep_sync``, ``dep_reset_sync``
+     - SRAM macros, clock gate cell, two-stage synchronizers
+     -
+
+``LANES`` is a parameter of the top, ``dalyan_dep``, and is 3 or 4.
+
+Histogram input
+---------------
+
+Histogram format
+~~~~~~~~~~~~~~~~
+
+A histogram has 256 bins ``h[0]`` to ``h[255]`` of 8 bits. It is sent as 32
+beats. Beat ``k`` holds bins ``8k`` to ``8k+7``, and bin ``8k+i`` is in bits
+``8i+7`` to ``8i`` of ``hist_data``. The pixels of a frame follow in raster
+order: row 0 column 0, row 0 column 1, and so on to row 127 column 31.
+
+Frames
+~~~~~~
+
+A beat is transferred when ``hist_valid`` and ``hist_ready`` are both high.
+``hist_sof`` is read with every transferred beat and marks the first beat of a
+frame. A frame starts with a beat that has ``hist_sof`` set, with the first beat
+after the previous frame's 4,096th pixel, or with the first beat after the core
+reset. A frame ends after its 4,096th pixel, or early, at a beat with
+``hist_sof`` set, which is the first beat of the next frame.
+
+When a frame ends early, the pixel whose beats were being received is discarded,
+and it and every pixel after it count as empty pixels with no candidates. The
+number of pixels a frame received, ``E``, is the number of pixels whose 32
+beats all arrived (0 to 4,096). Rows from ``floor(E / 32)`` on that hold no
+received pixel are not swept. Every frame gives exactly one word with
+``ret_last`` set, even a frame with no received pixel.
+
+Each frame has a frame bit, which alternates from frame to frame and selects the
+settings bank of the frame. At most two frames are in flight between their
+first beat and their last return word. The first beat of a frame is accepted
+only when the frame two before it has left the relink and when the settings of
+the frame have been loaded into its bank.
+
+Settings at a frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the first beat of a frame is presented, the core asks the register bank
+for a set of settings and loads it into the bank of the frame's frame bit. The
+first beat is accepted once the bank is loaded. A frame uses the values that
+the settings registers hold when the register bank serves that request, and
+keeps them for all its pixels and both relink sweeps, however the registers are
+written later. After a reset of the core alone, the next frame again asks for
+its settings, so it uses the values that software has programmed.
+
+Peeling
+-------
+
+Every lane peels each of its pixels by the same arithmetic. All quantities are
+unsigned integers.
+
+Template and noise
+~~~~~~~~~~~~~~~~~~
+
+The pulse template has eight taps ``w[0]`` to ``w[7]`` of two bits. Its sum is
+``Sw = w[0] + ... + w[7]`` (0 to 24). The normalization ``R`` (13 bits, 0 to
+4,096) is written by software with the template, as
+``R = round(4096 / (w[0]^2 + ... + w[7]^2))``.
+
+While a pixel is written into a lane, the lane sums its bins,
+``n_0 = h[0] + ... + h[255]`` (16 bits). ``K`` is the noise multiple, 8 bits in
+4.4 fixed point. Before pass ``k`` (``k`` = 0 to 3) the threshold is
+
+``T_k = (K * n_k * Sw) >> 12``  (17 bits)
+
+and after return ``k`` is recorded with amplitude ``a_k``,
+
+``n_(k+1) = max(0, n_k - a_k * Sw)``.
+
+The returns found are thus taken out of the noise estimate, so a strong return
+does not raise the threshold for the weaker ones behind it.
+
+Passes
+~~~~~~
+
+A pass streams the pixel's 32 words, one a cycle. Before pass ``k``, returns 0 to
+``k-1`` have been found at bins ``q_i`` with amplitudes ``a_i``. The residual
+of bin ``b`` is
+
+``r[b] = max(0, h[b] - sum over i < k of s_i[b])``
+
+where ``s_i[b] = a_i * w[b - q_i + 3]`` when ``0 <= b - q_i + 3 <= 7``, and 0
+otherwise. The residual is filtered with the template,
+
+``y[b] = sum over j = 0..7 of w[j] * r[b + j - 3]``  (13 bits)
+
+with ``r`` taken as 0 outside bins 0 to 255. The pass takes the largest ``y[b]``
+over every bin ``b`` that is not one of ``q_0`` to ``q_(k-1)``, and on a tie the
+lowest such bin. Call the value ``Y`` and the bin ``q``.
+
+If ``Y > 0`` and ``Y >= T_k``, return ``k`` is recorded with ``q_k = q``,
+``Y_k = Y`` and
+
+``a_k = min(255, (Y * R + 2048) >> 12)``.
+
+Rounding the amplitude makes an exact template pulse of amplitude ``a``
+subtract to zero. Otherwise no return is recorded and the pixel is finished.
+The pixel is also finished after its fourth return. Its candidates 0 to 3 are
+then sent to the store; candidate ``i`` holds return ``i`` if it was recorded
+and is all zero otherwise.
+
+With every weight zero, ``Y`` is 0 and no return is found. With ``K`` = 0 the
+threshold is 0, and any pass with ``Y > 0`` records a return.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+.. list-table:: Candidate (32 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - a return was recorded
+   * - 30
+     - survivor
+     - written by the relink's first sweep
+   * - 29:22
+     - depth
+     - ``q_k``
+   * - 21:14
+     - amplitude
+     - ``a_k``
+   * - 13:1
+     - peak
+     - ``Y_k``
+   * - 0
+     - spare
+     - 0
+
+Candidate store
+---------------
+
+The store holds eight pixel rows in a ring of slots. Row ``r`` of a frame
+takes slot ``(B + r) mod 8``, where ``B`` is the slot of the frame's row 0. The
+first frame after a core reset has ``B`` = 0, and each later frame starts in
+the slot after the previous frame's last row that received a pixel
+(``B_next = (B + ceil(E / 32)) mod 8``). While frames are complete the slot is
+the row number modulo 8. The address is
+``{slot, column}``. Store SRAM 0 holds candidates 0 and 1 of the pixel (bits
+31:0 and 63:32), store SRAM 1 candidates 2 and 3. The store keeps a written flag
+for every pixel of every slot, cleared when the slot is released. A lane's write
+of a pixel waits until the pixel's row has a slot.
+
+Relink
+------
+
+Neighbors
+~~~~~~~~~
+
+The neighbors of a center pixel at row ``r`` and column ``c`` are the 24 other
+pixels ``(r + dy, c + dx)`` with ``dy`` and ``dx`` from -2 to 2. A neighbor
+outside the array, in a row that the frame did not receive, or never written,
+is empty. Neighbors of another frame are never used. The neighbor candidates
+are ordered by neighbor, in raster order (``dy`` first, then ``dx``, the center
+left out), and within a neighbor by candidate index. This is the scan order.
+
+Sweeps
+~~~~~~
+
+Every pixel is swept twice. For each valid candidate ``c`` of the center, with
+depth ``p_c``, a neighbor candidate ``m`` is counted when it is valid, when
+``|p_c - p_m| <= G``, and in the second sweep only when it is a survivor. The
+support is the sum of the amplitudes of the counted neighbor candidates
+(at most 24,480).
+
+- Sweep 1 writes ``survivor = valid and S1 >= T1`` into the candidate.
+- Sweep 2 keeps a candidate that is a survivor and has ``S2 >= T2``. The kept
+  return is linked to the counted neighbor candidate of largest amplitude,
+  the first in scan order on a tie. With no counted neighbor it has no link.
+
+Both sweeps of a pixel use the settings bank of its frame. Sweep 2 over a row
+runs only once sweep 1 has passed every row within two of it.
+
+Return stream
+-------------
+
+Each kept return leaves as one 64-bit word. Words leave in the order row,
+column and candidate index. ``ret_last`` marks the last word of a frame. A
+frame with no kept return gives one frame-end word with ``ret_last`` set.
+
+.. list-table:: Return word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - kind
+     - 1 for a return, 0 for a frame-end word (all other bits 0)
+   * - 62:56
+     - row
+     - center row
+   * - 55:51
+     - column
+     - center column
+   * - 50:49
+     - index
+     - candidate index of the return
+   * - 48:41
+     - depth
+     - ``q``
+   * - 40:33
+     - amplitude
+     - ``a``
+   * - 32:20
+     - peak
+     - ``Y``
+   * - 19:8
+     - support
+     - ``S2``, saturated at 4,095
+   * - 7:5
+     - link dy
+     - two's complement, -2 to 2
+   * - 4:2
+     - link dx
+     - two's complement, -2 to 2
+   * - 1:0
+     - link index
+     - candidate index within the linked neighbor
+
+With no link, dy, dx and index are 0. A real link never has dy and dx both 0.
+
+Settings
+--------
+
+.. list-table:: Settings registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - 31:0
+     - 0x44455001
+     - block identifier, read-only
+   * - 0x004
+     - NOISE_K
+     - 7:0
+     - 0x40
+     - ``K``, 4.4 fixed point (4.0)
+   * - 0x008
+     - TEMPLATE
+     - 15:0, 28:16
+     - 0x00D806E4
+     - ``w[j]`` in bits ``2j+1:2j``; ``R`` in 28:16. Reset template 0,1,2,3,2,1,0,0
+       with ``R`` = 216
+   * - 0x00C
+     - DEPTH_GATE
+     - 7:0
+     - 0x04
+     - ``G``, bins
+   * - 0x010
+     - SUPPORT_T1
+     - 15:0
+     - 0x0020
+     - ``T1``
+   * - 0x014
+     - SUPPORT_T2
+     - 15:0
+     - 0x0020
+     - ``T2``
+   * - 0x018
+     - AMP_FLOOR
+     - 3:0
+     - 0
+     - reserved for the amplitude floor of the first late change; reads 0,
+       writes are ignored in the base revision
+
+Status and counters
+-------------------
+
+The core counts events in 32-bit counters that wrap. Software reads them as a
+snapshot: a write of 1 to bit 0 of SNAP_CTRL asks the core to copy every
+counter and the status word at once; the copies appear in the snapshot
+registers when SNAP_CTRL bit 31 (busy) reads 0 again. The same write gives a
+clear mask in bits 16 and up. Each counter or flag named in the mask is
+cleared in the core in the same cycle in which the snapshot is taken, so the
+snapshot holds its value up to that cycle and no event is lost between
+snapshot and clear. An event in the cycle of the snapshot is counted after the
+clear. A sticky flag that is set and cleared in one cycle ends set, and the
+snapshot shows its value from before that cycle.
+
+.. list-table:: Snapshot registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Meaning
+   * - 0x020
+     - SNAP_CTRL
+     - 0, 31, 21:16
+     - bit 0 write 1: take a snapshot; 31 read: busy; 21:16 write: clear mask
+       (16 FRAMES, 17 PIXELS, 18 RETURNS, 19 RELINK_WAIT, 20 cut flag,
+       21 fifth-peak flag)
+   * - 0x024
+     - FRAMES
+     - 31:0
+     - frames started
+   * - 0x028
+     - PIXELS
+     - 31:0
+     - pixels whose 32 beats were received
+   * - 0x02C
+     - RETURNS
+     - 31:0
+     - return words sent with kind 1
+   * - 0x030
+     - RELINK_WAIT
+     - 31:0
+     - cycles in which the relink waited for a pixel not yet written
+   * - 0x034
+     - STATUS
+     - 31:0
+     - bit 0: a frame was cut short (sticky); bit 1: fifth peak seen (sticky,
+       reserved for the second late change); 14:8: row of that pixel
+       (reserved); other bits 0
+
+A write of 1 to bit 0 of SNAP_CTRL while busy reads 1 is ignored. Reads of any
+other address return 0, and writes to them are ignored.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 7.14 ns
+     - 20 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - capture
+     - 40 ns
+     - 40 ns
+     - free
+     - 1
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+
+The tester never pulses ``clk`` and ``hclk`` together, so the two clocks are
+asynchronous in every mode.
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through a two-stage synchronizer, which ``test_mode`` bypasses. ``hresetn``
+resets the register bank. It is asserted asynchronously and, as AHB-Lite
+requires, released synchronously to ``hclk``, so it has no synchronizer.
+
+Settings cross into the core through a four-phase request and acknowledge
+handshake. The register bank copies the settings into holding registers that
+have no reset before it raises the acknowledge, and leaves them unchanged
+until the request falls, so the core always captures one consistent set. The
+status crossing works the same way in the other direction. No other signal
+crosses between the clocks.
+
+A reset of one domain alone leaves the other working. While ``rst_n`` is low,
+``hist_ready`` and ``ret_valid`` are low, AHB-Lite transfers complete normally,
+and a snapshot request waits until the core leaves reset. While ``hresetn`` is
+low, the core goes on with the frames it has accepted, and the first beat of a
+new frame waits until the register bank serves its settings request after the
+reset. Each reset must stay asserted for at least 8 ``clk`` cycles and 4
+``hclk`` cycles, so that both handshakes return to idle.
+
+Full scan has eight chains of ``sg13g2_sdfrbp`` flops, none crossing between
+``clk`` and ``hclk``. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on
+their test enable. The scan ports stand in the RTL, with ``scan_out`` tied low,
+until the scan step stitches the chains.
+
+Throughput
+----------
+
+.. list-table:: Cycles a pixel at the worst case, ``LANES`` = 4
+   :header-rows: 1
+
+   * - Unit
+     - Work a pixel
+     - Cycles
+   * - Input
+     - 32 beats
+     - 32
+   * - Lanes
+     - 4 passes of 32, four lanes, pixels in pairs
+     - 32
+   * - Lanes, second late change
+     - 5 passes of 32
+     - 40
+   * - Relink
+     - 2 sweeps of 24 cycles
+     - 48
+   * - Store port
+     - about 12 accesses
+     - 12
+
+The relink binds at 48 cycles a pixel, 2.92 Mpixel/s at 140 MHz. The relink
+judges readiness for each column load, so that lanes run ahead of the store
+ring, and the second late change's fifth pass stays hidden behind the relink.
+
+Unit interfaces
+---------------
+
+All core units run on ``clk`` with the synchronized active-low reset
+``core_rst_n``. Pulses last one cycle.
+
+.. list-table:: Signals between units
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``settings_request``, ``settings_request_bank``
+     - ``dep_hist_in``
+     - ``dep_cdc_settings``
+     - pulse at a frame's first beat, with the frame bit
+   * - ``settings_loaded``
+     - ``dep_cdc_settings``
+     - ``dep_hist_in``
+     - pulse when the bank is loaded
+   * - ``settings_bank0``, ``settings_bank1``
+     - ``dep_cdc_settings``
+     - lanes, relink
+     - ``dep_settings_t`` of each bank
+   * - ``frame_start``, ``frame_start_bit``, ``frame_start_slot``
+     - ``dep_hist_in``
+     - ``dep_relink``
+     - pulse when a frame's first beat is accepted, its frame bit and the
+       slot of its row 0
+   * - ``frame_end``, ``frame_end_bit``, ``frame_end_pixels``
+     - ``dep_hist_in``
+     - ``dep_relink``
+     - pulse when a frame ends, with ``E`` (13 bits)
+   * - ``frame_done``, ``frame_done_bit``
+     - ``dep_relink``
+     - ``dep_hist_in``
+     - pulse when the frame's word with ``ret_last`` has gone to the output stage
+   * - ``link[l]`` (``dep_link_t``)
+     - lane ``l``
+     - ``dep_store``
+     - four beats, 0 to 3, on consecutive cycles, one a candidate; beat ``b``
+       carries bits ``4b+3:4b`` of the pixel's ``dep_tag_t``
+   * - ``link_credit[l]``
+     - ``dep_store``
+     - lane ``l``
+     - pulse when the store has taken a pixel from lane ``l``'s receive buffer;
+       a lane holds one credit after reset
+   * - ``event_*``
+     - units
+     - ``dep_cdc_status``
+     - counter and flag events: ``event_frame``, ``event_pixel``,
+       ``event_return``, ``event_relink_wait``, ``event_cut``
+
+The types ``dep_settings_t``, ``dep_candidate_t``, ``dep_tag_t`` and
+``dep_link_t`` are in ``dep_pkg``.
+
+Late changes
+------------
+
+The first late change adds an amplitude floor ``F`` (AMP_FLOOR, 4 bits): in
+both sweeps a neighbor candidate counts only if ``a_m[7:4] >= F``. It adds one
+compare to each of the 16 compare columns, which keep about 1 ns of slack for
+it in the base revision.
+
+The second late change lets a lane that found four returns run a fifth pass,
+which writes no candidate. If its peak reaches ``T_4`` (``Y > 0`` and
+``Y >= T_4``) it sets the sticky fifth-peak flag and captures the pixel's row
+in STATUS. The base revision carries the provisions for it: the full row tag of
+every pixel, four residual slots enabled by their found flags, a pass counter
+that reaches five, the STATUS bits, the clear-mask bit and the 32-bit status
+word.
