@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second reading of the plan added cases
+S1 to S5. Each finding below is shown by a failing case, and each has the test
+or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Step 128 of a frame needs rows 0 to 2 of the next frame, so a single
+       frame followed by idle input never sends rows 126 and 127 or
+       ``ret_last``, and a gap between frames stalls the same way.
+     - serious
+     - Readiness is judged per sweep and per frame. Rows past a frame's end
+       are empty, a sweep over no rows is skipped, and a frame with no
+       successor ends with steps of sweep 2 alone.
+     - ``idle_after_frame``, ``gaps``, ``workload`` (back to back)
+   * - R2
+     - With whole-row admission, row t+3 must pass input, lanes and link
+       within one 1,536-cycle step. The second late change then needs about
+       1,580 cycles (49.4 cycles a pixel), and three lanes about 52 in the
+       base.
+     - serious
+     - The dispatcher fills free lane buffers at once, only the store write
+       waits for the row's slot, and each column load waits only for the
+       written flags of its five pixels.
+     - ``workload`` prints cycles a pixel (bar 48.3); ``counters`` reads
+       RELINK_WAIT as 0 in steady state
+   * - R3
+     - The fifth pass of the second late change must subtract four returns,
+       but the residual stage had three slots. A fourth slot costs 640 to
+       2,000 cells against a limit of 150, and without it the fifth pass finds
+       return 4 again and flags every four-return pixel.
+     - serious
+     - The base revision has four residual slots enabled by their found flags
+       and a pass counter that reaches five.
+     - trial synthesis of the second late change with its cell count, then
+       the frozen-layout counts and the equivalence proof of that revision
+   * - R4
+     - The relink's window, load column and operand registers alone are
+       about 2,450 scan flops, 65% of a 330 um band, before the store pin
+       registers, output stage, muxes and logic.
+     - serious
+     - The relink band is about 500 um, lane 3 sits just above the keep-out,
+       the link merge and arbiter stand in the center channel, and every
+       region is sized for at most 60% density from the first synthesis.
+     - floorplan density per region at the first placement; global route
+       overflow at the band mouths
+   * - R5
+     - One settings set cannot serve two frames in flight: a step can hold
+       sweep 1 of frame f+1 and sweep 2 of frame f. After a core reset alone
+       the core also kept its defaults while the registers held programmed
+       values.
+     - serious
+     - Two settings banks selected by the frame bit; the crossing loads the
+       idle bank; the core asks for a set at every frame start, including the
+       first after its own reset.
+     - ``settings`` (every setting written during row 126), ``core_reset``
+   * - R6
+     - With an off-centre template or a tie, the peak can sit where the
+       residual is 0, so the amplitude is 0, nothing is subtracted and passes
+       2 to 4 record the same return.
+     - serious
+     - The amplitude is derived from the filtered peak with the programmed
+       normalization, the subtraction is centered on the filtered peak, and
+       found bins are left out of later searches.
+     - ``peeling`` (one-bin and two-bin returns, symmetric and off-centre
+       templates, zero weights, K = 0, all bins 255)
+   * - R7
+     - AHB-Lite releases HRESETn synchronously and the master may start a
+       transfer at once. A two-stage synchronizer drops the address phases of
+       two cycles while HREADYOUT reads OKAY.
+     - serious
+     - ``hresetn`` has no synchronizer. It is asserted asynchronously, released
+       synchronously to ``hclk`` and timed as an input. ``rst_n`` keeps its
+       synchronizer.
+     - ``ahb_reset`` (write and read back in the first ``hclk`` cycle after
+       ``hresetn``, with ``rst_n`` high and low)
+   * - R8
+     - Clearing the fifth-peak flag would wait for a frame start, since only
+       the settings path entered the core. An event after the clear and
+       before the next frame start would be lost.
+     - serious
+     - The snapshot request carries a clear mask that takes effect with the
+       snapshot. The interface description states the outcome when set and
+       clear meet in one cycle.
+     - ``counters`` (clear with an event one cycle after and in the same
+       cycle)
+   * - R9
+     - A 16-way largest-term search has four compare-and-select levels of
+       about 1.75 ns each, against about 5.8 ns in the cycle that also holds
+       the sum.
+     - serious
+     - The search has its own pipeline stages beside the sum, and the support
+       path stays at three cycles.
+     - relink setup at the slow corner with OCV at placement and after routing
+   * - R10
+     - Per-pixel state held for two pixels misses the fill pair: between
+       cycles 256 and 330 of a lane, two read and two fill pixels are live,
+       and the fill tags would overwrite the read pair's.
+     - minor
+     - State for four pixels, the read pair and the fill pair.
+     - RTL assertion on every link beat's tag; every return word's row and
+       column compared with the model in all runs
+   * - R11
+     - The planned ceiling of 66,000 synthesized cells lets a netlist three
+       times the 33,000 placed cells pass the size check.
+     - minor
+     - No change. The ceiling only catches a runaway netlist; the placed
+       cell count against 33,000 is the project's own figure and sets
+       ``LANES``.
+     - the project's cell count at each synthesis and placement
+   * - R12
+     - The sign-off utilization counts the keep-out in the core and reads
+       about 45%, not the planned 46%.
+     - minor
+     - The project measures utilization with the keep-out left out and
+       derives the outline that way.
+     - the floorplan check in CI
+   * - S1
+     - Template 1,2,3,3,2,1,0,0 (R = 146) and one exact pulse of amplitude 10
+       with K = 4.0: the truncated amplitude is 9, the residual keeps a whole
+       template, and the bins beside the peak are found as two more returns
+       of amplitude 0.
+     - serious
+     - The amplitude is rounded, ``(Y * R + 2048) >> 12``, and software
+       writes ``R`` rounded to nearest.
+     - ``peeling`` (exact template pulses of low amplitude give one return)
+   * - S2
+     - The noise sum counts the returns, so a strong return (80) raises the
+       threshold from 59 to 239 and hides a weak one (5) that stands twelve
+       times above the filtered noise floor.
+     - serious
+     - After each return the noise sum is reduced by ``a * Sw``, saturating at
+       zero, and the threshold is computed again for the next pass.
+     - ``peeling`` (strong and weak return over a background)
+   * - S3
+     - ``hresetn`` alone during a settings transfer clears the data while the
+       core's synchronizer still shows the acknowledge, so the core can
+       capture a mix of old and reset values. The status snapshot has the
+       same fault under ``rst_n``.
+     - serious
+     - Both crossings send data from holding registers without reset, loaded
+       before the acknowledge and unchanged until the request falls. The
+       minimum reset lengths let the other side see the handshake return to
+       idle.
+     - ``ahb_reset``, ``reset_min``; RTL assertions on the holding registers
+   * - S4
+     - A frame cut short after two rows lets a third frame start while the
+       first still needs its second sweep. The third frame takes the first
+       frame's bank and frame bit.
+     - serious
+     - At most two frames are in flight: the first beat of a frame waits
+       until the frame two before it has left the relink.
+     - ``early_sof`` (a burst of short frames)
+   * - S5
+     - Metal5 and TopMetal1 straps cross the 250 x 250 um keep-out. The block's
+       own checks pass on an empty corner, but the chip's process monitor and
+       temperature sensor would then meet the block's supply wiring.
+     - serious
+     - Every layer from Metal1 to TopMetal1 is blocked over the keep-out;
+       rails, straps and routes end at its edge.
+     - the floorplan check in CI fails on any block shape inside the
+       keep-out
