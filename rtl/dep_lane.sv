@@ -210,8 +210,6 @@ module dep_lane
 
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic fill_role;
-    logic capture_clk;
-    logic capture_enable;
 
     assign fill_role = (fill_select == 1'(i));
 
@@ -225,22 +223,21 @@ module dep_lane
     );
 
     // capture at the macro pins, no logic ahead of the flops
+    logic        capture_clk;
+    logic [63:0] capture_data;
+
     dep_clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (capture_enable),
+      .enable    (stage1_valid & ~fill_role),
       .scan_en   (scan_en),
       .gated_clk (capture_clk)
     );
-
-    logic [63:0] capture_data;
 
     always_ff @(posedge capture_clk) begin
       capture_data <= read_data[i];
     end
 
     assign capture[i] = capture_data;
-
-    assign capture_enable = stage1_valid & ~fill_role;
   end
 
   // residual weights of the found returns
