@@ -1,5 +1,5 @@
 module dalyan_dep #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // core clock and histogram input
   input  logic        clk,
