@@ -1,0 +1,84 @@
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth floorplan place ci-flow check-floorplan check-floorplan-selftest picture clean-layout
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+BUILD ?= build
+LAYOUT_DIR := $(BUILD)/layout
+FLOW_SDC ?= constraints/flow.sdc
+SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
+OPENROAD ?= openroad
+THREADS ?= 4
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+
+$(LAYOUT_DIR):
+	mkdir -p $@
+
+# A stage is redone only when the checksum of its inputs changes. The .sum file keeps its date
+# while the content stays the same, so make looks no further than it.
+define stage
+$(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR)"; } >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def &: $(LAYOUT_DIR)/$(1).sum
+	$$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+	@test -s $(LAYOUT_DIR)/$(1).odb && test -s $(LAYOUT_DIR)/$(1).def
+endef
+
+LIBERTY_TCL := flow/liberty.tcl
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(LIBERTY_TCL) flow/floorplan.tcl))
+$(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb $(LIBERTY_TCL) flow/macros.tcl))
+$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb $(LIBERTY_TCL) flow/pins.tcl))
+$(eval $(call stage,scan_swap,$(LAYOUT_DIR)/pins.odb $(LIBERTY_TCL) flow/scan_swap.tcl))
+$(eval $(call stage,power_grid,$(LAYOUT_DIR)/scan_swap.odb $(LIBERTY_TCL) flow/power_grid.tcl))
+$(eval $(call stage,global_place,$(LAYOUT_DIR)/power_grid.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/global_place.tcl))
+$(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LIBERTY_TCL) flow/scan_stitch.tcl))
+$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/place.tcl))
+
+floorplan: $(LAYOUT_DIR)/power_grid.odb
+
+place: $(LAYOUT_DIR)/place.odb
+
+# checks
+CHECK = $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/floorplan.def $(CHECK) 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log
+	CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/place.def $(CHECK) 2>&1 | tee $(LAYOUT_DIR)/check_placed.log
+
+# each case must fail on the check named in its header, or the check is a miss
+check-floorplan-selftest: | $(LAYOUT_DIR)
+	@status=0; \
+	for case in tests/cases/floorplan_*.def; do \
+	  stage=$$(sed -n 's/^# stage: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_STAGE=$$stage CHECK_DEF=$$case $(CHECK) >$(LAYOUT_DIR)/selftest.log 2>&1; then \
+	    echo "MISS $$case passed the floorplan check"; status=1; \
+	  elif grep -qF "FAIL $$expect" $(LAYOUT_DIR)/selftest.log; then \
+	    echo "ok   $$case fails: $$expect"; \
+	  else \
+	    echo "MISS $$case did not fail on: $$expect"; tail -3 $(LAYOUT_DIR)/selftest.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+ci-flow: place check-floorplan check-floorplan-selftest
+
+# picture of the placed layout
+picture: $(LAYOUT_DIR)/place.png
+
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+	@test -s $@
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
