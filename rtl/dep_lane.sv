@@ -26,12 +26,13 @@ module dep_lane
   // passes a pixel may run; the pass counter has room for a fifth
   localparam int PASSES = 4;
 
-  // bank constants
+  // bank constants, each bank refreshed every other cycle
   logic [1:0][15:0] bank_template;
   logic [1:0][12:0] bank_norm;
   logic [1:0][7:0]  bank_noise;
   logic [1:0][4:0]  bank_sum;
   logic [1:0][12:0] bank_noise_sum;
+  logic             bank_turn;
 
   assign bank_template[0] = settings_bank0.template_w;
   assign bank_template[1] = settings_bank1.template_w;
@@ -44,14 +45,14 @@ module dep_lane
     if (!rst_n) begin
       bank_sum <= '0;
       bank_noise_sum <= '0;
+      bank_turn <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        bank_sum[b] <= 5'(bank_template[b][1:0]) + 5'(bank_template[b][3:2])
-                     + 5'(bank_template[b][5:4]) + 5'(bank_template[b][7:6])
-                     + 5'(bank_template[b][9:8]) + 5'(bank_template[b][11:10])
-                     + 5'(bank_template[b][13:12]) + 5'(bank_template[b][15:14]);
-        bank_noise_sum[b] <= 13'(bank_noise[b]) * 13'(bank_sum[b]);
-      end
+      bank_turn <= ~bank_turn;
+      bank_noise_sum[bank_turn] <= 13'(bank_noise[bank_turn]) * 13'(bank_sum[bank_turn]);
+      bank_sum[bank_turn] <= 5'(bank_template[bank_turn][1:0]) + 5'(bank_template[bank_turn][3:2])
+                           + 5'(bank_template[bank_turn][5:4]) + 5'(bank_template[bank_turn][7:6])
+                           + 5'(bank_template[bank_turn][9:8]) + 5'(bank_template[bank_turn][11:10])
+                           + 5'(bank_template[bank_turn][13:12]) + 5'(bank_template[bank_turn][15:14]);
     end
   end
 
@@ -240,34 +241,21 @@ module dep_lane
     assign capture[i] = capture_data;
   end
 
-  // residual weights of the found returns
-  logic [3:0][7:0][1:0] stage1_weight;
-  logic [3:0][7:0][1:0] issue_weight;
-  logic [15:0]          issue_template;
-
-  assign issue_template = bank_template[read_tag[issue_pixel].frame];
+  // where the found returns fall in the word being read
+  logic [3:0]      stage1_low;
+  logic [3:0]      stage1_high;
+  logic [3:0][2:0] stage1_offset;
+  logic [3:0]      issue_low;
+  logic [3:0]      issue_high;
+  logic [3:0][2:0] issue_offset;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [8:0] first_bin;
-      logic [5:0] low_word;
-      logic [2:0] offset;
-      logic       low_match;
-      logic       high_match;
-      logic [2:0] tap;
       first_bin = {1'b0, found_depth[issue_pixel][i]} - 9'd3;
-      low_word = first_bin[8:3];
-      offset = first_bin[2:0];
-      low_match = (low_word == {1'b0, issue_word});
-      high_match = (low_word + 6'd1 == {1'b0, issue_word});
-      for (int m = 0; m < 8; m++) begin
-        tap = 3'(m) - offset;
-        if (found[issue_pixel][i] && ((low_match && 3'(m) >= offset) || (high_match && 3'(m) < offset))) begin
-          issue_weight[i][m] = issue_template[2*tap +: 2];
-        end else begin
-          issue_weight[i][m] = 2'd0;
-        end
-      end
+      issue_offset[i] = first_bin[2:0];
+      issue_low[i] = found[issue_pixel][i] & (first_bin[8:3] == {1'b0, issue_word});
+      issue_high[i] = found[issue_pixel][i] & (first_bin[8:3] + 6'd1 == {1'b0, issue_word});
     end
   end
 
@@ -282,7 +270,9 @@ module dep_lane
   always_ff @(posedge clk) begin
     stage1_pixel <= issue_pixel;
     stage1_word <= issue_word;
-    stage1_weight <= issue_weight;
+    stage1_low <= issue_low;
+    stage1_high <= issue_high;
+    stage1_offset <= issue_offset;
   end
 
   // subtrahend of each bin
@@ -292,14 +282,40 @@ module dep_lane
   logic [7:0][11:0] stage2_sub;
   logic [7:0][11:0] subtrahend;
 
+  logic [7:0][3:0][9:0] slot_term;
+  logic [3:0][7:0][1:0] slot_weight;
+  logic [3:0][9:0]      slot_triple;
+  logic [15:0]          slot_template;
+
+  assign slot_template = bank_template[read_tag[stage1_pixel].frame];
+
+  // template shifted onto the return's bins
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_triple[i] = 10'(found_amplitude[stage1_pixel][i]) + {1'b0, found_amplitude[stage1_pixel][i], 1'b0};
+      for (int m = 0; m < 8; m++) begin
+        logic [2:0] tap;
+        tap = 3'(m) - stage1_offset[i];
+        if ((stage1_low[i] && 3'(m) >= stage1_offset[i]) || (stage1_high[i] && 3'(m) < stage1_offset[i])) begin
+          slot_weight[i][m] = slot_template[2*tap +: 2];
+        end else begin
+          slot_weight[i][m] = 2'd0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      subtrahend[m] = '0;
       for (int i = 0; i < 4; i++) begin
-        subtrahend[m] = subtrahend[m]
-                      + (stage1_weight[i][m][1] ? {3'd0, found_amplitude[stage1_pixel][i], 1'b0} : 12'd0)
-                      + (stage1_weight[i][m][0] ? {4'd0, found_amplitude[stage1_pixel][i]} : 12'd0);
+        case (slot_weight[i][m])
+          2'd0: slot_term[m][i] = 10'd0;
+          2'd1: slot_term[m][i] = 10'(found_amplitude[stage1_pixel][i]);
+          2'd2: slot_term[m][i] = {1'b0, found_amplitude[stage1_pixel][i], 1'b0};
+          default: slot_term[m][i] = slot_triple[i];
+        endcase
       end
+      subtrahend[m] = (12'(slot_term[m][0]) + 12'(slot_term[m][1])) + (12'(slot_term[m][2]) + 12'(slot_term[m][3]));
     end
   end
 
@@ -391,18 +407,25 @@ module dep_lane
     end
   end
 
+  // tap products, three times a bin made once for all eight outputs
+  logic [14:0][9:0]    window_triple;
+  logic [7:0][7:0][9:0] tap_term;
+
   always_comb begin
+    for (int x = 0; x < 15; x++) begin
+      window_triple[x] = 10'(window[x]) + {1'b0, window[x], 1'b0};
+    end
     for (int m = 0; m < 8; m++) begin
-      partial_low[m] = '0;
-      partial_high[m] = '0;
-      for (int j = 0; j < 4; j++) begin
-        partial_low[m] = partial_low[m]
-                       + (filter_template[2*j + 1] ? {3'd0, window[m + j], 1'b0} : 12'd0)
-                       + (filter_template[2*j] ? {4'd0, window[m + j]} : 12'd0);
-        partial_high[m] = partial_high[m]
-                        + (filter_template[2*j + 9] ? {3'd0, window[m + j + 4], 1'b0} : 12'd0)
-                        + (filter_template[2*j + 8] ? {4'd0, window[m + j + 4]} : 12'd0);
+      for (int j = 0; j < 8; j++) begin
+        case (filter_template[2*j +: 2])
+          2'd0: tap_term[m][j] = 10'd0;
+          2'd1: tap_term[m][j] = 10'(window[m + j]);
+          2'd2: tap_term[m][j] = {1'b0, window[m + j], 1'b0};
+          default: tap_term[m][j] = window_triple[m + j];
+        endcase
       end
+      partial_low[m] = (12'(tap_term[m][0]) + 12'(tap_term[m][1])) + (12'(tap_term[m][2]) + 12'(tap_term[m][3]));
+      partial_high[m] = (12'(tap_term[m][4]) + 12'(tap_term[m][5])) + (12'(tap_term[m][6]) + 12'(tap_term[m][7]));
     end
   end
 
@@ -574,124 +597,106 @@ module dep_lane
     decide_depth <= best_next_bin;
   end
 
-  // threshold of the pass, from the noise sum at its start
-  logic             threshold_valid;
-  logic             threshold_pixel;
-  logic [3:0][16:0] threshold_chunk;
-  logic             threshold_sum_valid;
-  logic             threshold_sum_pixel;
-  logic [20:0]      threshold_sum_low;
-  logic [20:0]      threshold_sum_high;
-  logic [28:0]      threshold_product;
-  logic [12:0]      issue_noise_sum;
+  // threshold of the pass, shift and add from the noise sum at its start
+  logic        threshold_busy;
+  logic [3:0]  threshold_count;
+  logic        threshold_pixel;
+  logic [12:0] threshold_factor;
+  logic [13:0] threshold_high;
+  logic [15:0] threshold_low;
+  logic [13:0] threshold_sum;
+  logic        threshold_done;
 
-  assign issue_noise_sum = bank_noise_sum[read_tag[issue_pixel].frame];
-  assign threshold_product = 29'(threshold_sum_low) + {threshold_sum_high, 8'd0};
+  assign threshold_sum = threshold_high + (threshold_low[0] ? {1'b0, threshold_factor} : 14'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_valid <= 1'b0;
-      threshold_sum_valid <= 1'b0;
+      threshold_busy <= 1'b0;
+      threshold_count <= 4'd0;
+      threshold_done <= 1'b0;
     end else begin
-      threshold_valid <= issue_valid & (issue_word == 5'd0);
-      threshold_sum_valid <= threshold_valid;
+      threshold_done <= threshold_busy & (threshold_count == 4'd15);
+      if (issue_valid && issue_word == 5'd0) begin
+        threshold_busy <= 1'b1;
+        threshold_count <= 4'd0;
+      end else if (threshold_busy) begin
+        threshold_count <= threshold_count + 4'd1;
+        if (threshold_count == 4'd15) begin
+          threshold_busy <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    threshold_pixel <= issue_pixel;
-    for (int c = 0; c < 4; c++) begin
-      threshold_chunk[c] <= 17'(issue_noise_sum) * 17'(read_noise[issue_pixel][4*c +: 4]);
+    if (issue_valid && issue_word == 5'd0) begin
+      threshold_pixel <= issue_pixel;
+      threshold_factor <= bank_noise_sum[read_tag[issue_pixel].frame];
+      threshold_high <= 14'd0;
+      threshold_low <= read_noise[issue_pixel];
+    end else if (threshold_busy) begin
+      threshold_high <= {1'b0, threshold_sum[13:1]};
+      threshold_low <= {threshold_sum[0], threshold_low[15:1]};
     end
-    threshold_sum_pixel <= threshold_pixel;
-    threshold_sum_low <= 21'(threshold_chunk[0]) + {threshold_chunk[1], 4'd0};
-    threshold_sum_high <= 21'(threshold_chunk[2]) + {threshold_chunk[3], 4'd0};
-    if (threshold_sum_valid) begin
-      read_threshold[threshold_sum_pixel] <= threshold_product[28:12];
-    end
-  end
-
-  // decision: return test and amplitude product
-  logic             decide1_valid;
-  logic             decide1_pixel;
-  logic             decide1_found;
-  logic [12:0]      decide1_peak;
-  logic [7:0]       decide1_depth;
-  logic [3:0][16:0] amplitude_chunk;
-  logic [12:0]      decide_norm;
-
-  assign decide_norm = bank_norm[read_tag[decide_pixel].frame];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decide1_valid <= 1'b0;
-    end else begin
-      decide1_valid <= decide_valid;
+    if (threshold_done) begin
+      read_threshold[threshold_pixel] <= {threshold_high[12:0], threshold_low[15:12]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    decide1_pixel <= decide_pixel;
-    decide1_found <= (decide_peak != 13'd0) && ({4'd0, decide_peak} >= read_threshold[decide_pixel]);
-    decide1_peak <= decide_peak;
-    decide1_depth <= decide_depth;
-    amplitude_chunk[0] <= 17'(decide_peak) * 17'(decide_norm[3:0]);
-    amplitude_chunk[1] <= 17'(decide_peak) * 17'(decide_norm[7:4]);
-    amplitude_chunk[2] <= 17'(decide_peak) * 17'(decide_norm[11:8]);
-    amplitude_chunk[3] <= decide_norm[12] ? 17'(decide_peak) : 17'd0;
-  end
-
-  logic        decide2_valid;
-  logic        decide2_pixel;
-  logic        decide2_found;
-  logic [12:0] decide2_peak;
-  logic [7:0]  decide2_depth;
-  logic [20:0] amplitude_low;
-  logic [20:0] amplitude_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decide2_valid <= 1'b0;
-    end else begin
-      decide2_valid <= decide1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    decide2_pixel <= decide1_pixel;
-    decide2_found <= decide1_found;
-    decide2_peak <= decide1_peak;
-    decide2_depth <= decide1_depth;
-    amplitude_low <= 21'(amplitude_chunk[0]) + {amplitude_chunk[1], 4'd0};
-    amplitude_high <= 21'(amplitude_chunk[2]) + {amplitude_chunk[3], 4'd0};
-  end
-
-  // rounded product
+  // decision: return test, then the amplitude product bit by bit
+  logic        product_busy;
+  logic [3:0]  product_count;
   logic        decide3_valid;
   logic        decide3_pixel;
   logic        decide3_found;
   logic [12:0] decide3_peak;
   logic [7:0]  decide3_depth;
-  logic [28:0] amplitude_product;
+  logic [13:0] product_high;
+  logic [12:0] product_low;
+  logic [13:0] product_sum;
+  logic [13:0] rounded;
   logic [7:0]  amplitude;
+  logic [12:0] decide_norm;
+
+  assign decide_norm = bank_norm[read_tag[decide_pixel].frame];
+  assign product_sum = product_high + (product_low[0] ? {1'b0, decide3_peak} : 14'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_busy <= 1'b0;
+      product_count <= 4'd0;
       decide3_valid <= 1'b0;
     end else begin
-      decide3_valid <= decide2_valid;
+      decide3_valid <= product_busy & (product_count == 4'd12);
+      if (decide_valid) begin
+        product_busy <= 1'b1;
+        product_count <= 4'd0;
+      end else if (product_busy) begin
+        product_count <= product_count + 4'd1;
+        if (product_count == 4'd12) begin
+          product_busy <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    decide3_pixel <= decide2_pixel;
-    decide3_found <= decide2_found;
-    decide3_peak <= decide2_peak;
-    decide3_depth <= decide2_depth;
-    amplitude_product <= 29'(amplitude_low) + {amplitude_high, 8'd0} + 29'd2048;
+    if (decide_valid) begin
+      decide3_pixel <= decide_pixel;
+      decide3_found <= (decide_peak != 13'd0) && ({4'd0, decide_peak} >= read_threshold[decide_pixel]);
+      decide3_peak <= decide_peak;
+      decide3_depth <= decide_depth;
+      product_high <= 14'd0;
+      product_low <= decide_norm;
+    end else if (product_busy) begin
+      product_high <= {1'b0, product_sum[13:1]};
+      product_low <= {product_sum[0], product_low[12:1]};
+    end
   end
 
-  assign amplitude = (amplitude_product[28:20] != 9'd0) ? 8'd255 : amplitude_product[19:12];
+  // rounded to the nearest, saturated at 255
+  assign rounded = {product_high[12:0], product_low[12]} + 14'(product_low[11]);
+  assign amplitude = (rounded[13:8] != 6'd0) ? 8'd255 : rounded[7:0];
 
   // record the return
   logic [1:0] return_slot;
