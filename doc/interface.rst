@@ -474,15 +474,15 @@ Software reads the counters by a snapshot:
 
 The four counters and the cut flag are copied in the same ``clk`` cycle, the
 snapshot cycle, so the five values belong together. The snapshot cycle comes 2
-to 3 ``clk`` periods after the end of the write's data phase. A snapshot
-shows the events up to the cycle before the snapshot cycle. Each counter or
-flag named in the clear bits is cleared in the snapshot cycle, and an event in the snapshot
-cycle is counted after the clear, so no event is lost or counted twice between
-two snapshots. Events reach the counters one or two ``clk`` cycles after they
-are seen at the ports, so a snapshot taken while the streams move leaves the
-last few events to the next snapshot. In the func mode the snapshot registers
-are loaded at one edge 4 ``hclk`` cycles after the end of the write's data
-phase, and busy reads 0 from 8 or 9 cycles after it.
+to 3 ``clk`` periods after the end of the write's data phase. A snapshot shows
+the events up to the cycle before the snapshot cycle. Each counter or flag
+named in the clear bits is cleared in the snapshot cycle, and an event in the
+snapshot cycle is counted after the clear, so no event is lost or counted twice
+between two snapshots. Events reach the counters one or two ``clk`` cycles
+after they are seen at the ports, so a snapshot taken while the streams move
+leaves the last few events to the next snapshot. In the func mode the snapshot
+registers are loaded at one edge 4 ``hclk`` cycles after the end of the write's
+data phase, and busy reads 0 from 8 or 9 cycles after it.
 
 While busy reads 1, a read of a snapshot register returns the previous snapshot
 or the new one. Once busy reads 0, all five hold the new snapshot. A snapshot

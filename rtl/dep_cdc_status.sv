@@ -39,7 +39,8 @@ module dep_cdc_status (
   logic        cut_flag;
   logic        cut_hold;
 
-  // register bank side
+  // register bank side. busy stays set until the acknowledge has fallen, so
+  // that a new request never meets the acknowledge of the last one
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       request <= 1'b0;
@@ -50,6 +51,7 @@ module dep_cdc_status (
     end
   end
 
+  // clear mask for the core
   always_ff @(posedge hclk) begin
     if (snapshot_start) begin
       clear_hold <= snapshot_clear_mask;
