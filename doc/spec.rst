@@ -444,8 +444,9 @@ A reset of one domain alone leaves the other working. While ``rst_n`` is low,
 and a snapshot request waits until the core leaves reset. While ``hresetn`` is
 low, the core goes on with the frames it has accepted, and the first beat of a
 new frame waits until the register bank serves its settings request after the
-reset. Each reset must stay asserted for at least 8 ``clk`` cycles and 4
-``hclk`` cycles, so that both handshakes return to idle.
+reset. Each reset must stay asserted for at least 8 ``clk`` cycles and also
+for at least 4 ``hclk`` cycles, whichever is longer (80 ns in func mode), so
+that both handshakes return to idle.
 
 Full scan has eight chains of ``sg13g2_sdfrbp`` flops, none crossing between
 ``clk`` and ``hclk``. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on
@@ -455,7 +456,7 @@ until the scan step stitches the chains.
 Throughput
 ----------
 
-.. list-table:: Cycles a pixel at the worst case, ``LANES`` = 4
+.. list-table:: Cycles a pixel at the worst case
    :header-rows: 1
 
    * - Unit
@@ -464,12 +465,15 @@ Throughput
    * - Input
      - 32 beats
      - 32
-   * - Lanes
-     - 4 passes of 32, four lanes, pixels in pairs
-     - 32
-   * - Lanes, second late change
+   * - Lanes, ``LANES`` = 3
+     - 4 passes of 32, pixels in pairs
+     - 42.7
+   * - Lanes, ``LANES`` = 3, second late change
      - 5 passes of 32
-     - 40
+     - 53.3
+   * - Lanes, ``LANES`` = 4
+     - 4 passes of 32
+     - 32
    * - Relink
      - 2 sweeps of 24 cycles
      - 48
@@ -477,9 +481,12 @@ Throughput
      - about 12 accesses
      - 12
 
-The relink binds at 48 cycles a pixel, 2.92 Mpixel/s at 140 MHz. The relink
-judges readiness for each column load, so that lanes run ahead of the store
-ring, and the second late change's fifth pass stays hidden behind the relink.
+The relink binds the base revision at 48 cycles a pixel, 2.92 Mpixel/s at
+140 MHz. The relink judges readiness for each column load, so that lanes run
+ahead of the store ring. ``LANES`` is 3, chosen by the first synthesis (the
+cell count nearest the planned size), so with the second late change's fifth
+pass the lanes bind at about 55 cycles a pixel, within the requirements' bound
+of 56 cycles for three lanes.
 
 Unit interfaces
 ---------------
