@@ -70,7 +70,7 @@ module dep_dispatch
         end
       end
 
-      // a cut closes a pair that holds one pixel; a pair with none keeps its lane
+      // a cut closes a pair holding one pixel, and a pair with none keeps its lane
       if (stream_cut && half) begin
         assigned <= 1'b0;
         half <= 1'b0;

@@ -193,7 +193,7 @@ module dep_hist_in
         frame_end_pixels <= 13'd4096;
       end
 
-      // early start of frame: the partial pixel is dropped
+      // an early frame start drops the partial pixel
       if (cut_now) begin
         frame_open <= 1'b0;
         frame_bit <= ~frame_bit;

@@ -23,7 +23,7 @@ module dep_lane
   input  logic          link_credit
 );
 
-  // passes a pixel may run; the pass counter has room for a fifth
+  // passes of a pixel, the counter has room for a fifth
   localparam int PASSES = 4;
 
   // bank constants, each bank refreshed every other cycle
@@ -365,7 +365,7 @@ module dep_lane
     stage3_residual <= residual;
   end
 
-  // filter window: stage 3 holds the next word, the middle word is filtered
+  // filter window around the middle word, with stage 3 as the next word
   logic            middle_valid;
   logic            middle_pixel;
   logic [4:0]      middle_word;
@@ -395,6 +395,7 @@ module dep_lane
 
   assign filter_template = bank_template[read_tag[middle_pixel].frame];
 
+  // the words of a pass follow without a gap, so only words 0 and 31 see another pass beside them
   always_comb begin
     for (int x = 0; x < 3; x++) begin
       window[x] = (middle_word == 5'd0) ? 8'd0 : previous_residual[x];
@@ -602,12 +603,12 @@ module dep_lane
   logic [3:0]  threshold_count;
   logic        threshold_pixel;
   logic [12:0] threshold_factor;
-  logic [13:0] threshold_high;
+  logic [12:0] threshold_high;
   logic [15:0] threshold_low;
   logic [13:0] threshold_sum;
   logic        threshold_done;
 
-  assign threshold_sum = threshold_high + (threshold_low[0] ? {1'b0, threshold_factor} : 14'd0);
+  assign threshold_sum = {1'b0, threshold_high} + (threshold_low[0] ? {1'b0, threshold_factor} : 14'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -632,18 +633,18 @@ module dep_lane
     if (issue_valid && issue_word == 5'd0) begin
       threshold_pixel <= issue_pixel;
       threshold_factor <= bank_noise_sum[read_tag[issue_pixel].frame];
-      threshold_high <= 14'd0;
+      threshold_high <= 13'd0;
       threshold_low <= read_noise[issue_pixel];
     end else if (threshold_busy) begin
-      threshold_high <= {1'b0, threshold_sum[13:1]};
+      threshold_high <= threshold_sum[13:1];
       threshold_low <= {threshold_sum[0], threshold_low[15:1]};
     end
     if (threshold_done) begin
-      read_threshold[threshold_pixel] <= {threshold_high[12:0], threshold_low[15:12]};
+      read_threshold[threshold_pixel] <= {threshold_high, threshold_low[15:12]};
     end
   end
 
-  // decision: return test, then the amplitude product bit by bit
+  // return test, then the amplitude product bit by bit
   logic        product_busy;
   logic [3:0]  product_count;
   logic        decide3_valid;
@@ -651,7 +652,7 @@ module dep_lane
   logic        decide3_found;
   logic [12:0] decide3_peak;
   logic [7:0]  decide3_depth;
-  logic [13:0] product_high;
+  logic [12:0] product_high;
   logic [12:0] product_low;
   logic [13:0] product_sum;
   logic [13:0] rounded;
@@ -659,7 +660,7 @@ module dep_lane
   logic [12:0] decide_norm;
 
   assign decide_norm = bank_norm[read_tag[decide_pixel].frame];
-  assign product_sum = product_high + (product_low[0] ? {1'b0, decide3_peak} : 14'd0);
+  assign product_sum = {1'b0, product_high} + (product_low[0] ? {1'b0, decide3_peak} : 14'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -686,16 +687,16 @@ module dep_lane
       decide3_found <= (decide_peak != 13'd0) && ({4'd0, decide_peak} >= read_threshold[decide_pixel]);
       decide3_peak <= decide_peak;
       decide3_depth <= decide_depth;
-      product_high <= 14'd0;
+      product_high <= 13'd0;
       product_low <= decide_norm;
     end else if (product_busy) begin
-      product_high <= {1'b0, product_sum[13:1]};
+      product_high <= product_sum[13:1];
       product_low <= {product_sum[0], product_low[12:1]};
     end
   end
 
   // rounded to the nearest, saturated at 255
-  assign rounded = {product_high[12:0], product_low[12]} + 14'(product_low[11]);
+  assign rounded = {product_high, product_low[12]} + 14'(product_low[11]);
   assign amplitude = (rounded[13:8] != 6'd0) ? 8'd255 : rounded[7:0];
 
   // record the return
