@@ -68,6 +68,7 @@ module dep_lane
   logic [1:0]       read_finished;
   logic [1:0]       read_busy;
   logic [1:0]       read_sent;
+  logic [1:0]       read_last;
   dep_tag_t [1:0]   read_tag;
   logic [1:0][15:0] read_noise;
   logic [1:0][16:0] read_threshold;
@@ -77,8 +78,11 @@ module dep_lane
   logic [1:0][3:0][7:0]  found_amplitude;
   logic [1:0][3:0][12:0] found_peak;
 
-  logic swap;
-  logic sending;
+  logic       swap;
+  logic       fill_moving;
+  logic [1:0] load_pending;
+  logic [1:0] load;
+  logic       sending;
 
   // link sender and first read stage
   logic       credit;
@@ -89,6 +93,8 @@ module dep_lane
   logic       stage1_valid;
   logic       stage1_pixel;
   logic [4:0] stage1_word;
+  logic       stage1_buffer;
+  logic       stage2_buffer;
 
   // noise sum while writing
   logic        sum_valid;
@@ -136,13 +142,18 @@ module dep_lane
       fill_present <= 2'b00;
       fill_full <= 1'b0;
       fill_select <= 1'b0;
+      fill_moving <= 1'b0;
       fill_release <= 1'b0;
     end else begin
-      fill_release <= swap;
+      fill_release <= 1'b0;
       if (swap) begin
+        fill_select <= ~fill_select;
+        fill_moving <= 1'b1;
+      end else if (fill_moving && (load_pending & ~load) == 2'b00) begin
         fill_present <= 2'b00;
         fill_full <= 1'b0;
-        fill_select <= ~fill_select;
+        fill_moving <= 1'b0;
+        fill_release <= 1'b1;
       end else begin
         if (sum_valid && sum_word == 5'd31) begin
           fill_present[sum_half] <= 1'b1;
@@ -229,7 +240,7 @@ module dep_lane
 
     dep_clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (stage1_valid & ~fill_role),
+      .enable    (stage1_valid & (stage1_buffer == 1'(i))),
       .scan_en   (scan_en),
       .gated_clk (capture_clk)
     );
@@ -270,6 +281,7 @@ module dep_lane
   always_ff @(posedge clk) begin
     stage1_pixel <= issue_pixel;
     stage1_word <= issue_word;
+    stage1_buffer <= ~fill_select;
     stage1_low <= issue_low;
     stage1_high <= issue_high;
     stage1_offset <= issue_offset;
@@ -330,6 +342,7 @@ module dep_lane
   always_ff @(posedge clk) begin
     stage2_pixel <= stage1_pixel;
     stage2_word <= stage1_word;
+    stage2_buffer <= stage1_buffer;
     stage2_sub <= subtrahend;
   end
 
@@ -341,7 +354,7 @@ module dep_lane
   logic [7:0][7:0] residual;
   logic [63:0]     histogram;
 
-  assign histogram = capture[~fill_select];
+  assign histogram = capture[stage2_buffer];
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -775,54 +788,77 @@ module dep_lane
       read_finished <= 2'b00;
       read_busy <= 2'b00;
       read_sent <= 2'b00;
+      read_last <= 2'b00;
       read_pass <= '0;
       found <= '0;
+      load_pending <= 2'b00;
     end else begin
       if (swap) begin
-        read_present <= fill_present;
-        read_finished <= 2'b00;
-        read_busy <= 2'b00;
-        read_sent <= 2'b00;
-        read_pass <= '0;
-        found <= '0;
+        load_pending <= fill_present;
       end else begin
-        read_busy <= read_busy | pass_start;
-        if (decide3_valid) begin
-          read_pass[decide3_pixel] <= read_pass[decide3_pixel] + 3'd1;
-          if (decide3_found) begin
-            found[decide3_pixel][return_slot] <= 1'b1;
-          end
-          if (!decide3_found || last_pass) begin
-            read_finished[decide3_pixel] <= 1'b1;
-          end
+        load_pending <= load_pending & ~load;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (load[p]) begin
+          read_present[p] <= 1'b1;
+          read_finished[p] <= 1'b0;
+          read_sent[p] <= 1'b0;
+          read_last[p] <= 1'b0;
+          read_pass[p] <= 3'd0;
+          found[p] <= 4'd0;
         end
-        if (decide5_valid) begin
-          read_busy[decide5_pixel] <= 1'b0;
+      end
+      read_busy <= read_busy | pass_start;
+      for (int p = 0; p < 2; p++) begin
+        if (pass_start[p] && read_pass[p] == 3'(PASSES - 1)) begin
+          read_last[p] <= 1'b1;
         end
-        if (sending && send_beat == 2'd3) begin
-          read_sent[send_pixel] <= 1'b1;
+      end
+      if (decide3_valid) begin
+        read_pass[decide3_pixel] <= read_pass[decide3_pixel] + 3'd1;
+        if (decide3_found) begin
+          found[decide3_pixel][return_slot] <= 1'b1;
         end
+        if (!decide3_found || last_pass) begin
+          read_finished[decide3_pixel] <= 1'b1;
+        end
+      end
+      if (decide5_valid) begin
+        read_busy[decide5_pixel] <= 1'b0;
+      end
+      if (sending && send_beat == 2'd3) begin
+        read_sent[send_pixel] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (swap) begin
-      read_tag <= fill_pixel_tag;
-      read_noise <= fill_noise;
-    end else if (decide5_valid && decide5_found) begin
+    for (int p = 0; p < 2; p++) begin
+      if (load[p]) begin
+        read_tag[p] <= fill_pixel_tag[p];
+        read_noise[p] <= fill_noise[p];
+      end
+    end
+    if (decide5_valid && decide5_found) begin
       read_noise[decide5_pixel] <= (read_noise[decide5_pixel] > 16'(decide5_removed))
                                  ? read_noise[decide5_pixel] - 16'(decide5_removed) : 16'd0;
     end
   end
 
-  // buffer swap
-  assign swap = fill_full & ~sending & (read_busy == 2'b00) & ((read_present & ~read_sent) == 2'b00);
+  // The buffers swap once the read pair has issued its last pass, and each new pixel takes over its
+  // slot when the old one has been sent. The new pair then streams while the old decisions finish.
+  logic [1:0] reads_over;
+  logic [1:0] slot_free;
+
+  assign reads_over = ~read_present | read_finished | read_last;
+  assign slot_free = ~read_present | (read_sent & ~read_busy);
+  assign swap = fill_full & ~fill_moving & ~issue_valid & (reads_over == 2'b11);
+  assign load = load_pending & slot_free;
 
   // link to the store, one pixel a credit
 
   assign send_pending = read_present & read_finished & ~read_sent;
-  assign send_start = ~sending & credit & (send_pending != 2'b00) & ~swap;
+  assign send_start = ~sending & credit & (send_pending != 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -876,6 +912,11 @@ module dep_lane
     @(posedge clk) disable iff (!rst_n) issue_valid |-> read_present[issue_pixel] && read_busy[issue_pixel];
   endproperty
   assert property (pass_only_on_present_pixel);
+
+  property no_pass_on_a_slot_being_replaced;
+    @(posedge clk) disable iff (!rst_n) (pass_start & (load_pending | {2{swap}})) == 2'b00;
+  endproperty
+  assert property (no_pass_on_a_slot_being_replaced);
 
   property fill_only_when_open;
     @(posedge clk) disable iff (!rst_n) fill_valid |-> !fill_full;
