@@ -745,6 +745,20 @@ module dep_relink
   end
 
   // compare: depth gate per column
+  logic [15:0] counted;
+  logic [7:0]  term [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [8:0] difference;
+      logic [7:0] distance;
+      difference = {1'b0, operand_center_depth} - {1'b0, operand_depth[j]};
+      distance = difference[8] ? (~difference[7:0] + 8'd1) : difference[7:0];
+      counted[j] = operand_eligible[j] && (distance <= operand_gate);
+      term[j] = counted[j] ? operand_amplitude[j] : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
@@ -761,15 +775,9 @@ module dep_relink
       compare_last <= operand_last;
       if (operand_valid) begin
         compare_group <= operand_group;
+        compare_counted <= counted;
         for (int j = 0; j < 16; j++) begin
-          logic [8:0] difference;
-          logic [7:0] distance;
-          logic       counted;
-          difference = {1'b0, operand_center_depth} - {1'b0, operand_depth[j]};
-          distance = difference[8] ? (~difference[7:0] + 8'd1) : difference[7:0];
-          counted = operand_eligible[j] && (distance <= operand_gate);
-          compare_counted[j] <= counted;
-          compare_term[j] <= counted ? operand_amplitude[j] : 8'd0;
+          compare_term[j] <= term[j];
         end
       end
     end
@@ -1107,30 +1115,26 @@ module dep_relink
     end
   end
 
-  // invariants
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !push || (queue_count < 3'(QUEUE_DEPTH)) || pop);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !retire || (first_in_newer && (second_row == oldest_rows) && (release_row == oldest_rows)));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !frame_start || !frame_active[frame_start_bit]);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !load_data_valid || !load_buffer_done[load_data_tag]);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !result_valid || !end_now);
-
   // every claimed slot matches the ring position of its row
-  for (genvar s = 0; s < 8; s++) begin : g_slot_check
-    logic [2:0] ring_slot;
+  logic [2:0] ring_slot [8];
 
-    assign ring_slot = frame_base[slot_owner_frame[s]] + slot_owner_row[s][2:0];
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      ring_slot[s] = frame_base[slot_owner_frame[s]] + slot_owner_row[s][2:0];
+    end
+  end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !slot_owned[s] || (frame_active[slot_owner_frame[s]] && (ring_slot == 3'(s))));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || (queue_count < 3'(QUEUE_DEPTH)) || pop);
+      assert (!retire || (first_in_newer && (second_row == oldest_rows) && (release_row == oldest_rows)));
+      assert (!frame_start || !frame_active[frame_start_bit]);
+      assert (!load_data_valid || !load_buffer_done[load_data_tag]);
+      assert (!result_valid || !end_now);
+      for (int s = 0; s < 8; s++) begin
+        assert (!slot_owned[s] || (frame_active[slot_owner_frame[s]] && (ring_slot[s] == 3'(s))));
+      end
+    end
   end
 
 endmodule

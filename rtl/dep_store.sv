@@ -349,32 +349,20 @@ module dep_store
                           || ((slot_owner_frame[winner_tag.slot] == winner_tag.frame)
                               && (slot_owner_row[winner_tag.slot] == winner_tag.row));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !grant_write || write_admitted);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !grant_write || !release_valid || (release_slot != winner_tag.slot));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !grant_write || !pixel_written[winner_tag.slot][winner_tag.column]);
-
-  // reads and write-backs touch written pixels only
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !grant_load || pixel_written[load_slot][load_column]);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !writeback_valid || pixel_written[writeback_slot][writeback_column]);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !writeback_valid || !writeback_pending || grant_writeback);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !grant_load || !writeback_pending
-    || ({load_slot, load_column} != {writeback_pending_slot, writeback_pending_column}));
-
-  for (genvar l = 0; l < LANES; l++) begin : g_link_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !link_entry[l].valid || !receive_full[l]);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!grant_write || write_admitted);
+      assert (!grant_write || !release_valid || (release_slot != winner_tag.slot));
+      assert (!grant_write || !pixel_written[winner_tag.slot][winner_tag.column]);
+      assert (!grant_load || pixel_written[load_slot][load_column]);
+      assert (!writeback_valid || pixel_written[writeback_slot][writeback_column]);
+      assert (!writeback_valid || !writeback_pending || grant_writeback);
+      assert (!grant_load || !writeback_pending
+              || ({load_slot, load_column} != {writeback_pending_slot, writeback_pending_column}));
+      for (int l = 0; l < LANES; l++) begin
+        assert (!link_entry[l].valid || !receive_full[l]);
+      end
+    end
   end
 
 endmodule
