@@ -168,6 +168,8 @@ module dep_relink
   logic              issue_last;
   dep_settings_t     center_bank;
   window_candidate_t center_candidate;
+  logic [7:0]        depth_low;
+  logic [7:0]        depth_high;
   window_candidate_t selected [16];
   logic [15:0]       selected_match;
 
@@ -179,8 +181,8 @@ module dep_relink
   logic [15:0]       operand_eligible;
   logic [7:0]        operand_depth [16];
   logic [7:0]        operand_amplitude [16];
-  logic [7:0]        operand_center_depth;
-  logic [7:0]        operand_gate;
+  logic [7:0]        operand_low;
+  logic [7:0]        operand_high;
 
   // compare stage registers
   logic              compare_valid;
@@ -687,6 +689,14 @@ module dep_relink
   assign center_bank = center_tag.frame ? settings_bank1 : settings_bank0;
   assign center_candidate = window[2][2][candidate_index];
 
+  // the depth gate becomes one window of depths shared by all columns
+  logic [8:0] depth_sum;
+
+  assign depth_sum = {1'b0, center_candidate.depth} + {1'b0, center_bank.depth_gate};
+  assign depth_high = depth_sum[8] ? 8'd255 : depth_sum[7:0];
+  assign depth_low = (center_candidate.depth < center_bank.depth_gate)
+                     ? 8'd0 : center_candidate.depth - center_bank.depth_gate;
+
   // select: 6:1 group mux into each compare column
   for (genvar j = 0; j < 16; j++) begin : g_select
     window_candidate_t choice [6];
@@ -724,8 +734,8 @@ module dep_relink
         operand_depth[j] <= '0;
         operand_amplitude[j] <= '0;
       end
-      operand_center_depth <= '0;
-      operand_gate <= '0;
+      operand_low <= '0;
+      operand_high <= '0;
     end else begin
       operand_valid <= issue;
       operand_first <= issue && (group == 3'd0);
@@ -738,8 +748,8 @@ module dep_relink
           operand_depth[j] <= selected[j].depth;
           operand_amplitude[j] <= selected[j].amplitude;
         end
-        operand_center_depth <= center_candidate.depth;
-        operand_gate <= center_bank.depth_gate;
+        operand_low <= depth_low;
+        operand_high <= depth_high;
       end
     end
   end
@@ -750,11 +760,9 @@ module dep_relink
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic [8:0] difference;
-      logic [7:0] distance;
-      difference = {1'b0, operand_center_depth} - {1'b0, operand_depth[j]};
-      distance = difference[8] ? (~difference[7:0] + 8'd1) : difference[7:0];
-      counted[j] = operand_eligible[j] && (distance <= operand_gate);
+      counted[j] = operand_eligible[j]
+                   && (operand_depth[j] >= operand_low)
+                   && (operand_depth[j] <= operand_high);
       term[j] = counted[j] ? operand_amplitude[j] : 8'd0;
     end
   end
