@@ -168,12 +168,14 @@ module dep_relink
   logic              issue_last;
   dep_settings_t     center_bank;
   window_candidate_t center_candidate;
+  logic [8:0]        depth_sum;
   logic [7:0]        depth_low;
   logic [7:0]        depth_high;
   window_candidate_t selected [16];
   logic [15:0]       selected_match;
 
   // select stage registers
+  logic              operand_clk;
   logic              operand_valid;
   logic              operand_first;
   logic              operand_last;
@@ -185,12 +187,15 @@ module dep_relink
   logic [7:0]        operand_high;
 
   // compare stage registers
+  logic              compare_clk;
   logic              compare_valid;
   logic              compare_first;
   logic              compare_last;
   logic [2:0]        compare_group;
   logic [15:0]       compare_counted;
   logic [7:0]        compare_term [16];
+  logic [15:0]       counted;
+  logic [7:0]        term [16];
 
   // sum stage
   logic              sum_valid;
@@ -539,7 +544,6 @@ module dep_relink
 
     assign load_buffer[y] = row_data;
 
-    // peaks are kept for the center row alone
     if (y == 2) begin : g_peak
       always_ff @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -599,6 +603,13 @@ module dep_relink
     );
 
     window_candidate_t column_data [5][4];
+    window_candidate_t column_next [5][4];
+
+    if (x == 4) begin : g_from_load
+      assign column_next = load_buffer;
+    end else begin : g_from_right
+      assign column_next = window[x+1];
+    end
 
     always_ff @(posedge column_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -608,18 +619,22 @@ module dep_relink
           end
         end
       end else begin
-        if (x == 4) begin
-          column_data <= load_buffer;
-        end else begin
-          column_data <= window[(x == 4) ? 4 : x + 1];
-        end
+        column_data <= column_next;
       end
     end
 
     assign window[x] = column_data;
 
+    // peaks are kept for the center row alone
     if (x >= 2) begin : g_peak
       logic [12:0] column_peak [4];
+      logic [12:0] peak_next [4];
+
+      if (x == 4) begin : g_from_load
+        assign peak_next = load_peak;
+      end else begin : g_from_right
+        assign peak_next = window_peak[x-1];
+      end
 
       always_ff @(posedge column_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -627,11 +642,7 @@ module dep_relink
             column_peak[k] <= '0;
           end
         end else begin
-          if (x == 4) begin
-            column_peak <= load_peak;
-          end else begin
-            column_peak <= window_peak[(x == 4) ? 2 : x - 1];
-          end
+          column_peak <= peak_next;
         end
       end
 
@@ -690,8 +701,6 @@ module dep_relink
   assign center_candidate = window[2][2][candidate_index];
 
   // the depth gate becomes one window of depths shared by all columns
-  logic [8:0] depth_sum;
-
   assign depth_sum = {1'b0, center_candidate.depth} + {1'b0, center_bank.depth_gate};
   assign depth_high = depth_sum[8] ? 8'd255 : depth_sum[7:0];
   assign depth_low = (center_candidate.depth < center_bank.depth_gate)
@@ -728,6 +737,22 @@ module dep_relink
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
       operand_last <= 1'b0;
+    end else begin
+      operand_valid <= issue;
+      operand_first <= issue_first;
+      operand_last <= issue && (group == 3'd5);
+    end
+  end
+
+  dep_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       operand_group <= '0;
       operand_eligible <= '0;
       for (int j = 0; j < 16; j++) begin
@@ -737,27 +762,19 @@ module dep_relink
       operand_low <= '0;
       operand_high <= '0;
     end else begin
-      operand_valid <= issue;
-      operand_first <= issue && (group == 3'd0);
-      operand_last <= issue && (group == 3'd5);
-      if (issue) begin
-        operand_group <= group;
-        for (int j = 0; j < 16; j++) begin
-          operand_eligible[j] <= selected[j].valid && selected_match[j]
-                                 && (!center_tag.second || selected[j].survivor);
-          operand_depth[j] <= selected[j].depth;
-          operand_amplitude[j] <= selected[j].amplitude;
-        end
-        operand_low <= depth_low;
-        operand_high <= depth_high;
+      operand_group <= group;
+      for (int j = 0; j < 16; j++) begin
+        operand_eligible[j] <= selected[j].valid && selected_match[j]
+                               && (!center_tag.second || selected[j].survivor);
+        operand_depth[j] <= selected[j].depth;
+        operand_amplitude[j] <= selected[j].amplitude;
       end
+      operand_low <= depth_low;
+      operand_high <= depth_high;
     end
   end
 
   // compare: depth gate per column
-  logic [15:0] counted;
-  logic [7:0]  term [16];
-
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       counted[j] = operand_eligible[j]
@@ -772,21 +789,32 @@ module dep_relink
       compare_valid <= 1'b0;
       compare_first <= 1'b0;
       compare_last <= 1'b0;
+    end else begin
+      compare_valid <= operand_valid;
+      compare_first <= operand_first;
+      compare_last <= operand_last;
+    end
+  end
+
+  dep_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (operand_valid),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
       compare_group <= '0;
       compare_counted <= '0;
       for (int j = 0; j < 16; j++) begin
         compare_term[j] <= '0;
       end
     end else begin
-      compare_valid <= operand_valid;
-      compare_first <= operand_first;
-      compare_last <= operand_last;
-      if (operand_valid) begin
-        compare_group <= operand_group;
-        compare_counted <= counted;
-        for (int j = 0; j < 16; j++) begin
-          compare_term[j] <= term[j];
-        end
+      compare_group <= operand_group;
+      compare_counted <= counted;
+      for (int j = 0; j < 16; j++) begin
+        compare_term[j] <= term[j];
       end
     end
   end
