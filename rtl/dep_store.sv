@@ -48,6 +48,9 @@ module dep_store
   logic [LANE_BITS-1:0]   lane_winner;
   logic                   lane_any;
   logic [LANE_BITS-1:0]   round_robin;
+  logic                   pick_valid;
+  logic [LANE_BITS-1:0]   pick_lane;
+  dep_tag_t               pick_tag;
 
   logic                   writeback_pending;
   logic [2:0]             writeback_pending_slot;
@@ -57,7 +60,6 @@ module dep_store
   logic                   grant_load;
   logic                   grant_writeback;
   logic                   grant_write;
-  dep_tag_t               winner_tag;
 
   logic [1:0]             command_enable;
   logic [1:0]             command_write;
@@ -165,27 +167,35 @@ module dep_store
     end
   end
 
-  assign grant_write = lane_any && !load_valid && !writeback_pending;
-  assign winner_tag = receive_tag[lane_winner];
+  // a lane is picked one cycle ahead of its write to keep the ring lookup off the port
+  assign grant_write = pick_valid && !load_valid && !writeback_pending;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_grant[l] = grant_write && (lane_winner == LANE_BITS'(l));
+      lane_grant[l] = grant_write && (pick_lane == LANE_BITS'(l));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_lane <= '0;
+      pick_tag <= '0;
       round_robin <= '0;
       link_credit <= '0;
     end else begin
       link_credit <= lane_grant;
-      if (grant_write) begin
+      if (!pick_valid && lane_any) begin
+        pick_valid <= 1'b1;
+        pick_lane <= lane_winner;
+        pick_tag <= receive_tag[lane_winner];
         if (int'(lane_winner) == LANES - 1) begin
           round_robin <= '0;
         end else begin
           round_robin <= lane_winner + 1'b1;
         end
+      end else if (grant_write) begin
+        pick_valid <= 1'b0;
       end
     end
   end
@@ -209,8 +219,8 @@ module dep_store
 
   // memory commands, one register set beside each macro
   always_comb begin
-    write_data_next[0] = {receive_candidate[lane_winner][1], receive_candidate[lane_winner][0]};
-    write_data_next[1] = {receive_candidate[lane_winner][3], receive_candidate[lane_winner][2]};
+    write_data_next[0] = {receive_candidate[pick_lane][1], receive_candidate[pick_lane][0]};
+    write_data_next[1] = {receive_candidate[pick_lane][3], receive_candidate[pick_lane][2]};
     if (grant_writeback) begin
       write_data_next[0] = '0;
       write_data_next[1] = '0;
@@ -244,7 +254,7 @@ module dep_store
           command_address[m] <= {writeback_pending_slot, writeback_pending_column};
           command_full[m] <= 1'b0;
         end else if (grant_write) begin
-          command_address[m] <= {winner_tag.slot, winner_tag.column};
+          command_address[m] <= {pick_tag.slot, pick_tag.column};
           command_full[m] <= 1'b1;
         end
       end
@@ -334,10 +344,10 @@ module dep_store
         pixel_written[release_slot] <= '0;
       end
       if (grant_write) begin
-        slot_owned[winner_tag.slot] <= 1'b1;
-        slot_owner_frame[winner_tag.slot] <= winner_tag.frame;
-        slot_owner_row[winner_tag.slot] <= winner_tag.row;
-        pixel_written[winner_tag.slot][winner_tag.column] <= 1'b1;
+        slot_owned[pick_tag.slot] <= 1'b1;
+        slot_owner_frame[pick_tag.slot] <= pick_tag.frame;
+        slot_owner_row[pick_tag.slot] <= pick_tag.row;
+        pixel_written[pick_tag.slot][pick_tag.column] <= 1'b1;
       end
     end
   end
@@ -345,15 +355,15 @@ module dep_store
   // a write lands only in a slot that is free or held by its own row
   logic write_admitted;
 
-  assign write_admitted = !slot_owned[winner_tag.slot]
-                          || ((slot_owner_frame[winner_tag.slot] == winner_tag.frame)
-                              && (slot_owner_row[winner_tag.slot] == winner_tag.row));
+  assign write_admitted = !slot_owned[pick_tag.slot]
+                          || ((slot_owner_frame[pick_tag.slot] == pick_tag.frame)
+                              && (slot_owner_row[pick_tag.slot] == pick_tag.row));
 
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!grant_write || write_admitted);
-      assert (!grant_write || !release_valid || (release_slot != winner_tag.slot));
-      assert (!grant_write || !pixel_written[winner_tag.slot][winner_tag.column]);
+      assert (!grant_write || !release_valid || (release_slot != pick_tag.slot));
+      assert (!grant_write || !pixel_written[pick_tag.slot][pick_tag.column]);
       assert (!grant_load || pixel_written[load_slot][load_column]);
       assert (!writeback_valid || pixel_written[writeback_slot][writeback_column]);
       assert (!writeback_valid || !writeback_pending || grant_writeback);
