@@ -139,7 +139,11 @@ module dep_relink
   logic        pixel_ready;
   logic        pixel_beyond;
   logic        pixel_empty;
-  logic        pixel_wait;
+  logic        lookup_valid;
+  logic        lookup_ready;
+  logic        lookup_empty;
+  logic [2:0]  lookup_slot;
+  logic        lookup_act;
   logic        pixel_advance;
 
   window_candidate_t load_buffer [5][4];
@@ -162,6 +166,7 @@ module dep_relink
   logic              center_pending;
   logic [1:0]        candidate_index;
   logic [2:0]        group;
+  logic [5:0]        group_select;
   logic              room;
   logic              issue;
   logic              issue_first;
@@ -438,8 +443,10 @@ module dep_relink
   assign pixel_beyond = frame_ended[sweep_frame]
                         && (frame_pixels[sweep_frame] <= {1'b0, pixel_row[6:0], sweep_column});
   assign pixel_empty = pixel_outside || (!pixel_ready && pixel_beyond);
-  assign pixel_wait = column_active && !pixel_ready && !pixel_empty;
-  assign pixel_advance = column_active && (pixel_ready || pixel_empty);
+
+  // each pixel takes a lookup cycle and an action cycle, so the ring lookup ends in a register
+  assign lookup_act = column_active && lookup_valid;
+  assign pixel_advance = lookup_act && (lookup_ready || lookup_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,10 +465,25 @@ module dep_relink
       load_slot <= '0;
       load_column <= '0;
       load_tag <= '0;
+      lookup_valid <= 1'b0;
+      lookup_ready <= 1'b0;
+      lookup_empty <= 1'b0;
+      lookup_slot <= '0;
       event_relink_wait <= 1'b0;
     end else begin
       load_valid <= 1'b0;
-      event_relink_wait <= pixel_wait;
+      lookup_valid <= column_active && !lookup_valid && !column_start;
+      if (column_active && !lookup_valid) begin
+        lookup_ready <= pixel_ready;
+        lookup_empty <= pixel_empty;
+        lookup_slot <= pixel_slot;
+      end
+
+      if (lookup_act && !lookup_ready && !lookup_empty) begin
+        event_relink_wait <= 1'b1;
+      end else if (pixel_advance || !column_active) begin
+        event_relink_wait <= 1'b0;
+      end
 
       if (pick_first || pick_second) begin
         sweep_busy <= 1'b1;
@@ -479,9 +501,9 @@ module dep_relink
         load_step <= '0;
       end
 
-      if (pixel_ready && column_active) begin
+      if (lookup_act && lookup_ready) begin
         load_valid <= 1'b1;
-        load_slot <= pixel_slot;
+        load_slot <= lookup_slot;
         load_column <= sweep_column;
         load_tag <= load_step;
       end
@@ -510,7 +532,7 @@ module dep_relink
   always_comb begin
     for (int y = 0; y < 5; y++) begin
       load_buffer_write[y] = (load_data_valid && (load_data_tag == 3'(y)))
-                             || (pixel_advance && pixel_empty && (load_step == 3'(y)));
+                             || (pixel_advance && !lookup_ready && (load_step == 3'(y)));
     end
   end
 
@@ -683,16 +705,20 @@ module dep_relink
   assign issue_first = issue && (group == 3'd0);
   assign issue_last = issue && (group == 3'd5) && (candidate_index == 2'd3);
 
+  // the group is also kept one-hot to drive the wide select muxes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= '0;
+      group_select <= 6'b000001;
       candidate_index <= '0;
     end else if (issue) begin
       if (group == 3'd5) begin
         group <= '0;
+        group_select <= 6'b000001;
         candidate_index <= candidate_index + 2'd1;
       end else begin
         group <= group + 3'd1;
+        group_select <= {group_select[4:0], 1'b0};
       end
     end
   end
@@ -724,7 +750,7 @@ module dep_relink
       selected[j] = '0;
       selected_match[j] = 1'b0;
       for (int g = 0; g < 6; g++) begin
-        if (group == 3'(g)) begin
+        if (group_select[g]) begin
           selected[j] = choice[g];
           selected_match[j] = choice_match[g];
         end
