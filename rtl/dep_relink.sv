@@ -118,6 +118,10 @@ module dep_relink
   logic        second_ready;
   logic        pick_first;
   logic        pick_second;
+  logic        first_ready_held;
+  logic        first_gone_held;
+  logic        second_ready_held;
+  logic        step_settle;
 
   // loader
   logic        sweep_busy;
@@ -142,7 +146,6 @@ module dep_relink
   logic        lookup_valid;
   logic        lookup_ready;
   logic        lookup_empty;
-  logic [2:0]  lookup_slot;
   logic        lookup_act;
   logic        pixel_advance;
 
@@ -334,7 +337,6 @@ module dep_relink
                         && (first_claimed || frame_ended[first_frame]);
   assign first_gone = frame_active[first_frame] && first_beyond;
   assign first_ready = first_exists && (pending_rows <= 2'd2);
-  assign first_move = first_gone && !first_in_newer && !retire;
 
   always_comb begin
     second_ready = 1'b0;
@@ -347,8 +349,25 @@ module dep_relink
     end
   end
 
-  assign pick_first = !sweep_busy && first_ready && (!step_phase || !second_ready);
-  assign pick_second = !sweep_busy && second_ready && !pick_first;
+  // decisions read the readiness of the cycle before and skip the cycle after a change
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_ready_held <= 1'b0;
+      first_gone_held <= 1'b0;
+      second_ready_held <= 1'b0;
+      step_settle <= 1'b0;
+    end else begin
+      first_ready_held <= first_ready;
+      first_gone_held <= first_gone;
+      second_ready_held <= second_ready;
+      step_settle <= pick_first || pick_second || first_move || retire;
+    end
+  end
+
+  assign pick_first = !sweep_busy && !step_settle && first_ready_held
+                      && (!step_phase || !second_ready_held);
+  assign pick_second = !sweep_busy && !step_settle && second_ready_held && !pick_first;
+  assign first_move = first_gone_held && !first_in_newer && !step_settle && !retire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,9 +444,7 @@ module dep_relink
 
   assign column_start = sweep_busy && !column_active && !load_buffer_tag.live;
 
-  assign pixel_row = $signed({2'b00, sweep_row}) + $signed({6'd0, load_step}) - 9'sd2;
   assign pixel_outside = pixel_row[8] || pixel_row[7];
-  assign pixel_slot = sweep_base + pixel_row[2:0];
 
   always_comb begin
     pixel_claimed = slot_owned[pixel_slot];
@@ -460,6 +477,8 @@ module dep_relink
       sweep_column <= '0;
       column_active <= 1'b0;
       load_step <= '0;
+      pixel_row <= '0;
+      pixel_slot <= '0;
       second_loaded <= '0;
       load_valid <= 1'b0;
       load_slot <= '0;
@@ -468,7 +487,6 @@ module dep_relink
       lookup_valid <= 1'b0;
       lookup_ready <= 1'b0;
       lookup_empty <= 1'b0;
-      lookup_slot <= '0;
       event_relink_wait <= 1'b0;
     end else begin
       load_valid <= 1'b0;
@@ -476,7 +494,6 @@ module dep_relink
       if (column_active && !lookup_valid) begin
         lookup_ready <= pixel_ready;
         lookup_empty <= pixel_empty;
-        lookup_slot <= pixel_slot;
       end
 
       if (lookup_act && !lookup_ready && !lookup_empty) begin
@@ -499,17 +516,21 @@ module dep_relink
       if (column_start) begin
         column_active <= 1'b1;
         load_step <= '0;
+        pixel_row <= $signed({2'b00, sweep_row}) - 9'sd2;
+        pixel_slot <= sweep_base + sweep_row[2:0] - 3'd2;
       end
 
       if (lookup_act && lookup_ready) begin
         load_valid <= 1'b1;
-        load_slot <= lookup_slot;
+        load_slot <= pixel_slot;
         load_column <= sweep_column;
         load_tag <= load_step;
       end
 
       if (pixel_advance) begin
         load_step <= load_step + 3'd1;
+        pixel_row <= pixel_row + 9'sd1;
+        pixel_slot <= pixel_slot + 3'd1;
         if (load_step == 3'd4) begin
           column_active <= 1'b0;
           sweep_column <= sweep_column + 5'd1;
