@@ -130,7 +130,8 @@ module dep_store
       end
     end
 
-    // a row may claim a free slot or write into its own
+    // A free slot goes to the first row that writes into it. Rows eight apart share a
+    // slot, and no pixel in flight runs eight rows ahead of the oldest row still unwritten.
     always_comb begin
       lane_admitted[l] = receive_full[l];
       if (slot_owned[receive_tag[l].slot]) begin
