@@ -1,0 +1,67 @@
+include = "signoff/dalyan_dep.limits.toml"
+name = "dalyan_dep-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/dalyan_dep/synth.v"
+def = "build/dalyan_dep/final.def"
+gds = "build/dalyan_dep/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset in step with clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_settings.request", "u_cdc_settings.acknowledge", "u_cdc_status.request", "u_cdc_status.acknowledge"]
+reason = "request and acknowledge of the settings and status handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_settings.settings_hold"]
+reason = "settings held from before the acknowledge rises until the request falls; the banks load only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.clear_hold"]
+reason = "clear mask held from before the snapshot request rises until the handshake ends; the core reads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.g_counter*.count_hold", "u_cdc_status.cut_hold"]
+reason = "snapshot held from before the acknowledge rises until the next request; the register bank loads it only on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan step swaps in scan flops and stitches eight chains after the first global placement; until then scan_in is unread and scan_out is tied low"
