@@ -51,7 +51,7 @@
   "model": "model/dep_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/flow.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Hardware configuration of a 3D color graphics display processor"]}
 }
