@@ -111,7 +111,7 @@ proc serpentine {insts} {
     set along [expr {$stripe % 2 ? -$x : $x}]
     lappend keyed [list $stripe $along $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # eight chains: the clk flops shared evenly over chains 0 to 6, the few hclk flops in chain 7
