@@ -28,7 +28,29 @@ add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# grid clear of the keep-out
+# Left alone, the TopMetal1 straps stop 0.27 um short of the keep-out, under the layer's spacing
+# of 1.64 um, so each obstruction is widened by its layer's spacing while the grid is built.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set guards {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  lappend guards [odb::dbObstruction_create $block $layer \
+    [expr {max([$die xMin], [$box xMin] - $spacing)}] [expr {max([$die yMin], [$box yMin] - $spacing)}] \
+    [expr {min([$die xMax], [$box xMax] + $spacing)}] [expr {min([$die yMax], [$box yMax] + $spacing)}]]
+}
+
 pdngen
+
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
 
 write_db $::env(LAYOUT_DIR)/power_grid.odb
 write_def $::env(LAYOUT_DIR)/power_grid.def
