@@ -9,6 +9,9 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
   error "place: unconstrained endpoints"
 }
 
+# a buffer at every port
+buffer_ports
+
 # slew, load and fanout, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 repair_design
