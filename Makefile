@@ -4,7 +4,7 @@ include $(TOOLS_MK)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth floorplan place ci-flow check-floorplan check-floorplan-selftest picture clean-layout
+.PHONY: FORCE all synth floorplan place cts ci-flow check-floorplan check-floorplan-selftest picture clean-layout
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build
@@ -13,7 +13,8 @@ FLOW_SDC ?= constraints/flow.sdc
 SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 OPENROAD ?= openroad
 THREADS ?= 4
-export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST
+CTS_ARGS ?=
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS
 
 all: place
 
@@ -26,7 +27,7 @@ $(LAYOUT_DIR):
 # while the content stays the same, so make looks no further than it.
 define stage
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR)"; } >$$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def &: $(LAYOUT_DIR)/$(1).sum
@@ -57,9 +58,16 @@ $(eval $(call stage,global_place,$(LAYOUT_DIR)/power_grid.odb $(LIBERTY_TCL) $(S
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LIBERTY_TCL) flow/scan_stitch.tcl))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/place.tcl))
 
+CORNERS_TCL := flow/corners.tcl $(SRAM_VIEWS)
+TIMING_TCL := $(SDC_FILES) flow/timing.tcl flow/report.tcl
+$(eval $(call stage,clock_tree,$(LAYOUT_DIR)/place.odb $(CORNERS_TCL) $(TIMING_TCL) flow/clock_tree.tcl))
+$(eval $(call stage,cts,$(LAYOUT_DIR)/clock_tree.odb $(CORNERS_TCL) $(TIMING_TCL) flow/cts.tcl))
+
 floorplan: $(LAYOUT_DIR)/power_grid.odb
 
 place: $(LAYOUT_DIR)/place.odb
+
+cts: $(LAYOUT_DIR)/cts.odb
 
 # checks
 CHECK = $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
