@@ -4,7 +4,7 @@ include $(TOOLS_MK)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth floorplan place cts ci-flow check-floorplan check-floorplan-selftest picture clean-layout
+.PHONY: FORCE all synth floorplan place cts grt ci-flow check-floorplan check-floorplan-selftest picture clean-layout
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build
@@ -62,12 +62,15 @@ CORNERS_TCL := flow/corners.tcl $(SRAM_VIEWS)
 TIMING_TCL := $(SDC_FILES) flow/timing.tcl flow/report.tcl
 $(eval $(call stage,clock_tree,$(LAYOUT_DIR)/place.odb $(CORNERS_TCL) $(TIMING_TCL) flow/clock_tree.tcl))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/clock_tree.odb $(CORNERS_TCL) $(TIMING_TCL) flow/cts.tcl))
+$(eval $(call stage,grt,$(LAYOUT_DIR)/cts.odb $(CORNERS_TCL) $(TIMING_TCL) flow/grt.tcl))
 
 floorplan: $(LAYOUT_DIR)/power_grid.odb
 
 place: $(LAYOUT_DIR)/place.odb
 
 cts: $(LAYOUT_DIR)/cts.odb
+
+grt: $(LAYOUT_DIR)/grt.odb
 
 # checks
 CHECK = $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
