@@ -4,7 +4,7 @@ include $(TOOLS_MK)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth floorplan place cts grt ci-flow check-floorplan check-floorplan-selftest picture clean-layout
+.PHONY: FORCE all synth floorplan place cts grt drt gds layout ci-flow check-floorplan check-floorplan-selftest picture clean-layout
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build
@@ -12,6 +12,7 @@ LAYOUT_DIR := $(BUILD)/layout
 FLOW_SDC ?= constraints/flow.sdc
 SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 THREADS ?= 4
 CTS_ARGS ?=
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS
@@ -30,9 +31,9 @@ $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
-$(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def &: $(LAYOUT_DIR)/$(1).sum
+$(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_DIR)/$(1).sum
 	$$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
-	@test -s $(LAYOUT_DIR)/$(1).odb && test -s $(LAYOUT_DIR)/$(1).def
+	@test -s $(LAYOUT_DIR)/$(or $(3),$(1)).odb && test -s $(LAYOUT_DIR)/$(or $(3),$(1)).def
 endef
 
 # SRAM timing views
@@ -63,6 +64,12 @@ TIMING_TCL := $(SDC_FILES) flow/timing.tcl flow/report.tcl
 $(eval $(call stage,clock_tree,$(LAYOUT_DIR)/place.odb $(CORNERS_TCL) $(TIMING_TCL) flow/clock_tree.tcl))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/clock_tree.odb $(CORNERS_TCL) $(TIMING_TCL) flow/cts.tcl))
 $(eval $(call stage,grt,$(LAYOUT_DIR)/cts.odb $(CORNERS_TCL) $(TIMING_TCL) flow/grt.tcl))
+$(eval $(call stage,drt,$(LAYOUT_DIR)/grt.odb $(CORNERS_TCL) $(TIMING_TCL) flow/drt.tcl,final))
+
+# GDS of the routed layout with the cells' and SRAMs' own layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LAYOUT_DIR)/gds.log
+	@test -s $@
 
 floorplan: $(LAYOUT_DIR)/power_grid.odb
 
@@ -71,6 +78,10 @@ place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 
 grt: $(LAYOUT_DIR)/grt.odb
+
+drt: $(LAYOUT_DIR)/final.odb
+
+gds layout: $(LAYOUT_DIR)/final.gds
 
 # checks
 CHECK = $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
@@ -97,10 +108,10 @@ check-floorplan-selftest: | $(LAYOUT_DIR)
 
 ci-flow: place check-floorplan check-floorplan-selftest
 
-# picture of the placed layout
-picture: $(LAYOUT_DIR)/place.png
+# picture of the routed layout
+picture: $(LAYOUT_DIR)/final.png
 
-$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	@test -s $@
 
