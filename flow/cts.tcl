@@ -14,7 +14,7 @@ repair_design
 
 # setup at the slow corner, hold at both
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 
 detailed_placement
 check_placement -verbose

@@ -33,7 +33,7 @@ report_summary "global route" ", overflow $overflow"
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 set overflow [route_overflow {global_route -end_incremental -allow_congestion -verbose}]
 
