@@ -1,0 +1,81 @@
+# late changes, each a copy of the frozen sources with the patches of eco/ applied in order
+# (make -f scripts/eco.mk eco2-synth, or included after tools/tools.mk)
+
+TOOLS_MK ?= tools/tools.mk
+ECO_BUILD ?= build
+ECO_SOURCES := rtl model tb constraints
+ECO_VARIANTS := base eco1 eco2
+ECO_RUNS ?= all
+
+eco_patches_base :=
+eco_patches_eco1 := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
+eco_patches_eco2 := $(eco_patches_eco1) eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/bench.patch eco/eco2/constraints.patch
+
+eco_design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+eco_sources := $(shell find $(ECO_SOURCES) -type f)
+
+# bench sources as the testbench build takes them, SRAM models from the PDK
+eco_sram_models := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
+  RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+eco_bench_runs := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '~')
+
+.PHONY: $(ECO_VARIANTS) $(addsuffix -synth,$(ECO_VARIANTS)) $(addsuffix -bench,$(ECO_VARIANTS))
+
+# A hunk that does not apply exactly, with no fuzz, fails the copy. Offsets are accepted.
+define eco_variant
+$(ECO_BUILD)/$(1)/applied: $(eco_sources) $(eco_patches_$(1)) scripts/eco.mk
+	rm -rf $(ECO_BUILD)/$(1)
+	mkdir -p $(ECO_BUILD)/$(1)
+	cp -r $(ECO_SOURCES) $(ECO_BUILD)/$(1)/
+	for patch in $(eco_patches_$(1)); do \
+	  echo "applying $$$$patch"; \
+	  patch -d $(ECO_BUILD)/$(1) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$$$patch || exit 1; \
+	done
+	touch $$@
+
+$(1): $(ECO_BUILD)/$(1)/applied
+
+# trial synthesis by the project's synthesis rule, pointed at the copy
+$(ECO_BUILD)/$(1)/synth/synth.v: $(ECO_BUILD)/$(1)/applied
+	$$(MAKE) -f $(TOOLS_MK) SYNTH_NETLIST=$$@ SYNTH_SDC=$(ECO_BUILD)/$(1)/constraints/func.sdc \
+	  RTL_FILES="$(addprefix $(ECO_BUILD)/$(1)/,$(eco_design_files))" $$@
+
+$(1)-synth: $(ECO_BUILD)/$(1)/synth/synth.v
+
+# testbench, all runs or those of ECO_RUNS (names as in +test=NAME)
+$(ECO_BUILD)/$(1)/bench/Vdalyan_dep_tb: $(ECO_BUILD)/$(1)/applied
+	cd $(ECO_BUILD)/$(1) && verilator --binary --timing -Wno-fatal -j 4 +define+FUNCTIONAL -Itb \
+	  rtl/dep_pkg.sv model/*.sv $(filter-out rtl/dep_pkg.sv,$(eco_design_files)) tb/models/*.sv $(eco_sram_models) tb/*.sv \
+	  --top-module dalyan_dep_tb --Mdir bench > bench.log 2>&1 || { grep %Error bench.log | head -20; exit 1; }
+
+$(1)-bench: $(ECO_BUILD)/$(1)/bench/Vdalyan_dep_tb
+	@cd $(ECO_BUILD)/$(1) && failed=0; \
+	for run in $(eco_bench_runs); do \
+	  args=$$$$(echo $$$$run | tr '~' ' '); \
+	  name=$$$$(echo $$$$args | sed 's/+test=\([a-z_]*\).*/\1/'); \
+	  if [ "$(ECO_RUNS)" != all ] && ! echo " $(ECO_RUNS) " | grep -q " $$$$name "; then continue; fi; \
+	  start=$$$$(date +%s); \
+	  verdict=FAIL; \
+	  if bench/Vdalyan_dep_tb $$$$args > run_$$$$name.log 2>&1 && grep -q '^BENCH PASS' run_$$$$name.log; then verdict=pass; fi; \
+	  [ $$$$verdict = pass ] || failed=1; \
+	  echo "$(1) $$$$name $$$$verdict $$$$(( $$$$(date +%s) - start )) s"; \
+	done; exit $$$$failed
+endef
+
+$(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_variant,$(variant))))
+
+# cells and registers by module, each change against the netlist it applies to
+eco_liberty := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,64x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+$(ECO_BUILD)/eco1/cells.txt: $(ECO_BUILD)/base/synth/synth.v $(ECO_BUILD)/eco1/synth/synth.v scripts/eco_cells.py
+	python3 scripts/eco_cells.py $(filter %.v,$^) $(eco_liberty) > $@.new
+	mv $@.new $@
+
+$(ECO_BUILD)/eco2/cells.txt: $(ECO_BUILD)/eco1/synth/synth.v $(ECO_BUILD)/eco2/synth/synth.v scripts/eco_cells.py
+	python3 scripts/eco_cells.py $(filter %.v,$^) $(eco_liberty) > $@.new
+	mv $@.new $@
+
+.PHONY: eco-cells
+eco-cells: $(ECO_BUILD)/eco1/cells.txt $(ECO_BUILD)/eco2/cells.txt
+	cat $^
