@@ -20,17 +20,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dalyan_dep_tb",
-    "files": ["model/*.sv", "tb/models/*.sv", "tb/*.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/*.sv",
+      "tb/models/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "plusargs": [
       "+test=workload",
@@ -41,7 +63,7 @@
       "+test=settings",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=peeling",
       "+test=counters",
       "+test=random +seed=1"
@@ -49,9 +71,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/dep_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hardware configuration of a 3D color graphics display processor"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware configuration of a 3D color graphics display processor"
+    ]
+  }
 }

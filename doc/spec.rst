@@ -100,16 +100,18 @@ received pixel are not swept. Every frame gives exactly one word with
 
 Each frame has a frame bit, which alternates from frame to frame and selects the
 settings bank of the frame. At most two frames are in flight between their
-first beat and their last return word. The first beat of a frame is accepted
-only when the frame two before it has left the relink and when the settings of
-the frame have been loaded into its bank.
+start and their last return word. The input stage takes the first beat of a
+frame, and at most one beat after it, into its buffer, since a registered
+``hist_ready`` cannot see ``hist_sof`` in time. The frame then starts, and its
+beats go on to the lanes, only when the frame two before it has left the relink
+and when the settings of the frame have been loaded into its bank.
 
 Settings at a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the first beat of a frame is presented, the core asks the register bank
+When the first beat of a frame has been taken, the core asks the register bank
 for a set of settings and loads it into the bank of the frame's frame bit. The
-first beat is accepted once the bank is loaded. A frame uses the values that
+frame starts once the bank is loaded. A frame uses the values that
 the settings registers hold when the register bank serves that request, and
 keeps them for all its pixels and both relink sweeps, however the registers are
 written later. After a reset of the core alone, the next frame again asks for
@@ -442,9 +444,8 @@ crosses between the clocks.
 A reset of one domain alone leaves the other working. While ``rst_n`` is low,
 ``hist_ready`` and ``ret_valid`` are low, AHB-Lite transfers complete normally,
 and a snapshot request waits until the core leaves reset. While ``hresetn`` is
-low, the core goes on with the frames it has accepted, and the first beat of a
-new frame waits until the register bank serves its settings request after the
-reset. Each reset must stay asserted for at least 8 ``clk`` cycles and also
+low, the core goes on with the frames it has started, and a new frame waits
+until the register bank serves its settings request after the reset. Each reset must stay asserted for at least 8 ``clk`` cycles and also
 for at least 4 ``hclk`` cycles, whichever is longer (80 ns in func mode), so
 that both handshakes return to idle.
 
