@@ -116,6 +116,7 @@ module dep_relink
   logic        first_ready;
   logic        first_move;
   logic        second_ready;
+  logic        second_preferred;
   logic        pick_first;
   logic        pick_second;
   logic        first_ready_held;
@@ -155,6 +156,7 @@ module dep_relink
   logic [4:0]        load_buffer_done;
   logic [4:0]        load_buffer_write;
   logic              load_buffer_full;
+  logic              window_tail;
   logic              bubble_ready;
 
   // window
@@ -364,8 +366,10 @@ module dep_relink
     end
   end
 
-  assign pick_first = !sweep_busy && !step_settle && first_ready_held
-                      && (!step_phase || !second_ready_held);
+  // Sweep 2 of the older frame goes ahead of every sweep 1 of the newer one. A sweep 1 may
+  // wait for input that has not arrived, and it must not hold back a frame that is complete.
+  assign second_preferred = second_ready_held && (step_phase || first_in_newer);
+  assign pick_first = !sweep_busy && !step_settle && first_ready_held && !second_preferred;
   assign pick_second = !sweep_busy && !step_settle && second_ready_held && !pick_first;
   assign first_move = first_gone_held && !first_in_newer && !step_settle && !retire;
 
@@ -607,7 +611,12 @@ module dep_relink
   end
 
   assign load_buffer_full = load_buffer_tag.live && (load_buffer_done == 5'h1f) && !column_active;
-  assign bubble_ready = !load_buffer_tag.live && !sweep_busy && (column_tag[3].live || column_tag[4].live);
+
+  // The last two centers of a sweep need no further column, so empty columns push them
+  // through while the next sweep's first load waits. Otherwise the end of one frame would
+  // wait for the input of the next.
+  assign window_tail = column_tag[4].live ? (column_tag[4].column == 5'd31) : column_tag[3].live;
+  assign bubble_ready = !load_buffer_full && window_tail;
   assign shift = (!center_pending || issue_last) && (load_buffer_full || bubble_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -627,7 +636,7 @@ module dep_relink
         load_buffer_done <= '0;
       end else begin
         load_buffer_done <= load_buffer_done | load_buffer_write;
-        if (shift) begin
+        if (shift && load_buffer_full) begin
           load_buffer_tag.live <= 1'b0;
         end
       end
