@@ -46,11 +46,13 @@ module dep_store
   logic [LANES-1:0]       lane_admitted;
   logic [LANES-1:0]       lane_grant;
   logic [LANE_BITS-1:0]   lane_winner;
+  dep_tag_t               winner_tag;
   logic                   lane_any;
   logic [LANE_BITS-1:0]   round_robin;
   logic                   pick_valid;
   logic [LANE_BITS-1:0]   pick_lane;
   dep_tag_t               pick_tag;
+  dep_candidate_t         pick_candidate [4];
 
   logic                   writeback_pending;
   logic [2:0]             writeback_pending_slot;
@@ -152,18 +154,40 @@ module dep_store
   assign grant_load = load_valid;
   assign grant_writeback = !load_valid && writeback_pending;
 
+  // first admitted lane from the pointer on, else the lowest admitted lane
   always_comb begin
     lane_winner = '0;
     lane_any = 1'b0;
-    for (int offset = LANES - 1; offset >= 0; offset--) begin
-      int candidate_lane;
-      candidate_lane = int'(round_robin) + offset;
-      if (candidate_lane >= LANES) begin
-        candidate_lane = candidate_lane - LANES;
-      end
-      if (lane_admitted[candidate_lane]) begin
-        lane_winner = LANE_BITS'(candidate_lane);
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_admitted[l]) begin
+        lane_winner = LANE_BITS'(l);
         lane_any = 1'b1;
+      end
+    end
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_admitted[l] && (l >= int'(round_robin))) begin
+        lane_winner = LANE_BITS'(l);
+      end
+    end
+  end
+
+  // lane index muxes with constant indices, so no read falls past the last lane
+  always_comb begin
+    winner_tag = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_winner == LANE_BITS'(l)) begin
+        winner_tag = receive_tag[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pick_candidate[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (pick_lane == LANE_BITS'(l)) begin
+          pick_candidate[b] = receive_candidate[l][b];
+        end
       end
     end
   end
@@ -189,7 +213,7 @@ module dep_store
       if (!pick_valid && lane_any) begin
         pick_valid <= 1'b1;
         pick_lane <= lane_winner;
-        pick_tag <= receive_tag[lane_winner];
+        pick_tag <= winner_tag;
         if (int'(lane_winner) == LANES - 1) begin
           round_robin <= '0;
         end else begin
@@ -220,8 +244,8 @@ module dep_store
 
   // memory commands, one register set beside each macro
   always_comb begin
-    write_data_next[0] = {receive_candidate[pick_lane][1], receive_candidate[pick_lane][0]};
-    write_data_next[1] = {receive_candidate[pick_lane][3], receive_candidate[pick_lane][2]};
+    write_data_next[0] = {pick_candidate[1], pick_candidate[0]};
+    write_data_next[1] = {pick_candidate[3], pick_candidate[2]};
     if (grant_writeback) begin
       write_data_next[0] = '0;
       write_data_next[1] = '0;
