@@ -37,17 +37,17 @@ $(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_
 endef
 
 # SRAM timing views
-# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
-# the pF. The router reads that as no load at all and put a buffer before every capture flop,
-# so the flow reads copies with the 64 fF that the value means, as sign-off does.
+# The flow platform's copies of the SRAM Liberty give A_DOUT a max_capacitance of "6.4e-14" in a
+# library whose unit is the pF, which the placer took as no load at all. The kit's own views give
+# the 64 fF that sign-off reads, so the flow takes those.
+SRAM_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_VIEWS := $(foreach size,64x64 256x64,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
   $(LAYOUT_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 
-$(LAYOUT_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+$(LAYOUT_DIR)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< >$@.new
-	grep -q 'max_capacitance : 0.064' $@.new
-	mv $@.new $@
+	grep -q 'max_capacitance  *: *0.064' $<
+	cp $< $@
 
 LIBERTY_TCL := flow/liberty.tcl $(SRAM_VIEWS)
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(LIBERTY_TCL) flow/floorplan.tcl))

@@ -37,6 +37,11 @@ set_input_delay {*}$bank -max 10.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb
 set_input_delay {*}$bank -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*] scan_in[7]}]
 set_input_delay {*}$bank -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$bank -min 0.0 -add_delay [get_ports scan_en]
+
+# scan_en is budgeted once on each clock, and each budget is meant for the
+# registers of its own clock alone
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$bank -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[7]}]
 set_output_delay {*}$bank -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[7]}]
 

@@ -7,8 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/dalyan_dep/synth.v"
-def = "build/dalyan_dep/final.def"
-gds = "build/dalyan_dep/final.gds"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[mode]]
 name = "func"
