@@ -26,3 +26,6 @@ sim:
 
 # the including Makefile chooses the default goal
 .DEFAULT_GOAL :=
+
+# clock tree: bound the skew, or the tree builder spends about 0.9 ns of it on timing
+CTS_ARGS = -max_skew 0.15
