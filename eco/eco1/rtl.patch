@@ -72,7 +72,7 @@
        ADDRESS_PIXELS: read_data = pixels;
 --- a/rtl/dep_relink.sv
 +++ b/rtl/dep_relink.sv
-@@ -193,6 +193,7 @@
+@@ -195,6 +195,7 @@
    logic [7:0]        operand_amplitude [16];
    logic [7:0]        operand_low;
    logic [7:0]        operand_high;
@@ -80,7 +80,7 @@
  
    // compare stage registers
    logic              compare_clk;
-@@ -808,6 +809,7 @@
+@@ -817,6 +818,7 @@
        end
        operand_low <= '0;
        operand_high <= '0;
@@ -88,7 +88,7 @@
      end else begin
        operand_group <= group;
        for (int j = 0; j < 16; j++) begin
-@@ -818,15 +820,17 @@
+@@ -827,15 +829,17 @@
        end
        operand_low <= depth_low;
        operand_high <= depth_high;

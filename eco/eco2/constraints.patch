@@ -1,6 +1,6 @@
 --- a/constraints/capture.sdc
 +++ b/constraints/capture.sdc
-@@ -71,5 +71,5 @@
+@@ -76,5 +76,5 @@
  set_false_path -hold -from [get_cells u_cdc_status.acknowledge*] -to [get_cells u_cdc_status.u_acknowledge_sync.stage1*]
  
  # counters and status held behind the snapshot acknowledge
