@@ -117,3 +117,17 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+include scripts/checks.mk
+
+# the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
+# project's own checks; each runs even when an earlier one fails, and the target fails at the end
+SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-layout-figures
+.PHONY: signoff
+signoff: layout picture
+	@status=0; \
+	signoff run signoff/dalyan_dep.toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

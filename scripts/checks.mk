@@ -46,3 +46,11 @@ check-reset-x-selftest:
 	else \
 	  tail -20 $(RESET_X_DIR)/selftest.log; echo "MISS the RTL without the output stage's reset did not fail on ret_last"; exit 1; \
 	fi
+
+# figures of the final layout that sign-off does not judge: placed cells against the plan,
+# utilization without the keep-out, insertion delay and skew, and the SRAM clock branches
+FIGURES_STAGE ?= final
+.PHONY: check-layout-figures
+check-layout-figures: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
+	FIGURES_DB=$< FIGURES_SPEF=$(LAYOUT_DIR)/$(FIGURES_STAGE).spef FIGURES_CLOCKS=$(LAYOUT_DIR)/figures_clock.rpt \
+	  $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl 2>&1 | tee $(LAYOUT_DIR)/figures.log
