@@ -38,10 +38,11 @@ set_input_delay {*}$bank -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_
 set_input_delay {*}$bank -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$bank -min 0.0 -add_delay [get_ports scan_en]
 
-# scan_en is budgeted once on each clock, and each budget is meant for the
-# registers of its own clock alone
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is budgeted once on each clock, and the tester holds it steady across
+# the edges of both clocks. The hold check of each budget is meant for the
+# registers of its own clock alone; setup stays timed against both
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$bank -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[7]}]
 set_output_delay {*}$bank -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[7]}]
 

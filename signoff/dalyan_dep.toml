@@ -65,3 +65,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan step swaps in scan flops and stitches eight chains after the first global placement; until then scan_in is unread and scan_out is tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register bank answers every AHB-Lite transfer with zero wait states and OKAY, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HSIZE[2] selects transfers wider than the 32-bit bus; HTRANS[0] tells SEQ from NONSEQ, which a zero-wait slave treats alike; no register has bits 31 to 29"
