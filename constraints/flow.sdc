@@ -5,8 +5,10 @@ source [file join [file dirname [info script]] func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# scan_en is budgeted once on each clock, and the tester holds it steady across
-# the edges of both clocks. The hold check of each budget is meant for the
-# registers of its own clock alone; setup stays timed against both
-set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is budgeted once on each clock, and each budget is meant for the
+# registers of its own clock alone. In this functional-clock view a setup check
+# from one clock to the other would compare edges of 20 ns and 7.14 ns that the
+# tester never uses, so both checks are cut here; the capture mode of sign-off
+# times them at its own 40 ns clocks
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
