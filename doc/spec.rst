@@ -489,6 +489,78 @@ cell count nearest the planned size), so with the second late change's fifth
 pass the lanes bind at about 55 cycles a pixel, within the requirements' bound
 of 56 cycles for three lanes.
 
+Floorplan
+---------
+
+The block is a rectangle of 1.3:1, east-west, sized from the synthesized
+netlist. The core area is the standard-cell area plus the SRAM area over the
+starting utilization of 46%, plus the 250 x 250 um keep-out::
+
+   core area = (940,746 + 489,296) / 0.46 + 250 x 250 = 3,171,289 um2
+   width     = sqrt(1.3 x core area), rounded up to whole sites  = 2,030.88 um
+   height    = sqrt(core area / 1.3), rounded up to whole rows   = 1,564.92 um
+
+The figures are those of the synthesis of the base revision with three lanes.
+The die adds 10.08 um east and west and 11.34 um north and south, 2,051.04 x
+1,587.60 um. The utilization is measured with the keep-out left out of the
+core, 45.9% at the floorplan.
+
+Each SRAM is 784.48 um wide, has its pins on one long edge and blocks Metal1 to
+Metal4, so the SRAMs stand in two columns flush with the west and east core
+edges and every north-south connection runs in the center channel (about 460
+um) or in the logic bands between facing SRAMs.
+
+.. list-table:: SRAM columns, north to south
+   :header-rows: 1
+
+   * - Column
+     - Band
+     - SRAMs
+   * - West
+     - lane 0, then lane 1 with the register bank at its west end
+     - lane SRAM A (R0, pins south), the lane's logic, lane SRAM B (MX, pins
+       north)
+   * - East
+     - the store and relink band, then lane 2 just above the keep-out
+     - store SRAM 0 (R0), the relink, store SRAM 1 (MX); lane 2 as in the west
+
+Band heights are sized from the synthesized area of each unit at scan-flop size
+for at most 60% cell density. The west bands need 1,003 um and have 1,288 um;
+the relink and lane 2 need 1,103 um and have 909 um, so about 91,000 um2 of
+their cells spill into the center channel, which stays at 28% density at the
+floorplan. The input stage and dispatcher sit in the channel under the
+histogram pins, with the link merge and the store arbiter beside the relink
+band. Each SRAM's read capture flops are fixed in the two rows in front of its
+pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North, over the center channel
+     - ``clk``, ``rst_n`` and the ``hist_`` ports
+   * - East, within the relink band
+     - the ``ret_`` ports
+   * - West, at lane 1's band
+     - ``hclk``, ``hresetn`` and the ``ahb_`` ports
+   * - South, below the center channel
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The keep-out lies in the south-east corner. Every layer from Metal1 to
+TopMetal1 is blocked over it, rails, straps and routes end at its edge, and no
+cell is placed within 20 um of it. Signals are routed on Metal1 to Metal5. The
+power grid is Metal1 rails, Metal5 east-west straps across the core and over
+the SRAMs, where they meet the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins, and TopMetal1 north-south straps, which are the block's supply
+pins. ``VDDARRAY!`` joins ``VDD``. TopMetal2 is left to the chip.
+
+The clock trees keep leaves of at most eight sinks, as the cells' fanout limit
+requires. The SRAM clock pins hang on branches that arrive 0.4 to 0.8 ns before
+the registers' mean at the slow corner, which adds to the 1.3 ns left for an
+SRAM read after its 5.2 ns clock-to-output and gives the write data and
+address their hold margin.
+
 Unit interfaces
 ---------------
 
