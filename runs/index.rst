@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r001 first synthesis
+     - 063b1c2
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 1,015,412 (three lanes)
+   * - r002 first placement
+     - 0ef868c
+     - placement
+     - +0.245
+     - 0
+     - -0.657 (before the tree)
+     -
+     -
+     - 1,121,027
+   * - r003 first whole sign-off
+     - 0ef868c
+     - sign-off
+     - +0.745
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,195,964
+
+Setup and hold are the sign-off command's figures where the stage reached
+sign-off, else the flow's own, at the slow corner for setup and the worst
+corner for hold.
