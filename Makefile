@@ -119,6 +119,7 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include scripts/checks.mk
+include scripts/eco.mk
 
 # the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
 # project's own checks; each runs even when an earlier one fails, and the target fails at the end
