@@ -40,6 +40,24 @@ Runs
      - 0
      - 0
      - 1,195,964
+   * - r004 recorded sign-off
+     - 0ef868c
+     - sign-off
+     - +0.745
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,195,964
+   * - r005 late-change trials
+     - acdcf29
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     -
 
 Setup and hold are the sign-off command's figures where the stage reached
 sign-off, else the flow's own, at the slow corner for setup and the worst
