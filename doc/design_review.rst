@@ -109,8 +109,9 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
        and the fill tags would overwrite the read pair's.
      - minor
      - State for four pixels, the read pair and the fill pair.
-     - RTL assertion on every link beat's tag; every return word's row and
-       column compared with the model in all runs
+     - RTL assertions that a store slot holds only the row that its frame's
+       base and row give, and that no pixel is written twice; every return
+       word's row and column compared with the model in all runs
    * - R11
      - The planned ceiling of 66,000 synthesized cells lets a netlist three
        times the 33,000 placed cells pass the size check.
