@@ -17,8 +17,11 @@ minutes on ten cores. Every check passed::
 
 The verdict line still read FAIL, because the open row for the record no
 longer had anything to fail under. The row was dropped with the recorded
-figures (``runs/signoff.csv``), and a run without ``--record`` confirms the
-verdict.
+figures (``runs/signoff.csv``). A whole run without ``--record`` on the same
+layout (commit 76711fe, 36 minutes) then ended::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS dalyan_dep-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table:: Before and after the fixes of r003
    :header-rows: 1
