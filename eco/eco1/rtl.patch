@@ -104,7 +104,7 @@
                     && (operand_depth[j] >= operand_low)
 -                   && (operand_depth[j] <= operand_high);
 +                   && (operand_depth[j] <= operand_high)
-+                   && (operand_amplitude[j][7:4] >= operand_floor);
++                   && (operand_amplitude[j] >= {4'd0, operand_floor});
        term[j] = counted[j] ? operand_amplitude[j] : 8'd0;
      end
    end
