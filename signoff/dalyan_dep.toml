@@ -1,26 +1,8 @@
-include = "signoff/dalyan_dep.limits.toml"
+include = ["signoff/dalyan_dep.limits.toml", "signoff/$variant.toml"]
 name = "dalyan_dep-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/dalyan_dep/synth.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
