@@ -24,7 +24,7 @@ eco_bench_runs := $(shell python3 -c 'import json; print("\n".join(json.load(ope
 # A hunk that does not apply exactly, with no fuzz, fails the copy. Offsets are accepted.
 define eco_variant
 $(ECO_BUILD)/$(1)/applied: $(eco_sources) $(eco_patches_$(1)) scripts/eco.mk
-	rm -rf $(ECO_BUILD)/$(1)
+	rm -rf $(addprefix $(ECO_BUILD)/$(1)/,$(ECO_SOURCES))
 	mkdir -p $(ECO_BUILD)/$(1)
 	cp -r $(ECO_SOURCES) $(ECO_BUILD)/$(1)/
 	for patch in $(eco_patches_$(1)); do \
@@ -79,3 +79,53 @@ $(ECO_BUILD)/eco2/cells.txt: $(ECO_BUILD)/eco1/synth/synth.v $(ECO_BUILD)/eco2/s
 .PHONY: eco-cells
 eco-cells: $(ECO_BUILD)/eco1/cells.txt $(ECO_BUILD)/eco2/cells.txt
 	cat $^
+
+# design description of a change, pointing at its copy
+$(ECO_BUILD)/%/design.json: $(ECO_BUILD)/%/applied design.json scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO_BUILD)/$* > $@.new
+	mv $@.new $@
+
+# layout of a change: a patch of the routed database of the revision it applies to, from the
+# synthesis of its RTL, placed and routed on that database alone
+ECO_THREADS ?= 8
+eco_start_eco1 := build/layout
+eco_start_eco2 := $(ECO_BUILD)/eco1/layout
+eco_stdcell := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+eco_sram_views := $(wildcard build/layout/lib/*.lib)
+
+define eco_layout
+$(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py
+	mkdir -p $$(@D)
+	python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
+	  --new $(ECO_BUILD)/$(1)/synth/synth.v --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --tcl $$@.new --summary $$(@D)/patch.json \
+	  > $$(@D)/patch.log
+	mv $$@.new $$@
+
+$(ECO_BUILD)/$(1)/layout/eco.sum: $(ECO_BUILD)/$(1)/layout/patch.tcl $(eco_start_$(1))/final.odb $(eco_start_$(1))/final.spef \
+  flow/eco.tcl flow/corners.tcl flow/timing.tcl flow/report.tcl $(ECO_BUILD)/$(1)/constraints/flow.sdc FORCE
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $(ECO_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) layout: inputs changed"; fi
+
+$(ECO_BUILD)/$(1)/layout/final.odb $(ECO_BUILD)/$(1)/layout/final.def &: $(ECO_BUILD)/$(1)/layout/eco.sum
+	mkdir -p $(ECO_BUILD)/$(1)/layout/lib
+	cp $(eco_start_$(1))/lib/*.lib $(ECO_BUILD)/$(1)/layout/lib/
+	cp $(eco_start_$(1))/outline.tcl $(eco_start_$(1))/regions.tcl $(ECO_BUILD)/$(1)/layout/
+	LAYOUT_DIR=$(ECO_BUILD)/$(1)/layout FLOW_SDC=$(ECO_BUILD)/$(1)/constraints/flow.sdc \
+	  ECO_START_DB=$(eco_start_$(1))/final.odb ECO_PATCH=$(ECO_BUILD)/$(1)/layout/patch.tcl \
+	  $$(PNR) -exit -no_splash -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/$(1)/layout/eco.log
+	@test -s $(ECO_BUILD)/$(1)/layout/final.odb && test -s $(ECO_BUILD)/$(1)/layout/final.def
+
+$(ECO_BUILD)/$(1)/layout/final.gds: $(ECO_BUILD)/$(1)/layout/final.def flow/gds.py
+	LAYOUT_DIR=$(ECO_BUILD)/$(1)/layout $$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO_BUILD)/$(1)/layout/gds.log
+	@test -s $$@
+
+$(ECO_BUILD)/$(1)/layout/final.png: $(ECO_BUILD)/$(1)/layout/final.def flow/picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/$(1)/layout/picture.log 2>&1
+	@test -s $$@
+
+$(1)-layout: $(ECO_BUILD)/$(1)/layout/final.gds $(ECO_BUILD)/$(1)/design.json
+endef
+
+$(foreach variant,eco1 eco2,$(eval $(call eco_layout,$(variant))))
+.PHONY: eco1-layout eco2-layout FORCE

@@ -1,0 +1,22 @@
+#!/usr/bin/env python3
+"""Writes design.json for a late change, with sources, bench and constraints taken from its copy."""
+
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+copy = sys.argv[2].rstrip("/")
+
+
+def moved(path):
+    return f"{copy}/{path}" if path.split("/")[0] in ("rtl", "model", "tb", "constraints") else path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+json.dump(design, sys.stdout, indent=2)
+print()
