@@ -118,6 +118,16 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
+# cells, registers and area of each unit, and the cells that each layout stage adds
+# (reads the synthesized netlist and the stage DEFs as built, and builds nothing)
+UNIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,64x64 256x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+LAYOUT_STAGES := floorplan scan_swap global_place scan_stitch place clock_tree cts grt final
+.PHONY: unit-sizes
+unit-sizes:
+	python3 scripts/unit_sizes.py $(SYNTH_NETLIST) $(UNIT_LIBERTY) \
+	  --stages $(foreach stage,$(LAYOUT_STAGES),$(stage)=$(LAYOUT_DIR)/$(stage).def)
+
 include scripts/checks.mk
 include scripts/eco.mk
 

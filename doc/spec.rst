@@ -489,6 +489,136 @@ cell count nearest the planned size), so with the second late change's fifth
 pass the lanes bind at about 55 cycles a pixel, within the requirements' bound
 of 56 cycles for three lanes.
 
+Size
+----
+
+The routed base revision holds 65,334 placed cells besides its eight SRAMs
+and the fill and decap cells. The requirements estimated about 33,000. The
+count follows from the function with ``LANES`` at 3, the value nearest the
+estimate, and the design is neither padded nor cut to reach a number, so the
+measured count is taken as the planned size.
+
+The planned size is 65,334 placed cells, within 5%.
+
+The tolerance holds the two late changes, which may add 550 cells together,
+and leaves about 2,700 cells for the buffers that a later placement and repair
+may add or remove.
+
+.. list-table:: Synthesized units
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - SRAMs
+   * - Lane 0
+     - 12,655
+     - 1,466
+     - 177,733
+     - 2
+   * - Lane 1
+     - 12,666
+     - 1,466
+     - 177,832
+     - 2
+   * - Lane 2
+     - 12,783
+     - 1,466
+     - 178,896
+     - 2
+   * - Relink
+     - 10,567
+     - 3,730
+     - 245,572
+     -
+   * - Candidate store
+     - 3,004
+     - 1,203
+     - 74,865
+     - 2
+   * - Input stage and dispatcher
+     - 1,054
+     - 457
+     - 27,599
+     -
+   * - Register bank and crossings
+     - 1,627
+     - 764
+     - 45,707
+     -
+   * - Output stage
+     - 693
+     - 133
+     - 11,727
+     -
+   * - Core reset synchronizer and top level
+     - 48
+     - 2
+     - 521
+     -
+   * - Total
+     - 55,097
+     - 10,687
+     - 940,452
+     - 8
+
+The figures are those of the synthesis of the RTL of commit 643ec72 and of
+the routed layout of run r004, printed by ``make unit-sizes``. Cells leave out
+the SRAMs and count the 72 clock gates, and areas are those of the kit's
+slow-corner Liberty. A register belongs to the unit in its instance name. A
+logic cell belongs to the unit of the first register that it feeds.
+
+A lane is large because of its arithmetic. The kit has no full-adder or
+half-adder cell, so every adder, subtractor and compare bit is built from
+XOR, XNOR and AND-OR-invert gates, and lane 0 holds 1,330 XOR and XNOR cells.
+Of its 11,179 logic cells, 2,631 feed the registers of the residual stage's
+subtraction (four return slots taken from eight bins a cycle) and 4,307 feed the two
+halves of the 8-tap filter, which gives eight outputs a cycle. The relink is
+large because of its window. The 5 x 5 window of four 18-bit candidates is
+1,800 registers, and the load column adds 360, together 106,000 um2 at
+synthesis. The select multiplexers in front of the 256 compare operand
+registers take another 1,424 logic cells.
+
+.. list-table:: Cells added by layout
+   :header-rows: 1
+
+   * - Stage
+     - Added
+     - Removed
+     - Placed cells after it
+   * - Synthesis
+     -
+     -
+     - 55,097
+   * - Timing-driven global placement, rebuffering
+     - 5,767 buffers, 3,009 inverters
+     - 2,879 buffers and inverters
+     - 60,994
+   * - Placement, port buffers and design repair
+     - 230 port buffers, 1,512 tie cells, 947 buffers
+     - 339
+     - 63,344
+   * - Clock tree
+     - 1,841 clock buffers, 28 buffers
+     -
+     - 65,213
+   * - Repair after the clock tree
+     - 366 buffers, 492 inverters, 231 hold cells
+     - 1,506
+     - 64,796
+   * - Repair after global routing
+     - 350 buffers, 188 hold cells
+     -
+     - 65,334
+
+Placement gives every SRAM input that is held constant a tie cell of its
+own. These are the bit masks of the lane SRAMs, the test port and the delay
+select of every SRAM, 1,512 pins in all. The scan step replaces each of the 10,687 registers by a scan
+flop with the multiplexer inside the cell, so it adds no cell but raises the
+cell area by 155,313 um2. The layout's cell area is 1,196,700 um2 by the same
+Liberty.
+
 Floorplan
 ---------
 
