@@ -133,7 +133,8 @@ include scripts/eco.mk
 
 # the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
 # project's own checks; each runs even when an earlier one fails, and the target fails at the end
-SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-layout-figures
+SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-layout-figures \
+  check-layout-figures-selftest
 .PHONY: signoff
 signoff: layout picture
 	@status=0; \

@@ -47,10 +47,30 @@ check-reset-x-selftest:
 	  tail -20 $(RESET_X_DIR)/selftest.log; echo "MISS the RTL without the output stage's reset did not fail on ret_last"; exit 1; \
 	fi
 
-# figures of the final layout that sign-off does not judge: placed cells against the plan,
-# utilization without the keep-out, insertion delay and skew, and the SRAM clock branches
+# figures of the final layout that sign-off does not judge: placed cells against the planned
+# size, utilization without the keep-out, insertion delay and skew, and the SRAM clock branches
 FIGURES_STAGE ?= final
-.PHONY: check-layout-figures
+FIGURES = FIGURES_DB=$(LAYOUT_DIR)/$(FIGURES_STAGE).odb FIGURES_SPEF=$(LAYOUT_DIR)/$(FIGURES_STAGE).spef \
+  $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl
+.PHONY: check-layout-figures check-layout-figures-selftest
 check-layout-figures: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
-	FIGURES_DB=$< FIGURES_SPEF=$(LAYOUT_DIR)/$(FIGURES_STAGE).spef FIGURES_CLOCKS=$(LAYOUT_DIR)/figures_clock.rpt \
-	  $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl 2>&1 | tee $(LAYOUT_DIR)/figures.log
+	FIGURES_CLOCKS=$(LAYOUT_DIR)/figures_clock.rpt $(FIGURES) 2>&1 | tee $(LAYOUT_DIR)/figures.log
+
+# copies of the specification, each with one target changed, must fail on that target
+FIGURES_CASES = "planned 60,000|placed cells 65334 are" \
+  "drop-planned|states no single planned size"
+check-layout-figures-selftest: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
+	@status=0; \
+	for case in $(FIGURES_CASES); do \
+	  change=$${case%%|*}; expect=$${case#*|}; \
+	  python3 scripts/spec_variant.py doc/spec.rst $(LAYOUT_DIR)/selftest_spec.rst $$change || exit 1; \
+	  if FIGURES_SPEC=$(LAYOUT_DIR)/selftest_spec.rst FIGURES_CLOCKS=$(LAYOUT_DIR)/selftest_clock.rpt \
+	    $(FIGURES) >$(LAYOUT_DIR)/figures_selftest.log 2>&1; then \
+	    echo "MISS the specification with $$change passed the layout figures check"; status=1; \
+	  elif grep -q "^FAIL .*$$expect" $(LAYOUT_DIR)/figures_selftest.log; then \
+	    grep "^FAIL" $(LAYOUT_DIR)/figures_selftest.log; echo "ok   the specification with $$change fails"; \
+	  else \
+	    tail -5 $(LAYOUT_DIR)/figures_selftest.log; echo "MISS the specification with $$change did not fail on: $$expect"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

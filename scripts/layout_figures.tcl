@@ -41,10 +41,27 @@ figure cell_area_um2 [format %.0f $cell_area]
 figure macro_area_um2 [format %.0f $macro_area]
 figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $usable}]]
 
-# the requirements plan about 33,000 placed cells; more than 15% over is a miss
-set planned_cells 33000
-if {$cells > 1.15 * $planned_cells} {
-  miss [format "placed cells %d are %.0f%% over the planned %d" $cells [expr {100.0 * $cells / $planned_cells - 100}] $planned_cells]
+# planned size and its tolerance, as the specification states them
+set spec_file [expr {[info exists ::env(FIGURES_SPEC)] ? $::env(FIGURES_SPEC) : "doc/spec.rst"}]
+if {[catch {open $spec_file} spec]} {
+  miss "cannot read the specification $spec_file"
+  set spec_text ""
+} else {
+  set spec_text [regsub -all {\s+} [read $spec] " "]
+  close $spec
+}
+set statements [regexp -all -inline {The planned size is ([\d,]+) placed cells, within ([\d.]+)%\.} $spec_text]
+if {[llength $statements] != 3} {
+  miss "$spec_file states no single planned size ([expr {[llength $statements] / 3}] statements)"
+} else {
+  set planned_cells [string map {, ""} [lindex $statements 1]]
+  set tolerance [lindex $statements 2]
+  set deviation [expr {100.0 * ($cells - $planned_cells) / $planned_cells}]
+  figure planned_cells $planned_cells
+  figure placed_cells_deviation_pct [format %+.2f $deviation]
+  if {abs($deviation) > $tolerance} {
+    miss [format "placed cells %d are %+.1f%% off the planned %d, outside %s%%" $cells $deviation $planned_cells $tolerance]
+  }
 }
 
 # insertion delay and skew of each clock at the registers, and the SRAM clock branches, on extracted wires

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Copy of the specification with one stated target changed, for the layout figures self-test.
+
+usage: spec_variant.py SPEC OUT planned CELLS
+       spec_variant.py SPEC OUT drop-planned
+       spec_variant.py SPEC OUT skew CLOCK NS
+       spec_variant.py SPEC OUT window CLOCK LOW HIGH
+"""
+
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"spec_variant: {message}")
+
+
+def clock_row(text, clock):
+    # the rows of the clock tree table start with "   * - ``clock``"
+    match = re.search(r"^   \* - ``" + re.escape(clock) + r"``\n((?:     - .*\n)+)", text, re.M)
+    if not match:
+        fail(f"no row for {clock} in the clock tree targets")
+    return match.start(1), match.end(1)
+
+
+def main():
+    args = sys.argv[1:]
+    if len(args) < 3:
+        fail(__doc__.strip().splitlines()[2])
+    source, target, change = args[0], args[1], args[2]
+    text = open(source).read()
+    pattern = r"The planned size is [\d,]+ placed cells, within [\d.]+%\."
+    if change == "planned" and len(args) == 4:
+        new, count = re.subn(r"(The planned size is )[\d,]+", r"\g<1>" + args[3], text)
+    elif change == "drop-planned" and len(args) == 3:
+        new, count = re.subn(pattern, "", text)
+    elif change == "skew" and len(args) == 5:
+        start, end = clock_row(text, args[3])
+        row, count = re.subn(r"at most [\d.]+ ns", f"at most {args[4]} ns", text[start:end])
+        new = text[:start] + row + text[end:]
+    elif change == "window" and len(args) == 6:
+        start, end = clock_row(text, args[3])
+        row, count = re.subn(r"[\d.]+ to [\d.]+ ns before", f"{args[4]} to {args[5]} ns before", text[start:end])
+        new = text[:start] + row + text[end:]
+    else:
+        fail(__doc__.strip().splitlines()[2])
+    if count != 1 or new == text:
+        fail(f"{change} changed {count} places of {source}, not one")
+    open(target, "w").write(new)
+
+
+if __name__ == "__main__":
+    main()
