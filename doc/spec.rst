@@ -454,6 +454,33 @@ Full scan has eight chains of ``sg13g2_sdfrbp`` flops, none crossing between
 their test enable. The scan ports stand in the RTL, with ``scan_out`` tied low,
 until the scan step stitches the chains.
 
+Clock trees are judged at the slow corner on extracted parasitics, by the
+clock arrival at each clock pin midway between its early and late values. The
+register skew of a clock is its latest arrival at a register clock pin less
+its earliest, with the SRAM clock pins left out. The SRAM clock pins hang on
+branches of their own that arrive early, and how early is measured against
+the mean arrival at the registers of the same clock.
+
+.. list-table:: Clock tree targets at the slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Register skew
+     - SRAM clock branches
+   * - ``clk``
+     - at most 0.35 ns
+     - 0.4 to 0.8 ns before the registers' mean
+   * - ``hclk``
+     - at most 0.15 ns
+     - none
+
+The ``clk`` target is 5% of its period, rounded down. The tree builder is given a bound of
+0.15 ns on its own estimate, and the routed base of run r004 measures 0.260 ns
+on extracted parasitics, so the target leaves about 0.09 ns for the load that
+the late changes' registers add to existing leaves. ``hclk`` drives no SRAM, and
+its tree of 342 registers meets the builder's bound after routing (0.038 ns in
+run r004).
+
 Throughput
 ----------
 

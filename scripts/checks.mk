@@ -58,7 +58,10 @@ check-layout-figures: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
 
 # copies of the specification, each with one target changed, must fail on that target
 FIGURES_CASES = "planned 60,000|placed cells 65334 are" \
-  "drop-planned|states no single planned size"
+  "drop-planned|states no single planned size" \
+  "skew clk 0.20|clk register skew 0.260 ns" \
+  "skew hclk 0.030|hclk register skew 0.038 ns" \
+  "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers' mean"
 check-layout-figures-selftest: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
 	@status=0; \
 	for case in $(FIGURES_CASES); do \
