@@ -15,7 +15,8 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 THREADS ?= 4
 CTS_ARGS ?=
-export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS
+PIN_ORDER ?= flow/pin_order.txt
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER
 
 all: place
 
@@ -52,7 +53,7 @@ $(LAYOUT_DIR)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 LIBERTY_TCL := flow/liberty.tcl $(SRAM_VIEWS)
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(LIBERTY_TCL) flow/floorplan.tcl))
 $(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb $(LIBERTY_TCL) flow/macros.tcl))
-$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb $(LIBERTY_TCL) flow/pins.tcl))
+$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb $(LIBERTY_TCL) $(PIN_ORDER) flow/pins.tcl))
 $(eval $(call stage,scan_swap,$(LAYOUT_DIR)/pins.odb $(LIBERTY_TCL) flow/scan_swap.tcl))
 $(eval $(call stage,power_grid,$(LAYOUT_DIR)/scan_swap.odb $(LIBERTY_TCL) flow/power_grid.tcl))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/power_grid.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/global_place.tcl))
@@ -114,6 +115,11 @@ picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	@test -s $@
+
+# pin order from the floorplan regions, written once and then kept as the block's own
+.PHONY: pin-order
+pin-order: $(LAYOUT_DIR)/macros.odb
+	$(PNR) -exit -no_splash -threads $(THREADS) scripts/pin_order.tcl 2>&1 | tee $(LAYOUT_DIR)/pin_order.log
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -1,90 +1,82 @@
 source flow/liberty.tcl
 read_db $::env(LAYOUT_DIR)/macros.odb
-source $::env(LAYOUT_DIR)/regions.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_x2 [expr {double([$die xMax]) / $dbu}]
-set die_y2 [expr {double([$die yMax]) / $dbu}]
-set halo 10.0
 
-# ports whose name, read without escapes, matches the pattern
-proc ports {pattern} {
-  global block
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp $pattern [string map {\\ ""} [$bterm getName]]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
+# ports by name without escapes
+set port [dict create]
+foreach bterm [$block getBTerms] {
+  dict set port [string map {\\ ""} [$bterm getName]] $bterm
 }
 
-# spreads the pins evenly over a stretch of an edge, in the order given
-proc place_edge {edge layer names from to} {
-  global die_x2 die_y2 placed
-  set pitch [expr {($to - $from) / [llength $names]}]
-  set track [expr {$edge in {north south} ? 0.48 : 0.42}]
-  set position [expr {$from + $pitch / 2}]
-  foreach name $names {
-    set along [expr {round($position / $track) * $track}]
-    switch $edge {
-      north {set location [list $along $die_y2]}
-      south {set location [list $along 0]}
-      east {set location [list $die_x2 $along]}
-      west {set location [list 0 $along]}
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    lappend placed $name
-    set position [expr {$position + $pitch}]
-  }
-}
+# every pin where the pin order puts it, in the file's order
 set placed {}
+set file [open $::env(PIN_ORDER)]
+set number 0
+while {[gets $file line] >= 0} {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 6} {
+    error "pins: line $number of $::env(PIN_ORDER) has [llength $fields] fields, not 6"
+  }
+  lassign $fields edge order name layer x y
+  if {$edge ni {north east south west} || ![string is integer -strict $order]
+      || ![string is double -strict $x] || ![string is double -strict $y]} {
+    error "pins: line $number of $::env(PIN_ORDER) is not edge, order, port, layer, x, y: $line"
+  }
+  if {![dict exists $port $name]} {
+    error "pins: $name in the pin order is not a port of the block"
+  }
+  if {$name in $placed} {
+    error "pins: $name is in the pin order twice"
+  }
+  if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+    error "pins: $name is on $layer, which the technology does not have"
+  }
+  place_pin -pin_name [[dict get $port $name] getName] -layer $layer -location [list $x $y] -force_to_die_boundary
+  lappend placed $name
+  lappend along($edge) [list $order [expr {$edge in {north south} ? $x : $y}] $name]
+  set want($name) [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $file
 
-# histogram and core clock on the north edge over the center channel
-lassign $region(channel) channel_x1 channel_y1 channel_x2 channel_y2
-set data [ports {^hist_data\[}]
-set north [concat [lrange $data 0 31] [ports {^hist_(valid|sof|ready)$}] clk rst_n [lrange $data 32 end]]
-place_edge north Metal2 $north [expr {$channel_x1 + $halo}] [expr {$channel_x2 - $halo}]
-
-# returns on the east edge within the relink band
-lassign $region(relink) relink_x1 relink_y1 relink_x2 relink_y2
-set data [ports {^ret_data\[}]
-set east [concat [lrange $data 0 31] [ports {^ret_(valid|ready|last)$}] [lrange $data 32 end]]
-place_edge east Metal3 $east [expr {$relink_y1 + $halo}] [expr {$relink_y2 - $halo}]
-
-# AHB-Lite on the west edge at lane 1's band
-lassign $region(lane1) lane_x1 lane_y1 lane_x2 lane_y2
-set west [concat [ports {^ahb_hrdata\[}] [ports {^ahb_hread(yout|y)$|^ahb_hresp$}] hclk hresetn \
-  [ports {^ahb_h(sel|trans|write|size)}] [ports {^ahb_haddr\[}] [ports {^ahb_hwdata\[}]]
-place_edge west Metal3 $west [expr {$lane_y1 + $halo}] [expr {$lane_y2 - $halo}]
-
-# test pins on the south edge below the center channel
-set south [concat [ports {^scan_in\[}] scan_en test_mode [ports {^scan_out\[}]]
-place_edge south Metal2 $south [expr {$channel_x1 + $halo}] [expr {$channel_x2 - $halo}]
-
-# every port has its place
-set left [lmap name [ports .] {expr {$name in $placed ? [continue] : $name}}]
+# no port left out
+set left [lmap name [dict keys $port] {expr {$name in $placed ? [continue] : $name}}]
 if {[llength $left] > 0} {
-  error "pins: no edge for $left"
-}
-if {[llength $placed] != [llength [lsort -unique $placed]]} {
-  error "pins: a port is named on two edges"
+  error "pins: not in the pin order: [lsort -dictionary $left]"
 }
 
-# pin order as placed
-set order [open $::env(LAYOUT_DIR)/pin_order.txt w]
-foreach edge {north east west south} {
-  foreach name [set $edge] {
-    set bterm [$block findBTerm $name]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    puts $order [format "%-6s %-16s %-7s %10.3f %10.3f" $edge [string map {\\ ""} $name] \
-      [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName] \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+# orders run 1 to n along each edge, from the low coordinate up
+foreach edge [array names along] {
+  set index 0
+  foreach entry [lsort -real -index 1 $along($edge)] {
+    if {[lindex $entry 0] != [incr index]} {
+      error "pins: [lindex $entry 2] is number [lindex $entry 0] on the $edge edge but lies at place $index"
+    }
   }
 }
-close $order
+
+# each pin landed on its own layer, edge and center
+foreach name $placed {
+  lassign $want($name) edge layer x y
+  set bpin [lindex [[dict get $port $name] getBPins] 0]
+  set box [$bpin getBBox]
+  set on [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  set touches [switch $edge {
+    north {expr {[$box yMax] == [$die yMax]}}
+    south {expr {[$box yMin] == [$die yMin]}}
+    east {expr {[$box xMax] == [$die xMax]}}
+    west {expr {[$box xMin] == [$die xMin]}}
+  }]
+  if {$on ne $layer || !$touches || [$box xMin] + [$box xMax] != 2 * $x || [$box yMin] + [$box yMax] != 2 * $y} {
+    error "pins: $name was placed on $on at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not on $layer at $x $y on the $edge edge"
+  }
+}
 
 write_db $::env(LAYOUT_DIR)/pins.odb
 write_def $::env(LAYOUT_DIR)/pins.def
