@@ -138,3 +138,5 @@ signoff: layout picture
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+include scripts/handoff.mk

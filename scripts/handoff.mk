@@ -1,0 +1,118 @@
+# hand-off views of a routed layout, the base revision unless told otherwise, e.g.
+# make handoff HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
+
+.PHONY: handoff handoff-selftest
+
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
+HANDOFF_DIR ?= $(BUILD)/handoff/base
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_WORK = $(HANDOFF_DIR).work
+HANDOFF_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func capture shift
+DESIGN_NAME := dalyan_dep
+export HANDOFF_LAYOUT HANDOFF_DIR HANDOFF_CONSTRAINTS HANDOFF_WORK HANDOFF_RULES
+
+handoff_base := $(HANDOFF_DIR)/$(DESIGN_NAME)
+handoff_run = $(PNR) -exit -no_splash -threads $(THREADS)
+handoff_corner_tcl := flow/handoff_corner.tcl $(SRAM_VIEWS)
+
+$(HANDOFF_DIR) $(HANDOFF_WORK):
+	mkdir -p $@
+
+# GDS as routed
+$(handoff_base).gds: $(HANDOFF_LAYOUT)/final.gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(PIN_ORDER) | $(HANDOFF_DIR)
+	cp $< $@
+
+# abstract and netlists
+$(handoff_base).lef $(handoff_base).v $(handoff_base).pg.v $(HANDOFF_WORK)/outline.txt &: \
+  $(HANDOFF_LAYOUT)/final.odb flow/handoff_views.tcl $(LIBERTY_TCL) | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(handoff_run) flow/handoff_views.tcl >$(HANDOFF_WORK)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+
+# Parasitics: the kit's rules give the typical wires, and the slow and fast corners scale every
+# capacitance by 1.12 and 0.88, the corner spread that the sign-off timing takes for these rules.
+$(handoff_base)_typ_1p20V_25C.spef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_spef.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_SPEF=$@ $(handoff_run) flow/handoff_spef.tcl >$(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	@test -s $@
+
+$(handoff_base)_slow_1p08V_125C.spef: $(handoff_base)_typ_1p20V_25C.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py 1.12 $< $@
+
+$(handoff_base)_fast_1p32V_m40C.spef: $(handoff_base)_typ_1p20V_25C.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py 0.88 $< $@
+
+# constraints of each mode and corner in plain numbers, each checked in a session of its own
+define handoff_sdc
+$(handoff_base)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).slacks &: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(2).spef \
+  $(HANDOFF_CONSTRAINTS)/$(1).sdc flow/handoff_sdc.tcl $(handoff_corner_tcl) | $(HANDOFF_WORK)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(handoff_base)_$(2).spef HANDOFF_SDC=$(handoff_base)_$(1)_$(2).sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2).slacks $(handoff_run) flow/handoff_sdc.tcl >$(HANDOFF_WORK)/$(1)_$(2).sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).sdc.log; exit 1; }
+
+$(HANDOFF_WORK)/$(1)_$(2).checked: $(handoff_base)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).slacks $(handoff_base)_$(2).spef \
+  flow/handoff_check_sdc.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(handoff_base)_$(2).spef HANDOFF_SDC=$(handoff_base)_$(1)_$(2).sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2).slacks $(handoff_run) flow/handoff_check_sdc.tcl >$(HANDOFF_WORK)/$(1)_$(2).check.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).check.log; exit 1; }
+	grep '^handoff check:' $(HANDOFF_WORK)/$(1)_$(2).check.log | tee $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# timing models, one corner loaded in each session
+define handoff_lib
+$(handoff_base)_$(1).lib: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(1).spef $(handoff_base)_func_$(1).sdc \
+  flow/handoff_lib.tcl $(handoff_corner_tcl) | $(HANDOFF_WORK)
+	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(handoff_base)_$(1).spef HANDOFF_SDC=$(handoff_base)_func_$(1).sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_LIB=$$@ $(handoff_run) flow/handoff_lib.tcl \
+	  >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
+	@test -s $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
+
+handoff_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(corner).lib)
+
+$(HANDOFF_WORK)/lib.checked: $(handoff_libs) scripts/check_lib_corners.py
+	python3 scripts/check_lib_corners.py $(handoff_libs) | tee $@
+
+$(HANDOFF_WORK)/lef.checked: $(handoff_base).lef $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt scripts/check_lef.py
+	python3 scripts/check_lef.py $(handoff_base).lef $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt | tee $@
+
+handoff_views := $(handoff_base).gds $(handoff_base).lef $(handoff_base).v $(handoff_base).pg.v $(HANDOFF_DIR)/pin_order.txt \
+  $(handoff_libs) $(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(mode)_$(corner).sdc))
+handoff_checks := $(HANDOFF_WORK)/lib.checked $(HANDOFF_WORK)/lef.checked \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).checked))
+
+handoff: $(handoff_views) $(handoff_checks)
+	@ls -l $(handoff_views)
+
+# each broken copy must fail its check on the fault named, or the check is a miss
+handoff_selftest := $(HANDOFF_WORK)/selftest
+handoff_expect = if $(2) >$(handoff_selftest)/$(1).log 2>&1; then echo "MISS $(1) passed"; status=1; \
+  elif grep -qF "$(3)" $(handoff_selftest)/$(1).log; then echo "ok   $(1) fails: $(3)"; \
+  else echo "MISS $(1) did not fail on: $(3)"; tail -3 $(handoff_selftest)/$(1).log; status=1; fi
+
+handoff-selftest: $(handoff_views)
+	@mkdir -p $(handoff_selftest)
+	@sed 's/get_ports hist_ready\]/get_ports hist_readyy]/' $(handoff_base)_func_typ_1p20V_25C.sdc >$(handoff_selftest)/misnamed.sdc
+	@sed '/^set_input_delay -clock clk -max/s/-max [0-9.]*/-max 3.0/' $(handoff_base)_func_typ_1p20V_25C.sdc >$(handoff_selftest)/shifted.sdc
+	@sed '/^  PIN ret_last$$/,/^  END ret_last$$/d' $(handoff_base).lef >$(handoff_selftest)/pinless.lef
+	@status=0; \
+	$(call handoff_expect,misnamed_port,HANDOFF_CORNER=typ_1p20V_25C HANDOFF_SPEF=$(handoff_base)_typ_1p20V_25C.spef \
+	  HANDOFF_SDC=$(handoff_selftest)/misnamed.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/func_typ_1p20V_25C.slacks \
+	  $(handoff_run) flow/handoff_check_sdc.tcl,does not read cleanly); \
+	$(call handoff_expect,shifted_input_delay,HANDOFF_CORNER=typ_1p20V_25C HANDOFF_SPEF=$(handoff_base)_typ_1p20V_25C.spef \
+	  HANDOFF_SDC=$(handoff_selftest)/shifted.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/func_typ_1p20V_25C.slacks \
+	  $(handoff_run) flow/handoff_check_sdc.tcl,port slacks differently); \
+	$(call handoff_expect,slow_view_as_fast,python3 scripts/check_lib_corners.py $(handoff_base)_slow_1p08V_125C.lib \
+	  $(handoff_base)_typ_1p20V_25C.lib $(handoff_base)_slow_1p08V_125C.lib,not faster at each faster corner); \
+	$(call handoff_expect,keepout_closed,python3 scripts/check_lef.py $(HANDOFF_WORK)/$(DESIGN_NAME).full.lef \
+	  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt,lies over the keep-out); \
+	$(call handoff_expect,pin_missing,python3 scripts/check_lef.py $(handoff_selftest)/pinless.lef \
+	  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt,ret_last of the pin order has no pin); \
+	exit $$status
