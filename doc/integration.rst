@@ -1,0 +1,413 @@
+Dalyan-DEP integration notes
+============================
+
+Dalyan-DEP is placed in the chip as one flat hard block of 2,051.04 x 1,587.60
+um in IHP SG13G2. It contains three peeling lanes and eight SRAMs (six
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` in the lanes and two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the candidate store), runs on one supply
+pair, ``VDD`` and ``VSS``, and uses every layer from Metal1 to TopMetal1.
+TopMetal2 is left to the chip. Its ports and their behaviour are given in the
+Dalyan-DEP interface, and its floorplan and clocking in the Dalyan-DEP
+specification, section Floorplan.
+
+Revisions
+---------
+
+The block has three revisions on one layout. The two late changes are applied
+to the routed base layout as engineering changes, with the pins, the power
+grid, the clock tree and the placement of unchanged cells frozen.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Revision
+     - Stepping
+     - Contents
+     - State
+   * - base
+     - first stepping
+     - the block as specified
+     - signed off (run r004)
+   * - eco1
+     - none
+     - amplitude floor of the first late change
+     - a step towards eco2, not laid out and not signed off
+   * - eco2
+     - next stepping
+     - both late changes
+     - not laid out and not signed off
+
+The base revision is taken for the first stepping. The eco2 revision carries
+both changes and is taken for the next stepping. The eco1 revision is never
+handed off for a stepping of its own.
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 straps of its grid. They run north to
+south, 2.2 um wide, with ``VDD`` and ``VSS`` alternating so that each net has a
+strap every 75.6 um, 27 straps of each. They span the core from about y = 11 um
+to y = 1,577 um, and the seven straps east of x = 1,790.96 um start at y =
+264.62 um, above the keep-out. The chip's TopMetal2 grid crosses them east to
+west and connects with TopVia2 at the crossings. Below TopMetal1 the block's Metal5
+straps and Metal1 rails are its own, and the SRAMs' ``VDDARRAY!`` is joined to
+``VDD`` inside the block.
+
+The specification allows a static IR drop of 3% per rail from the chip's supply
+to any cell, and the drop of the block adds to that of the chip. With every
+TopMetal1 strap held at the supply, the block's own drop is 0.07% at 78.0 mW
+on the sustained workload at the typical corner (run r004). The chip
+may therefore take up to 2.93% per rail down to the TopMetal1 straps. This
+share assumes that the chip connects every strap. A chip grid that leaves
+straps unconnected raises the block's own drop, and that case has not been
+analysed.
+
+Keep-out and routing over the block
+-----------------------------------
+
+The keep-out for the chip's process monitor and temperature sensor lies in the
+south-east corner, beside the detector bias. In block coordinates it is the box
+from (1,790.96, 0) to (2,051.04, 261.34) um, the 250 x 250 um corner of the core
+extended to the die edges. Obstructions on every layer from Metal1 to TopMetal1
+keep the block's cells, rails, straps and wires out of it, and the abstract
+leaves it open on every layer, so that the chip places its monitor and sensor
+there. The block keeps its cells 20 um away from the box, but its
+rails, straps and wires may end at the box edge, so the chip's shapes inside
+must keep the layer's spacing to that edge.
+
+Over the rest of the block the chip may route on TopMetal2 only. The abstract
+closes Metal1 to TopMetal1 over the whole die except the keep-out.
+
+Pins
+----
+
+Every signal pin sits on the die edge at the place that the pin order gives
+(``flow/pin_order.txt``, copied with the views). Each line gives the edge, the
+order along it from the low coordinate, the port, the layer and the pin center
+in um. The pin order is the same for every revision. Buses run from bit 0 at
+the low coordinate, in the order of the table below.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North, over the center channel
+     - Metal2
+     - ``hist_data[31:0]``, ``hist_ready``, ``hist_sof``, ``hist_valid``,
+       ``clk``, ``rst_n``, ``hist_data[63:32]``
+   * - East, within the relink band
+     - Metal3
+     - ``ret_data[31:0]``, ``ret_last``, ``ret_ready``, ``ret_valid``,
+       ``ret_data[63:32]``
+   * - West, at lane 1's band
+     - Metal3
+     - ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_haddr``, ``ahb_hwdata``
+   * - South, below the center channel
+     - Metal2
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+
+Clocks and resets
+-----------------
+
+Both clocks enter as pins of their own and are buffered inside the block. The
+chip drives them as the modes below require, and never pulses them together in
+the test modes.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 24 18 18 30
+
+   * - Clock
+     - Pin
+     - func
+     - capture, shift
+     - Mean arrival at the registers, early to late (slow / typical / fast)
+   * - ``clk``
+     - north, Metal2, x = 1,032.00 um
+     - 7.14 ns
+     - 40 ns
+     - 1.626 to 1.797 / 1.010 to 1.116 / 0.666 to 0.736 ns
+   * - ``hclk``
+     - west, Metal3, y = 367.50 um
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - 0.672 to 0.743 / 0.423 to 0.467 / 0.281 to 0.311 ns
+
+The arrivals were measured by ``make handoff`` at commit d0005eb on the routed
+layout of run r004, with the block's own extraction at each corner. They are
+also in the clock tree arcs of the timing models, and the chip's clock tree
+must allow for them. The SRAM clock pins are reached 0.4 to 0.8 ns before the
+registers' mean at the slow corner, as the specification's floorplan section
+states.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Pin
+     - Required from the chip
+   * - ``rst_n``
+     - north, beside ``clk``
+     - Asserted asynchronously. In the func mode it is released through a
+       two-stage synchronizer on ``clk`` inside the block. In the test modes
+       ``test_mode`` bypasses the synchronizer, so the tester must drive it in
+       step with ``clk``.
+   * - ``hresetn``
+     - west, beside ``hclk``
+     - Asserted asynchronously and released synchronously to ``hclk``, as
+       AHB-Lite requires. The block has no synchronizer for it, so the chip's
+       reset controller must release it within the 9 ns input budget.
+
+Each reset must stay asserted for at least 8 ``clk`` cycles and at least 4
+``hclk`` cycles, whichever is longer. That is 80 ns in the func mode and 320 ns
+in the capture and shift modes. The reasons are given in the Dalyan-DEP
+interface, section Resets.
+
+Port budgets
+------------
+
+The budgets below are the time outside the block, and count from the mean
+clock arrival at the block's registers, so the block absorbs its own clock
+insertion delay. The hold budget is 0 ns for every port. The constraints also
+set the drivers and loads that the budgets were met with.
+
+.. list-table:: Budgets in the func mode
+   :header-rows: 1
+   :widths: 38 10 16 16 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``hist_valid``, ``hist_sof``, ``hist_data``
+     - ``clk``
+     - 2.9 ns
+     -
+     -
+   * - ``hist_ready``
+     - ``clk``
+     -
+     - 3.2 ns
+     - 10 fF
+   * - ``ret_ready``
+     - ``clk``
+     - 3.6 ns
+     -
+     -
+   * - ``ret_valid``, ``ret_last``, ``ret_data``
+     - ``clk``
+     -
+     - 3.9 ns
+     - 40 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1.785 ns
+     - 1.785 ns
+     - 20 fF
+   * - ``ahb_`` inputs, ``hresetn``
+     - ``hclk``
+     - 9.0 ns
+     -
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``hclk``
+     -
+     - 10.0 ns
+     - 20 fF
+   * - ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 5.0 ns
+     - 5.0 ns
+     - 20 fF
+
+The budgets were met with every input driven by ``sg13g2_buf_2`` and each
+clock by ``sg13g2_buf_8``. In the func mode ``rst_n`` has no budget on ``clk``.
+It is bounded to 7.14 ns from the pin to the synchronizer and has no hold
+check, because its release is synchronized inside the block. In the capture and shift modes every port has 10 ns in and
+out, a quarter of the 40 ns period, with a load of 20 fF. ``scan_en`` carries a
+budget on each clock and must be held steady across the edges of both.
+
+``ahb_hreadyout`` is tied high and ``ahb_hresp`` low. ``ahb_hsize[2]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:29]`` are not read.
+
+Scan and test mode
+------------------
+
+The block has full scan in eight chains of ``sg13g2_sdfrbp`` flops. Chain
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are clocked
+by ``clk`` and chain 7 by ``hclk``, and no chain crosses between the clocks.
+The clock gates take ``scan_en`` on their test enable.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``, ``hclk``
+   * - func
+     - 0
+     - 0
+     - 7.14 ns, 20 ns
+   * - capture
+     - 1
+     - free
+     - 40 ns each, never pulsed together
+   * - shift
+     - 1
+     - 1
+     - 40 ns each, never pulsed together
+
+.. list-table:: Scan chain lengths in flops
+   :header-rows: 1
+   :widths: 14 18 16 16 36
+
+   * - Revision
+     - Chain 0
+     - Chains 1 to 6
+     - Chain 7
+     - Source
+   * - base
+     - 1,477
+     - 1,478 each
+     - 342
+     - run r003, ``make check-scan``
+   * - eco1
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - the revision is not laid out
+   * - eco2
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - the revision is not laid out
+
+New flops of the late changes join existing chains, so the chain lengths of
+eco1 and eco2 will differ from the base. Each row is filled in from the run
+that measures it.
+
+SRAM test pins
+--------------
+
+No SRAM test pin reaches the block boundary. Each SRAM wrapper ties the
+macro's built-in test port inactive (``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` at 0) and holds ``A_DLY`` high, as the SRAM
+datasheet asks. The SRAM arrays are outside the scan chains, so a chip-level
+memory test cannot reach them except through the block's functional path.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base revision into
+``build/handoff/base``. The same target writes another revision's views from
+its routed layout and its constraints::
+
+   make handoff HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 \
+     HANDOFF_CONSTRAINTS=build/eco2/constraints
+
+The eco2 constraints are the patched copy that ``make eco2`` writes. The eco2
+layout does not exist yet, so its views have not been made.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents and how it is made
+   * - ``dalyan_dep.gds``
+     - the routed GDS with the cells' and SRAMs' layouts, copied
+   * - ``dalyan_dep.lef``
+     - abstract of the block, written by the router with every used layer
+       closed over the die, then opened over the keep-out. Signal pins on
+       Metal2 and Metal3, ``VDD`` and ``VSS`` on TopMetal1
+   * - ``dalyan_dep.v``, ``dalyan_dep.pg.v``
+     - routed netlist without fill cells, without and with supply connections
+   * - ``dalyan_dep_<corner>.spef``
+     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``dalyan_dep_<corner>.lib``
+     - timing model of the block at each corner, func mode
+   * - ``dalyan_dep_<mode>_<corner>.sdc``
+     - constraints of ``func``, ``capture`` and ``shift`` at each corner, in
+       plain SDC
+   * - ``pin_order.txt``
+     - the pin order, copied
+
+The parasitics are extracted once by the router with the kit's OpenRCX rules,
+which give the typical corner. The slow and fast files scale every capacitance
+by 1.12 and 0.88 and keep the resistance, which is the corner spread that the
+sign-off timing applies to the same rules. The kit also ships minimum and
+maximum rule sets, which its own set-up leaves unused, and they are not used
+here.
+
+Each timing model is written in a session of its own with only that corner's
+cell and SRAM libraries loaded, from the func-mode constraints without the
+driving cells and the derates. A driving cell on the clock pins would be
+counted into every arc, and the chip derates the block's arcs as it does its
+own cells. The model leaves out the exceptions that name an endpoint. All of
+them start at registers of the clock crossings, so no arc of the model is
+changed by them. It carries no scan or capture timing, which the chip takes
+from the netlist, the SPEF and the test-mode constraints. At the fast corner
+the SRAMs' views are those characterized at -55 C, the nearest that the kit
+provides to the cells' -40 C, as in the layout flow.
+
+The project's constraints count port delays from the mean clock arrival
+through a helper of the sign-off command. The hand-off constraints write them
+as numbers from the clock pin instead. An input adds the late mean arrival to
+its maximum budget and the early one to its minimum, and an output subtracts
+the early arrival from its maximum and the late one from its minimum. Every
+exception keeps its written reason as a comment above it, and the clocks are
+propagated.
+
+Checks
+------
+
+``make handoff`` fails unless each check below passes, and
+``make handoff-selftest`` feeds each one a broken copy that it must reject.
+The figures are from ``make handoff`` at commit d0005eb on the routed layout of
+run r004.
+
+.. list-table:: Checks of the views
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Rule
+     - Result (base)
+   * - Constraints, each mode and corner
+     - read by the router on the routed layout with no warning. Every
+       input's setup and hold slack within 2 ps of that under the project's
+       constraints, and every output's the same or lower by at most the early
+       to late spread of the clock arrivals
+     - inputs within 1.4 ps, outputs up to 71 ps lower (slow), 36 ps
+       (typical) and 35 ps (fast)
+   * - Timing models
+     - every clock-to-output and clock tree arc faster at each faster corner
+     - 436 arcs. Clock-to-output at the smallest slew and load has a median
+       of 2.484 / 1.522 / 0.994 ns (slow / typical / fast)
+   * - Abstract
+     - outline of the die, every pin of the pin order on its layer at its
+       center, ``VDD`` and ``VSS`` on TopMetal1 only, Metal1 to TopMetal1
+       closed and nothing over the keep-out
+     - 242 signal pins, 6 layers closed
+
+The outputs read lower under the hand-off constraints because the project's
+clock reference shares the clock tree with each output register and earns
+back part of the derate on it, which a number from the clock pin cannot. The
+hand-off constraints are therefore the more pessimistic at the outputs. The
+inputs differ by up to 1.4 ps at the typical corner, the distance between the
+project's clock reference and the mean arrival itself.
+
+Not checked: the abstract, the timing models and the SPEF have not been read
+by a chip-level floorplan or timing run, and no flat timing of the block inside
+a chip has been done. The GDS is not checked again here. Its DRC and LVS are
+those of run r004 on the same layout, rebuilt from the same flow.
