@@ -604,12 +604,32 @@ def main():
         cell = liberty.get(master)
         if cell is None or cell["sequential"]:
             fail(f"register or macro output {net} of {name} matches no net of the layout")
-        # buffers of the synthesis are left out, since their loads differ here
+        # buffers and inverter pairs of the synthesis are left out, since their loads differ here
         if master.startswith("sg13g2_buf_"):
             memo[net] = copy_cone(pins["A"], target)
             return memo[net]
+        if master.startswith("sg13g2_inv_"):
+            inner = new.driver.get(pins["A"])
+            if inner and inner[0] and new.cells[inner[0]][0].startswith("sg13g2_inv_"):
+                memo[net] = copy_cone(new.cells[inner[0]][1]["A"], target)
+                return memo[net]
+        # the complement of an existing net takes one inverter
+        complement = by_value.get(MASK_ALL ^ value) if value is not None else None
+        if complement and not master.startswith("sg13g2_inv_"):
+            match = nearest(complement, target, net)
+            if match is not None:
+                master, pins, name = "sg13g2_inv_1", {"A": match, "Y": net}, f"{name}_complement"
+                cell_name = f"{args.prefix}_{len(created_cells) + 1}"
+                record = {"name": cell_name, "master": master, "target": target, "pins": {"A": match},
+                          "source": name, "sink": current_sink[0]}
+                created_cells[name] = record
+                memo[net] = new_net()
+                record["pins"]["Y"] = memo[net]
+                built.setdefault((value, new.support.get(net, 0)), memo[net])
+                return memo[net]
         cell_name = f"{args.prefix}_{len(created_cells) + 1}"
-        record = {"name": cell_name, "master": master, "target": target, "pins": {}, "source": name}
+        record = {"name": cell_name, "master": master, "target": target, "pins": {}, "source": name,
+                  "sink": current_sink[0]}
         created_cells[name] = record
         for output_pin, output_net in pins.items():
             if new.is_output(master, output_pin):
@@ -647,7 +667,9 @@ def main():
         created_cells[name] = record
         new_flops.append((record, pins))
 
+    current_sink = [""]
     for record, pins in new_flops:
+        current_sink[0] = record["name"]
         record["pins"]["D"] = copy_cone(pins["D"], record["target"])
         record["pins"]["RESET_B"] = copy_cone(pins["RESET_B"], record["target"])
 
@@ -688,6 +710,7 @@ def main():
             changed.append((driver[0], inputs[0], port))
 
     for old_name, pin, new_source in changed:
+        current_sink[0] = f"{old_name}/{pin}"
         target = location(old_name)
         old_net = old.cells[old_name][1][pin]
         net = copy_cone(new_source, target)
@@ -751,15 +774,19 @@ def main():
     for net, items in old.loads.items():
         fanout[net] = len(items)
     for record, pins in new_flops:
-        candidates = clock_nets.get(record["clock"])
+        candidates = [name for name in clock_nets.get(record["clock"], []) if "_sync." not in name]
         if not candidates:
             fail(f"no scan flop of the layout is clocked from {record['clock']}")
+        unit = record["register"].split(".")[0]
         target = record["target"]
         best, best_cost = None, None
         for candidate in candidates:
             place = location(candidate)
             clock_net = old.cells[candidate][1]["CLK"]
             cost = abs(place[0] - target[0]) + abs(place[1] - target[1])
+            # a flop of the same unit where its leaf has room
+            if candidate.split(".")[0] != unit:
+                cost += 500000
             if fanout[clock_net] >= CLOCK_FANOUT:
                 cost += 10 ** 9
             if best_cost is None or cost < best_cost:
@@ -966,6 +993,7 @@ def main():
         "rewired_inputs": len(connections),
         "cells_added": len(created_cells),
         "cells_added_by_master": collections.Counter(record["master"] for record in created_cells.values()),
+        "cells_added_by_input": collections.Counter(re.sub(r"\[\d+\]", "[*]", record.get("sink", "")) for record in created_cells.values()),
         "cells_removed": len(removed),
         "removed_cells": sorted(removed),
         "diodes_removed": len(diodes),
