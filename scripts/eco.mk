@@ -129,3 +129,44 @@ endef
 
 $(foreach variant,eco1 eco2,$(eval $(call eco_layout,$(variant))))
 .PHONY: eco1-layout eco2-layout FORCE
+
+# the project's own checks on a change's layout: floorplan and pins, scan shift through the
+# chains as changed, the four-state run of the changed RTL, the layout figures and the supply
+# wiring against the start; each runs even when an earlier one fails
+FOUR_STATE_SIM ?= tools/four_state_sim.sh
+define eco_checks
+$(1)-checks: $(1)-layout
+	@status=0; dir=$(ECO_BUILD)/$(1); \
+	CHECK_STAGE=placed CHECK_DEF=$$$$dir/layout/final.def $$(OPENROAD) -exit -no_splash -threads $$(THREADS) \
+	  scripts/check_floorplan.tcl > $$$$dir/check_floorplan.log 2>&1 || { echo "FAIL $(1) floorplan check"; status=1; }; \
+	tail -3 $$$$dir/check_floorplan.log; \
+	THREADS=$$(THREADS) scripts/scan_shift.sh $$$$dir/layout/final.v $$$$dir/scan/check > $$$$dir/check_scan.log 2>&1 \
+	  || { echo "FAIL $(1) scan shift"; status=1; }; \
+	grep -E '^(PASS|FAIL|chain)' $$$$dir/check_scan.log | tail -12; \
+	python3 scripts/reset_x_files.py $$$$dir/reset_x --design $$$$dir/design.json && \
+	  $(FOUR_STATE_SIM) $$$$dir/reset_x/files.f reset_x_tb > $$$$dir/check_reset_x.log 2>&1 && \
+	  grep -q '^PASS reset' $$$$dir/check_reset_x.log || { echo "FAIL $(1) four-state reset run"; status=1; }; \
+	grep -E '^(PASS|FAIL)' $$$$dir/check_reset_x.log | tail -3; \
+	LAYOUT_DIR=$$$$dir/layout FLOW_SDC=$$$$dir/constraints/flow.sdc FIGURES_DB=$$$$dir/layout/final.odb \
+	  FIGURES_SPEF=$$$$dir/layout/final.spef FIGURES_CLOCKS=$$$$dir/layout/figures_clock.rpt \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) scripts/layout_figures.tcl > $$$$dir/check_figures.log 2>&1 \
+	  || { echo "FAIL $(1) layout figures"; status=1; }; \
+	grep -E '^(figure|FAIL|layout figures)' $$$$dir/check_figures.log; \
+	python3 scripts/check_supply_shapes.py $(eco_start_$(1))/final.def $$$$dir/layout/final.def || { echo "FAIL $(1) supply wiring"; status=1; }; \
+	exit $$$$status
+.PHONY: $(1)-checks
+endef
+$(foreach variant,eco1 eco2,$(eval $(call eco_checks,$(variant))))
+
+# a copy of the first change's DEF with one supply strap moved must fail the supply comparison
+.PHONY: check-supply-shapes-selftest
+check-supply-shapes-selftest: $(ECO_BUILD)/eco1/layout/final.def
+	python3 scripts/supply_break.py $< $(ECO_BUILD)/eco1/layout/supply_broken.def
+	@if python3 scripts/check_supply_shapes.py build/layout/final.def $(ECO_BUILD)/eco1/layout/supply_broken.def \
+	  > $(ECO_BUILD)/eco1/layout/supply_selftest.log 2>&1; then \
+	  echo "MISS the moved strap passed the supply comparison"; exit 1; \
+	elif grep -q '^FAIL supply net VDD' $(ECO_BUILD)/eco1/layout/supply_selftest.log; then \
+	  grep '^FAIL' $(ECO_BUILD)/eco1/layout/supply_selftest.log; echo "ok   the moved strap fails the supply comparison"; \
+	else \
+	  cat $(ECO_BUILD)/eco1/layout/supply_selftest.log; echo "MISS the moved strap did not fail on VDD"; exit 1; \
+	fi

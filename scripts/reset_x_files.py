@@ -12,11 +12,12 @@ SRAM_MODELS = ["RM_IHPSG13_1P_64x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_b
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("work", help="folder for the file list and any RTL copy")
+    parser.add_argument("--design", default="design.json", help="design description of the revision")
     parser.add_argument("--break-reset", metavar="INSTANCE",
                         help="tie this instance's rst_n high in a copy of the top")
     arguments = parser.parse_args()
 
-    with open("design.json") as design:
+    with open(arguments.design) as design:
         config = json.load(design)
     files = [os.path.abspath(name) for name in config["files"]]
     os.makedirs(arguments.work, exist_ok=True)
