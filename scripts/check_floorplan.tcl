@@ -418,8 +418,9 @@ proc driving_port {net} {
   return ""
 }
 
-# inputs and output ports that a net reaches through buffers
-proc loads_of {net} {
+# inputs and output ports that a net reaches through buffers and inverter pairs
+# Timing repair on the routed layout rebuffers some scan links with a pair of inverters.
+proc loads_of {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -427,14 +428,18 @@ proc loads_of {net} {
     }
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      set loads [concat $loads [loads_of [[$inst findITerm X] getNet]]]
-    } else {
+      set loads [concat $loads [loads_of [[$inst findITerm X] getNet] $inverted]]
+    } elseif {[regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]} {
+      set loads [concat $loads [loads_of [[$inst findITerm Y] getNet] [expr {!$inverted}]]]
+    } elseif {!$inverted} {
       lappend loads $iterm
     }
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads $bterm
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads $bterm
+      }
     }
   }
   return $loads

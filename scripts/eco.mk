@@ -153,6 +153,7 @@ $(1)-checks: $(1)-layout
 	  || { echo "FAIL $(1) layout figures"; status=1; }; \
 	grep -E '^(figure|FAIL|layout figures)' $$$$dir/check_figures.log; \
 	python3 scripts/check_supply_shapes.py $(eco_start_$(1))/final.def $$$$dir/layout/final.def || { echo "FAIL $(1) supply wiring"; status=1; }; \
+	python3 scripts/eco_except.py --check signoff/$(1).toml $$$$dir/layout/patch.json || { echo "FAIL $(1) except list"; status=1; }; \
 	exit $$$$status
 .PHONY: $(1)-checks
 endef
@@ -170,3 +171,9 @@ check-supply-shapes-selftest: $(ECO_BUILD)/eco1/layout/final.def
 	else \
 	  cat $(ECO_BUILD)/eco1/layout/supply_selftest.log; echo "MISS the moved strap did not fail on VDD"; exit 1; \
 	fi
+
+# the except lists of both [frozen] tables, from the patch summaries
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/eco1/layout/patch.tcl $(ECO_BUILD)/eco2/layout/patch.tcl
+	python3 scripts/eco_except.py signoff/eco1.toml $(ECO_BUILD)/eco1/layout/patch.json
+	python3 scripts/eco_except.py signoff/eco2.toml $(ECO_BUILD)/eco2/layout/patch.json

@@ -21,7 +21,7 @@ import random
 import re
 import sys
 
-WORD = 512
+WORD = 2048
 TCL_PROCS = """set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -530,12 +530,12 @@ def main():
         return None
 
     def nearest(nets, target, reference=None):
-        # an equal net that depends on other registers or ports than the new one is taken for a
-        # collision of the random words, since a rare difference may not show in them; it would
-        # also add paths that the new netlist lacks
+        # an equal net that depends on registers or ports that the new one does not reach is taken
+        # for a collision of the random words, since a rare difference may not show in them; it
+        # would also add paths that the new netlist lacks
         if reference is not None:
             allowed = new.support.get(reference, 0)
-            narrowed = [net for net in nets if old.support.get(net, 0) == allowed]
+            narrowed = [net for net in nets if old.support.get(net, 0) & ~allowed == 0]
             if not narrowed:
                 return None
             nets = narrowed
@@ -674,6 +674,18 @@ def main():
         record["pins"]["RESET_B"] = copy_cone(pins["RESET_B"], record["target"])
 
     # changed inputs of registers, clock gates, SRAMs and outputs
+    # A difference that needs a rare state may not show in the random words, so an input whose
+    # cone reaches a new register counts as changed as well.
+    added_mask = 0
+    for register in added_registers:
+        for key, index in PORT_INDEX.items():
+            if key.startswith(f"reg:{register}:"):
+                added_mask |= 1 << index
+
+    def differs(old_net, new_net):
+        return (old_values.get(old_net) != new_values.get(new_net)
+                or new.support.get(new_net, 0) & added_mask != 0)
+
     changed = []
     for register, old_name in old_registers.items():
         old_master, old_pins = old.cells[old_name]
@@ -684,7 +696,7 @@ def main():
         if old_source != new_source:
             fail(f"{register} is clocked from {old_source} in the layout and {new_source} in the new netlist")
         for old_pin, new_pin in (("D", "D"), ("RESET_B", "RESET_B")):
-            if old_values.get(old_pins.get(old_pin)) != new_values.get(new_pins.get(new_pin)):
+            if differs(old_pins.get(old_pin), new_pins.get(new_pin)):
                 changed.append((old_name, old_pin, new_pins[new_pin]))
     for name, (master, pins) in new.cells.items():
         cell = liberty.get(master)
@@ -696,12 +708,12 @@ def main():
         for pin, net in pins.items():
             if new.is_output(master, pin) or pin.endswith("CLK") or pin == "SCE":
                 continue
-            if old_values.get(old_pins.get(pin)) != new_values.get(net):
+            if differs(old_pins.get(pin), net):
                 changed.append((name, pin, net))
     for port in new.outputs:
         if port.startswith("scan_out"):
             continue
-        if old_values.get(port) != new_values.get(port):
+        if differs(port, port):
             driver = old.driver.get(port)
             master, pins = old.cells[driver[0]]
             inputs = [pin for pin in pins if not old.is_output(master, pin)]

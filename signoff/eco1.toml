@@ -43,11 +43,12 @@ except = [
   "u_relink.operand_floor[1]$_DFF_PP0_",
   "u_relink.operand_floor[2]$_DFF_PP0_",
   "u_relink.operand_floor[3]$_DFF_PP0_",
-  # gates of the old cones that the change leaves without a load, removed
+  # gates of the replaced cones that drive nothing afterwards
   "_053855_",
   "_053856_",
   "_053857_",
   "_054941_",
+  "_054942_",
   "_055452_",
   "_055453_",
   "_055454_",
@@ -62,47 +63,83 @@ except = [
   "_062740_",
   "_062741_",
   "_063145_",
+  "_063146_",
   "_063149_",
   "_063150_",
   "_063153_",
   "_063154_",
+  "_063155_",
   "_063575_",
   "_063727_",
+  "_063728_",
   "_063729_",
   "_063922_",
+  "_064082_",
   "_064083_",
   "_065673_",
+  "_065678_",
+  "_065679_",
+  "_065758_",
   "_066443_",
+  "_066709_",
   "_066723_",
+  "_066763_",
   "_069348_",
   "_069349_",
   "_069468_",
   "_069474_",
+  "_069476_",
   "_069477_",
+  "_069478_",
   "_069523_",
+  "_069595_",
+  "_069819_",
+  "_069820_",
   "_069826_",
   "_069827_",
   "_069828_",
-  "_069829_",
   "_069830_",
+  "_069831_",
+  "_069832_",
+  "_069833_",
+  "_069834_",
   "_069835_",
   "_069836_",
+  "_069909_",
   "_069910_",
+  "_069914_",
+  "_069915_",
   "_069919_",
   "_069920_",
   "_069921_",
   "_069925_",
   "_069926_",
   "_070106_",
+  "_070137_",
+  "_070138_",
+  "_070143_",
+  "_071343_",
+  "_071344_",
+  "_071393_",
   "_071452_",
+  "_071780_",
+  "_071781_",
+  "_072180_",
+  "_074406_",
+  "_074418_",
   "_074420_",
   "_074495_",
   "_074496_",
+  "_075132_",
+  "_075133_",
   "_075154_",
+  "_077622_",
   "_077803_",
   "_077804_",
+  "_077805_",
   "_077817_",
   "rebuffer4904",
+  "rebuffer5055",
   "rebuffer5056",
 ]
 reason = "the change is applied to the routed base; its new flops join existing clock leaves and are listed, and the gates of the replaced cones that drive nothing afterwards are removed and listed; every other cell keeps its place"

@@ -40,7 +40,7 @@ except = [
   "u_cdc_status.fifth_row_hold[4]$_DFF_P_",
   "u_cdc_status.fifth_row_hold[5]$_DFF_P_",
   "u_cdc_status.fifth_row_hold[6]$_DFF_P_",
-  # gates of the old cones that the change leaves without a load, removed
+  # gates of the replaced cones that drive nothing afterwards
   "_051764_",
   "_052121_",
   "_052136_",
