@@ -21,7 +21,8 @@ import random
 import re
 import sys
 
-WORD = 2048
+WORD = 1024
+PARTS = 8
 TCL_PROCS = """set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -52,7 +53,7 @@ proc eco_inst {name} {
   return $inst
 }
 """
-MASK_ALL = (1 << (4 * WORD)) - 1
+MASK_ALL = (1 << (PARTS * WORD)) - 1
 MACRO_OUTPUTS = ("A_DOUT",)
 DIODE = "sg13g2_antennanp"
 FILL_MASTERS = [("sg13g2_fill_8", 8), ("sg13g2_fill_4", 4), ("sg13g2_fill_2", 2), ("sg13g2_fill_1", 1)]
@@ -322,12 +323,25 @@ def register_name(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
+SALT = ""
+
+
 def random_word(key):
+    # a uniform part, then parts in which each register or port leans towards 0 or 1 by a weight
+    # of its own, so that conditions on several wide compares together also occur
+    key = SALT + key
     seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=16).digest(), "big")
     source = random.Random(seed)
-    words = [source.getrandbits(WORD) for _ in range(7)]
-    return words[0] | (words[1] << WORD) | ((words[2] & words[3] & words[4]) << 2 * WORD) \
-        | ((words[4] | words[5] | words[6]) << 3 * WORD)
+    value = source.getrandbits(WORD)
+    for part in range(1, PARTS):
+        depth = source.choice((1, 2, 3, 4))
+        word = source.getrandbits(WORD)
+        for _ in range(depth - 1):
+            word &= source.getrandbits(WORD)
+        if source.random() < 0.5:
+            word ^= (1 << WORD) - 1
+        value |= word << (part * WORD)
+    return value
 
 
 def signatures(netlist, liberty, functions):
@@ -388,10 +402,68 @@ def signatures(netlist, liberty, functions):
                     if pending[load] == 0:
                         ready.append(load)
     if done != len(pending):
-        fail(f"{len(pending) - done} gates are on a combinational loop or undriven path")
+        stuck = sorted(name for name, count in pending.items() if count)[:4]
+        fail(f"{len(pending) - done} gates are on a combinational loop or undriven path: {stuck}")
     netlist.support = support
     netlist.level = level
     return values
+
+
+def verify(old, new, liberty, functions, created_cells, connections, new_flops, decisions):
+    global SALT
+    patched = object.__new__(Netlist)
+    patched.inputs, patched.outputs = old.inputs, old.outputs
+    patched.cells = dict(old.cells)
+    for name, pin, net in connections:
+        master, pins = patched.cells[name]
+        pins = dict(pins)
+        pins[pin] = net
+        patched.cells[name] = (master, pins)
+    for record in created_cells.values():
+        patched.cells[record["name"] if "register" not in record else record["name"]] = (record["master"], dict(record["pins"]))
+    patched.index()
+    labels = {record["name"]: record["name"] for record, _ in new_flops}
+    failing = set()
+    wrong = set()
+    saved = SALT
+    for salt in ("check1:", "check2:", "check3:"):
+        SALT = salt
+        patched_values = signatures(patched, liberty, functions)
+        new_values = signatures(new, liberty, functions)
+        registers = {}
+        for name, (master, pins) in patched.cells.items():
+            cell = liberty.get(master)
+            if cell and cell["sequential"] and "Q" in pins:
+                registers[register_name(name)] = name
+        for name, (master, pins) in new.cells.items():
+            cell = liberty.get(master)
+            if cell is not None and cell["sequential"] and "Q" in pins:
+                mine = registers.get(register_name(name))
+                if mine is None:
+                    fail(f"the patched netlist has no register {name}")
+                for pin in ("D", "RESET_B"):
+                    if patched_values.get(patched.cells[mine][1].get(pin)) != new_values.get(pins.get(pin)):
+                        failing.add(labels.get(mine, f"{mine}/{pin}"))
+            elif cell is None or "GATE" in pins:
+                for pin, net in pins.items():
+                    if new.is_output(master, pin) or pin.endswith("CLK") or pin == "SCE":
+                        continue
+                    if patched_values.get(patched.cells[name][1].get(pin)) != new_values.get(net):
+                        failing.add(f"{name}/{pin}")
+        for port in new.outputs:
+            if not port.startswith("scan_out") and patched_values.get(port) != new_values.get(port):
+                driver = patched.driver[port][0]
+                master, pins = patched.cells[driver]
+                failing.add(f"{driver}/{[pin for pin in pins if not patched.is_output(master, pin)][0]}")
+        for kind, net, other in decisions:
+            mine = new_values.get(net)
+            theirs = new_values.get(other) if kind == "built" else patched_values.get(other)
+            if kind == "complement" and theirs is not None:
+                theirs ^= MASK_ALL
+            if mine != theirs:
+                wrong.add((net, other))
+    SALT = saved
+    return failing, wrong
 
 
 def clock_source(netlist, liberty, net):
@@ -507,8 +579,9 @@ def main():
     # old nets by signature, for reuse
     by_value = collections.defaultdict(list)
     constant_nets = {0: [], MASK_ALL: []}
+    output_ports = set(old.outputs)
     for net, value in old_values.items():
-        if net.startswith("1'b") or net not in old.driver:
+        if net.startswith("1'b") or net not in old.driver or net in output_ports:
             continue
         driver = old.driver[net]
         if driver[0]:
@@ -519,7 +592,7 @@ def main():
             if liberty.get(master, {}).get("sequential") and master.startswith("sg13g2_slgcp"):
                 continue
         ones = bin(value).count("1")
-        if ones < 8 or ones > 4 * WORD - 8:
+        if ones < 8 or ones > PARTS * WORD - 8:
             continue
         by_value[value].append(net)
 
@@ -529,13 +602,16 @@ def main():
             return location(driver[0])
         return None
 
-    def nearest(nets, target, reference=None):
+    def nearest(nets, target, reference=None, strict=False):
         # an equal net that depends on registers or ports that the new one does not reach is taken
         # for a collision of the random words, since a rare difference may not show in them; it
         # would also add paths that the new netlist lacks
         if reference is not None:
             allowed = new.support.get(reference, 0)
-            narrowed = [net for net in nets if old.support.get(net, 0) & ~allowed == 0]
+            if strict:
+                narrowed = [net for net in nets if old.support.get(net, 0) == allowed]
+            else:
+                narrowed = [net for net in nets if old.support.get(net, 0) & ~allowed == 0]
             if not narrowed:
                 return None
             nets = narrowed
@@ -552,183 +628,233 @@ def main():
                 best, best_cost = net, cost
         return best
 
-    # new cells and nets
-    created_cells = {}
-    created_nets = []
-    connections = []
-    disconnections = []
-    memo = {}
-    built = {}
-    counter = [0]
+    def construct(strict_sinks, banned):
+        # new cells and nets
+        created_cells = {}
+        created_nets = []
+        decisions = []
+        connections = []
+        disconnections = []
+        memos = {False: {}, True: {}}
+        builts = {False: {}, True: {}}
+        mode = [False]
+        counter = [0]
 
-    def new_net():
-        counter[0] += 1
-        name = f"{args.prefix}_net_{counter[0]}"
-        created_nets.append(name)
-        return name
+        def new_net():
+            counter[0] += 1
+            name = f"{args.prefix}_net_{counter[0]}"
+            created_nets.append(name)
+            return name
 
-    def copy_cone(net, target):
-        if net in memo:
-            return memo[net]
-        if net in ("1'b0", "1'b1"):
-            value = 0 if net == "1'b0" else MASK_ALL
-            candidates = constant_nets[value]
-            if not candidates:
-                fail(f"no tie net for {net}")
-            memo[net] = nearest(candidates, target)
-            return memo[net]
-        value = new_values.get(net)
-        if value in (0, MASK_ALL) and net in new.driver and new.driver[net][0]:
-            driver_master = new.cells[new.driver[net][0]][0]
-            if driver_master in ("sg13g2_tielo", "sg13g2_tiehi") and constant_nets[value]:
-                memo[net] = nearest(constant_nets[value], target)
+        def copy_cone(net, target):
+            memo, built = memos[mode[0]], builts[mode[0]]
+            if net in memo:
                 return memo[net]
-        if value in by_value:
-            match = nearest(by_value[value], target, net)
-            if match is not None:
-                memo[net] = match
-                return match
-        if (value, new.support.get(net, 0)) in built:
-            memo[net] = built[(value, new.support.get(net, 0))]
-            return memo[net]
-        driver = new.driver.get(net)
-        if driver is None:
-            fail(f"new net {net} has no driver and no equal net in the layout")
-        name, pin = driver
-        if name == "":
-            if net in old.driver:
-                memo[net] = net
-                return net
-            fail(f"port {net} is new")
-        master, pins = new.cells[name]
-        cell = liberty.get(master)
-        if cell is None or cell["sequential"]:
-            fail(f"register or macro output {net} of {name} matches no net of the layout")
-        # buffers and inverter pairs of the synthesis are left out, since their loads differ here
-        if master.startswith("sg13g2_buf_"):
-            memo[net] = copy_cone(pins["A"], target)
-            return memo[net]
-        if master.startswith("sg13g2_inv_"):
-            inner = new.driver.get(pins["A"])
-            if inner and inner[0] and new.cells[inner[0]][0].startswith("sg13g2_inv_"):
-                memo[net] = copy_cone(new.cells[inner[0]][1]["A"], target)
+            if net in ("1'b0", "1'b1"):
+                value = 0 if net == "1'b0" else MASK_ALL
+                candidates = constant_nets[value]
+                if not candidates:
+                    fail(f"no tie net for {net}")
+                memo[net] = nearest(candidates, target)
                 return memo[net]
-        # the complement of an existing net takes one inverter
-        complement = by_value.get(MASK_ALL ^ value) if value is not None else None
-        if complement and not master.startswith("sg13g2_inv_"):
-            match = nearest(complement, target, net)
-            if match is not None:
-                master, pins, name = "sg13g2_inv_1", {"A": match, "Y": net}, f"{name}_complement"
-                cell_name = f"{args.prefix}_{len(created_cells) + 1}"
-                record = {"name": cell_name, "master": master, "target": target, "pins": {"A": match},
-                          "source": name, "sink": current_sink[0]}
-                created_cells[name] = record
-                memo[net] = new_net()
-                record["pins"]["Y"] = memo[net]
-                built.setdefault((value, new.support.get(net, 0)), memo[net])
+            value = new_values.get(net)
+            if value in (0, MASK_ALL) and net in new.driver and new.driver[net][0]:
+                driver_master = new.cells[new.driver[net][0]][0]
+                if driver_master in ("sg13g2_tielo", "sg13g2_tiehi") and constant_nets[value]:
+                    memo[net] = nearest(constant_nets[value], target)
+                    return memo[net]
+            if value in by_value:
+                candidates = [other for other in by_value[value] if (net, other) not in banned]
+                match = nearest(candidates, target, net, mode[0]) if candidates else None
+                if match is not None:
+                    decisions.append(("equal", net, match))
+                    memo[net] = match
+                    return match
+            reuse = built.get((value, new.support.get(net, 0)))
+            if reuse is not None and (net, reuse[1]) not in banned:
+                decisions.append(("built", net, reuse[1]))
+                memo[net] = reuse[0]
                 return memo[net]
-        cell_name = f"{args.prefix}_{len(created_cells) + 1}"
-        record = {"name": cell_name, "master": master, "target": target, "pins": {}, "source": name,
-                  "sink": current_sink[0]}
-        created_cells[name] = record
-        for output_pin, output_net in pins.items():
-            if new.is_output(master, output_pin):
-                memo[output_net] = new_net()
-                record["pins"][output_pin] = memo[output_net]
-        for input_pin, input_net in pins.items():
-            if not new.is_output(master, input_pin):
-                record["pins"][input_pin] = copy_cone(input_net, target)
-        for output_pin, output_net in pins.items():
-            if new.is_output(master, output_pin):
-                built.setdefault((new_values.get(output_net), new.support.get(output_net, 0)), memo[output_net])
-        return memo[net]
+            driver = new.driver.get(net)
+            if driver is None:
+                fail(f"new net {net} has no driver and no equal net in the layout")
+            name, pin = driver
+            if name == "":
+                if net in old.driver:
+                    memo[net] = net
+                    return net
+                fail(f"port {net} is new")
+            master, pins = new.cells[name]
+            cell = liberty.get(master)
+            if cell is None or cell["sequential"]:
+                fail(f"register or macro output {net} of {name} matches no net of the layout")
+            # buffers and inverter pairs of the synthesis are left out, since their loads differ here
+            if master.startswith("sg13g2_buf_"):
+                memo[net] = copy_cone(pins["A"], target)
+                return memo[net]
+            if master.startswith("sg13g2_inv_"):
+                inner = new.driver.get(pins["A"])
+                if inner and inner[0] and new.cells[inner[0]][0].startswith("sg13g2_inv_"):
+                    memo[net] = copy_cone(new.cells[inner[0]][1]["A"], target)
+                    return memo[net]
+            # the complement of an existing net takes one inverter
+            complement = by_value.get(MASK_ALL ^ value) if value is not None else None
+            if complement:
+                complement = [other for other in complement if (net, other) not in banned]
+            if complement and not master.startswith("sg13g2_inv_"):
+                match = nearest(complement, target, net, mode[0])
+                if match is not None:
+                    decisions.append(("complement", net, match))
+                    master, pins, name = "sg13g2_inv_1", {"A": match, "Y": net}, f"{name}_complement"
+                    cell_name = f"{args.prefix}_{len(created_cells) + 1}"
+                    record = {"name": cell_name, "master": master, "target": target, "pins": {"A": match},
+                              "source": name, "sink": current_sink[0]}
+                    created_cells[(name, mode[0])] = record
+                    memo[net] = new_net()
+                    record["pins"]["Y"] = memo[net]
+                    built.setdefault((value, new.support.get(net, 0)), (memo[net], net))
+                    return memo[net]
+            cell_name = f"{args.prefix}_{len(created_cells) + 1}"
+            record = {"name": cell_name, "master": master, "target": target, "pins": {}, "source": name,
+                      "sink": current_sink[0]}
+            created_cells[(name, mode[0])] = record
+            for output_pin, output_net in pins.items():
+                if new.is_output(master, output_pin):
+                    memo[output_net] = new_net()
+                    record["pins"][output_pin] = memo[output_net]
+            for input_pin, input_net in pins.items():
+                if not new.is_output(master, input_pin):
+                    record["pins"][input_pin] = copy_cone(input_net, target)
+            for output_pin, output_net in pins.items():
+                if new.is_output(master, output_pin):
+                    built.setdefault((new_values.get(output_net), new.support.get(output_net, 0)), (memo[output_net], output_net))
+            return memo[net]
 
-    # new registers: scan flops named as in the new netlist
-    new_flops = []
-    for register in added_registers:
-        name = new_registers[register]
-        master, pins = new.cells[name]
-        if master not in SCAN_FLOP:
-            fail(f"new register {name} is a {master}")
-        # near the registers of the layout whose names share the longest prefix
-        best_length, neighbours = 0, []
-        for other in old_registers:
-            length = len(os_common(register, other))
-            if length > best_length:
-                best_length, neighbours = length, [other]
-            elif length == best_length:
-                neighbours.append(other)
-        places = [location(old_registers[other]) for other in neighbours if location(old_registers[other])]
-        target = (sum(p[0] for p in places) // len(places), sum(p[1] for p in places) // len(places))
-        record = {"name": name, "master": SCAN_FLOP[master], "target": target, "pins": {}, "source": name,
-                  "register": register, "clock": clock_source(new, liberty, pins["CLK"])}
-        memo[pins["Q"]] = new_net()
-        record["pins"]["Q"] = memo[pins["Q"]]
-        created_cells[name] = record
-        new_flops.append((record, pins))
+        # new registers: scan flops named as in the new netlist
+        new_flops = []
+        for register in added_registers:
+            name = new_registers[register]
+            master, pins = new.cells[name]
+            if master not in SCAN_FLOP:
+                fail(f"new register {name} is a {master}")
+            # near the registers of the layout whose names share the longest prefix
+            best_length, neighbours = 0, []
+            for other in old_registers:
+                length = len(os_common(register, other))
+                if length > best_length:
+                    best_length, neighbours = length, [other]
+                elif length == best_length:
+                    neighbours.append(other)
+            places = [location(old_registers[other]) for other in neighbours if location(old_registers[other])]
+            target = (sum(p[0] for p in places) // len(places), sum(p[1] for p in places) // len(places))
+            record = {"name": name, "master": SCAN_FLOP[master], "target": target, "pins": {}, "source": name,
+                      "register": register, "clock": clock_source(new, liberty, pins["CLK"])}
+            memos[False][pins["Q"]] = memos[True][pins["Q"]] = new_net()
+            record["pins"]["Q"] = memos[False][pins["Q"]]
+            created_cells[(name, None)] = record
+            new_flops.append((record, pins))
 
-    current_sink = [""]
-    for record, pins in new_flops:
-        current_sink[0] = record["name"]
-        record["pins"]["D"] = copy_cone(pins["D"], record["target"])
-        record["pins"]["RESET_B"] = copy_cone(pins["RESET_B"], record["target"])
+        current_sink = [""]
+        for record, pins in new_flops:
+            current_sink[0] = record["name"]
+            mode[0] = record["name"] in strict_sinks
+            record["pins"]["D"] = copy_cone(pins["D"], record["target"])
+            record["pins"]["RESET_B"] = copy_cone(pins["RESET_B"], record["target"])
 
-    # changed inputs of registers, clock gates, SRAMs and outputs
-    # A difference that needs a rare state may not show in the random words, so an input whose
-    # cone reaches a new register counts as changed as well.
-    added_mask = 0
-    for register in added_registers:
-        for key, index in PORT_INDEX.items():
-            if key.startswith(f"reg:{register}:"):
-                added_mask |= 1 << index
+        # changed inputs of registers, clock gates, SRAMs and outputs
+        # A difference that needs a rare state may not show in the random words, so an input whose
+        # cone reaches a new register counts as changed as well.
+        added_mask = 0
+        for register in added_registers:
+            for key, index in PORT_INDEX.items():
+                if key.startswith(f"reg:{register}:"):
+                    added_mask |= 1 << index
 
-    def differs(old_net, new_net):
-        return (old_values.get(old_net) != new_values.get(new_net)
-                or new.support.get(new_net, 0) & added_mask != 0)
+        def differs(old_net, new_net):
+            return (old_values.get(old_net) != new_values.get(new_net)
+                    or new.support.get(new_net, 0) & added_mask != 0)
 
-    changed = []
-    for register, old_name in old_registers.items():
-        old_master, old_pins = old.cells[old_name]
-        new_name = new_registers[register]
-        new_master, new_pins = new.cells[new_name]
-        old_source = clock_source(old, liberty, old_pins["CLK"])
-        new_source = clock_source(new, liberty, new_pins["CLK"])
-        if old_source != new_source:
-            fail(f"{register} is clocked from {old_source} in the layout and {new_source} in the new netlist")
-        for old_pin, new_pin in (("D", "D"), ("RESET_B", "RESET_B")):
-            if differs(old_pins.get(old_pin), new_pins.get(new_pin)):
-                changed.append((old_name, old_pin, new_pins[new_pin]))
-    for name, (master, pins) in new.cells.items():
-        cell = liberty.get(master)
-        if cell is not None and not (cell["sequential"] and "GATE" in pins):
-            continue
-        if name not in old.cells:
-            fail(f"clock gate or SRAM {name} is new")
-        old_master, old_pins = old.cells[name]
-        for pin, net in pins.items():
-            if new.is_output(master, pin) or pin.endswith("CLK") or pin == "SCE":
+        changed = []
+        for register, old_name in old_registers.items():
+            old_master, old_pins = old.cells[old_name]
+            new_name = new_registers[register]
+            new_master, new_pins = new.cells[new_name]
+            old_source = clock_source(old, liberty, old_pins["CLK"])
+            new_source = clock_source(new, liberty, new_pins["CLK"])
+            if old_source != new_source:
+                fail(f"{register} is clocked from {old_source} in the layout and {new_source} in the new netlist")
+            for old_pin, new_pin in (("D", "D"), ("RESET_B", "RESET_B")):
+                if differs(old_pins.get(old_pin), new_pins.get(new_pin)):
+                    changed.append((old_name, old_pin, new_pins[new_pin]))
+        for name, (master, pins) in new.cells.items():
+            cell = liberty.get(master)
+            if cell is not None and not (cell["sequential"] and "GATE" in pins):
                 continue
-            if differs(old_pins.get(pin), net):
-                changed.append((name, pin, net))
-    for port in new.outputs:
-        if port.startswith("scan_out"):
-            continue
-        if differs(port, port):
-            driver = old.driver.get(port)
-            master, pins = old.cells[driver[0]]
-            inputs = [pin for pin in pins if not old.is_output(master, pin)]
-            if len(inputs) != 1:
-                fail(f"output {port} is driven by {master}, not a buffer")
-            changed.append((driver[0], inputs[0], port))
+            if name not in old.cells:
+                fail(f"clock gate or SRAM {name} is new")
+            old_master, old_pins = old.cells[name]
+            for pin, net in pins.items():
+                if new.is_output(master, pin) or pin.endswith("CLK") or pin == "SCE":
+                    continue
+                if differs(old_pins.get(pin), net):
+                    changed.append((name, pin, net))
+        for port in new.outputs:
+            if port.startswith("scan_out"):
+                continue
+            if differs(port, port):
+                driver = old.driver.get(port)
+                master, pins = old.cells[driver[0]]
+                inputs = [pin for pin in pins if not old.is_output(master, pin)]
+                if len(inputs) != 1:
+                    fail(f"output {port} is driven by {master}, not a buffer")
+                changed.append((driver[0], inputs[0], port))
 
-    for old_name, pin, new_source in changed:
-        current_sink[0] = f"{old_name}/{pin}"
-        target = location(old_name)
-        old_net = old.cells[old_name][1][pin]
-        net = copy_cone(new_source, target)
-        if net != old_net:
-            disconnections.append((old_name, pin, old_net))
-            connections.append((old_name, pin, net))
+        # inputs that the check found different although the words here did not
+        labels = {f"{name}/{pin}" for name, pin, _ in changed}
+        for label in sorted(strict_sinks - labels):
+            if "/" not in label:
+                continue
+            name, pin = label.rsplit("/", 1)
+            if register_name(name) in new_registers and pin in ("D", "RESET_B"):
+                changed.append((name, pin, new.cells[new_registers[register_name(name)]][1][pin]))
+            elif name in new.cells:
+                changed.append((name, pin, new.cells[name][1][pin]))
+            else:
+                ports = [port for port in old.outputs if old.driver.get(port, ("",))[0] == name]
+                if not ports:
+                    fail(f"cannot build {label} again")
+                changed.append((name, pin, ports[0]))
+
+        for old_name, pin, new_source in changed:
+            current_sink[0] = f"{old_name}/{pin}"
+            mode[0] = current_sink[0] in strict_sinks
+            target = location(old_name)
+            old_net = old.cells[old_name][1][pin]
+            net = copy_cone(new_source, target)
+            if net != old_net:
+                disconnections.append((old_name, pin, old_net))
+                connections.append((old_name, pin, net))
+        return created_cells, created_nets, connections, disconnections, new_flops, changed, decisions
+
+    # build, then simulate the patched netlist against the new one with words that the build
+    # did not use; a reused net that the check shows unequal is banned for that net, and an
+    # input that still differs is built again with nets of equal reach only
+    strict_sinks = set()
+    banned = set()
+    for attempt in range(8):
+        created_cells, created_nets, connections, disconnections, new_flops, changed, decisions = \
+            construct(strict_sinks, banned)
+        failing, wrong = verify(old, new, liberty, functions, created_cells, connections, new_flops, decisions)
+        print(f"attempt {attempt + 1}: {len(created_cells)} cells, {len(failing)} inputs differ in the check, "
+              f"{len(wrong)} reused nets unequal", file=sys.stderr)
+        if not failing:
+            break
+        if wrong:
+            banned |= wrong
+        else:
+            strict_sinks |= failing
+    else:
+        fail(f"the patched netlist still differs from the new one at {sorted(failing)[:5]}")
 
     # gates of the old cones that now drive nothing
     loads = {net: [load for load in items if old.cells[load[0]][0] != DIODE] for net, items in old.loads.items()}

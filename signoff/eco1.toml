@@ -84,6 +84,7 @@ except = [
   "_066709_",
   "_066723_",
   "_066763_",
+  "_066765_",
   "_069348_",
   "_069349_",
   "_069468_",
@@ -95,7 +96,6 @@ except = [
   "_069595_",
   "_069819_",
   "_069820_",
-  "_069826_",
   "_069827_",
   "_069828_",
   "_069830_",
@@ -118,7 +118,6 @@ except = [
   "_070137_",
   "_070138_",
   "_070143_",
-  "_071343_",
   "_071344_",
   "_071393_",
   "_071452_",
