@@ -633,3 +633,14 @@ in STATUS. The base revision carries the provisions for it: the full row tag of
 every pixel, four residual slots enabled by their found flags, a pass counter
 that reaches five, the STATUS bits, the clear-mask bit and the 32-bit status
 word.
+
+The fourth residual slot and the fifth count of the pass counter serve only
+the second late change, and the base revision never reads them. Its fourth
+return ends the pixel, so no pass of the base subtracts the fourth slot or
+leaves out its bin, and the counter goes past four only after the pixel's last
+pass. A fault in either is invisible at the ports of the base revision. The
+provision costs 2,865 cells and 29,521 um2 in the three lanes (5.2% of the
+synthesized cells and 3.1% of the standard-cell area), measured by synthesizing
+the lanes with three slots and a two-bit pass counter against the base
+revision (run r007). The second late change's trial count of about 134 cells
+rests on this provision, since its fifth pass must subtract the fourth return.
