@@ -172,3 +172,15 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
        rails, straps and routes end at its edge.
      - the floorplan check in CI fails on any block shape inside the
        keep-out
+   * - E1
+     - The first late change compared the upper four amplitude bits with the
+       floor, a floor of 16 x ``F`` counts. Its smallest step drops every
+       placed return under 16, 3,836 of 16,571 in the surface scenes of the
+       settings run, while every noise candidate there lies at 10 or below
+       and the requirement asks for the amplitude to reach a 4-bit floor.
+     - serious
+     - The compare stage counts a neighbor candidate when its whole amplitude
+       reaches the floor, ``a >= F``.
+     - ``settings`` of the first change's testbench (floors of 4 and 10, links
+       to candidates exactly at the floor), which fails on the upper-bit
+       compare and on ``a > F``

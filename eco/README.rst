@@ -21,7 +21,8 @@ base database, and each change is applied to a copy.
    * - first
      - ``eco1/bench.patch``
      - floor written with every settings set, register checks, two floor frames
-       in the settings run
+       in the settings run (one with links to candidates at the floor itself),
+       the amplitude census of the workload and settings runs
    * - second
      - ``eco2/rtl.patch``
      - fifth pass after four returns, fifth-peak flag and row in STATUS,
@@ -50,10 +51,38 @@ Amplitude floor
 other settings, in the bank of each frame. The field stands at the top of
 ``dep_settings_t``, so every register of the base banks keeps its bit number
 and its name. The compare stage takes ``F`` of the centre's bank into its own
-register beside the depth window and counts a neighbor candidate only when
-``a[7:4] >= F``. Support and the largest-neighbor search both read the counted
-flags of that stage, so a link never goes to a candidate under the floor.
+register beside the depth window and counts a neighbor candidate only when its
+amplitude reaches the floor, ``a >= F``, with the whole 8-bit amplitude
+compared and ``F`` extended with zeros. A candidate whose amplitude equals
+``F`` is counted. Support and the largest-neighbor search both read the
+counted flags of that stage, so a link never goes to a candidate under the
+floor.
 
+The floor is compared with the whole amplitude because the candidates that it
+is meant to drop lie under 16. The first change's testbench counts the
+amplitudes of every return that the model records for the frames of its
+``workload`` and ``settings`` runs, and splits them into returns within two
+bins of a pulse that the scene placed and noise candidates elsewhere. The runs
+print these lines (``make -f scripts/eco.mk eco1-bench``)::
+
+   census workload: placed returns 19456, amplitude 48 to 90, by band 0-3:0 4-7:0 8-15:0 16-31:0 32-63:7141 64-255:12315
+   census workload: noise candidates 0
+   census settings: placed returns 16571, amplitude 0 to 118, by band 0-3:699 4-7:1395 8-15:1742 16-31:3201 32-63:4268 64-255:5266
+   census settings: noise candidates 236, amplitude 0 to 10, by band 0-3:125 4-7:91 8-15:20 16-31:0 32-63:0 64-255:0
+
+The dense workload records only its placed returns, all at 48 or more. In the
+surface scenes of the settings run every noise candidate lies at 10 or below,
+within the reach of a 4-bit floor on the whole amplitude. A floor on the upper
+four bits (``a[7:4] >= F``, 16 x ``F`` counts) would take its smallest step at
+16, above every noise candidate, and would drop every placed return under 16
+with them, 3,836 of 16,571 (23%). No figure favours the coarse scale.
+
+The settings run checks the floor on two frames against the model: surfaces at
+``F`` = 4 with both support thresholds at 120, and a strong surface with weak
+returns behind it at ``F`` = 10 with every return kept, where 83 of 384 links
+change and 30 go to a candidate exactly at the floor. The compare on the upper
+four bits, and a compare that leaves out a candidate equal to ``F``, each fail
+this run.
 Fifth peak
 ----------
 
