@@ -177,3 +177,14 @@ check-supply-shapes-selftest: $(ECO_BUILD)/eco1/layout/final.def
 eco-except: $(ECO_BUILD)/eco1/layout/patch.tcl $(ECO_BUILD)/eco2/layout/patch.tcl
 	python3 scripts/eco_except.py signoff/eco1.toml $(ECO_BUILD)/eco1/layout/patch.json
 	python3 scripts/eco_except.py signoff/eco2.toml $(ECO_BUILD)/eco2/layout/patch.json
+
+# slack of the relink's compare stage and of both crossings on each revision, for the run records
+.PHONY: eco-paths
+eco-paths: build/layout/final.odb $(ECO_BUILD)/eco1/layout/final.odb $(ECO_BUILD)/eco2/layout/final.odb
+	for dir in build/layout:constraints $(ECO_BUILD)/eco1/layout:$(ECO_BUILD)/eco1/constraints \
+	  $(ECO_BUILD)/eco2/layout:$(ECO_BUILD)/eco2/constraints; do \
+	  layout=$${dir%%:*}; constraints=$${dir#*:}; \
+	  LAYOUT_DIR=$$layout FLOW_SDC=$$constraints/flow.sdc PATHS_DB=$$layout/final.odb PATHS_SPEF=$$layout/final.spef \
+	    $(PNR) -exit -no_splash -threads $(THREADS) flow/eco_paths.tcl > $$layout/paths.log 2>&1 || exit 1; \
+	  echo "== $$layout"; grep -E '^Startpoint|^Endpoint|slack \(|^paths' $$layout/paths.log; \
+	done

@@ -602,6 +602,8 @@ def main():
             return location(driver[0])
         return None
 
+    added_loads = collections.Counter()
+
     def nearest(nets, target, reference=None, strict=False):
         # an equal net that depends on registers or ports that the new one does not reach is taken
         # for a collision of the random words, since a rare difference may not show in them; it
@@ -616,19 +618,25 @@ def main():
                 return None
             nets = narrowed
         if target is None:
+            added_loads[nets[0]] += 1
             return nets[0]
         best, best_cost = None, None
         for net in nets:
             place = driver_location(net)
-            cost = 0 if place is None else abs(place[0] - target[0]) + abs(place[1] - target[1])
-            cost += 20000 * max(0, len(old.loads.get(net, [])) - 12)
+            cost = 10 ** 8 if place is None else abs(place[0] - target[0]) + abs(place[1] - target[1])
+            # a net at the fanout limit would need a buffer for one more load
+            existing = len([load for load in old.loads.get(net, []) if old.cells[load[0]][0] != DIODE])
+            if existing + added_loads[net] >= CLOCK_FANOUT:
+                cost += 10 ** 7
             if reference is not None:
                 cost += 30000 * max(0, old.level.get(net, 0) - new.level.get(reference, 0))
             if best_cost is None or cost < best_cost:
                 best, best_cost = net, cost
+        added_loads[best] += 1
         return best
 
     def construct(strict_sinks, banned):
+        added_loads.clear()
         # new cells and nets
         created_cells = {}
         created_nets = []
@@ -933,13 +941,77 @@ def main():
         clock_net = neighbour_pins["CLK"]
         fanout[clock_net] += 1
         record["pins"]["CLK"] = clock_net
-        record["pins"]["SCE"] = neighbour_pins["SCE"]
+        # the scan enable from a net of its buffer tree that has room for one more load
+        enables = by_value.get(old_values.get(neighbour_pins["SCE"]), [neighbour_pins["SCE"]])
+        record["pins"]["SCE"] = nearest(enables, location(best)) or neighbour_pins["SCE"]
         record["pins"]["SCD"] = scan_input[best]
         disconnections.append((best, "SCD", scan_input[best]))
         connections.append((best, "SCD", record["pins"]["Q"]))
         scan_input[best] = record["pins"]["Q"]
         record["scan_next"] = best
         record["target"] = location(best)
+
+    # nets that the patch leaves with more loads than the kit's fanout limit get buffers, each
+    # taking a group of loads that lie together
+    patched_loads = collections.defaultdict(list)
+    disconnected = {(name, pin) for name, pin, _ in disconnections}
+    for net, items in old.loads.items():
+        for name, pin in items:
+            if name not in removed and old.cells[name][0] != DIODE and (name, pin) not in disconnected:
+                patched_loads[net].append(("old", name, pin))
+    for name, pin, net in connections:
+        patched_loads[net].append(("old", name, pin))
+    for record in created_cells.values():
+        for pin, net in record["pins"].items():
+            if pin not in ("Y", "X", "Q"):
+                patched_loads[net].append(("new", record, pin))
+    grown = set(created_nets) | {net for _, _, net in connections}
+    for record in created_cells.values():
+        grown.update(net for pin, net in record["pins"].items() if pin not in ("Y", "X", "Q"))
+    buffered = 0
+
+    def new_net_name():
+        name = f"{args.prefix}_fanout_{len(created_nets) + 1}"
+        created_nets.append(name)
+        return name
+
+    def position_hint(record):
+        return record["target"]
+
+    for net in sorted(grown):
+        items = patched_loads.get(net, [])
+        before = len([load for load in old.loads.get(net, []) if old.cells[load[0]][0] != DIODE])
+        if len(items) <= CLOCK_FANOUT or len(items) <= before:
+            continue
+
+        def where(item):
+            return location(item[1]) if item[0] == "old" else position_hint(item[1])
+
+        count = -(-(len(items) - CLOCK_FANOUT) // (CLOCK_FANOUT - 1))
+        items.sort(key=lambda item: (where(item) or (0, 0)))
+        keep = CLOCK_FANOUT - count
+        moved = items[keep:]
+        for group_index in range(count):
+            group = moved[group_index * CLOCK_FANOUT:(group_index + 1) * CLOCK_FANOUT]
+            if not group:
+                continue
+            output = new_net_name()
+            places = [where(item) for item in group if where(item)]
+            target = (sum(p[0] for p in places) // len(places), sum(p[1] for p in places) // len(places))
+            buffer = {"name": f"{args.prefix}_{len(created_cells) + 1}", "master": "sg13g2_buf_2", "target": target,
+                      "pins": {"A": net, "X": output}, "source": "fanout", "sink": f"fanout of {net}"}
+            created_cells[("fanout", net, group_index)] = buffer
+            buffered += 1
+            for kind, owner, pin in group:
+                if kind == "new":
+                    owner["pins"][pin] = output
+                else:
+                    entry = next((index for index, item in enumerate(connections) if item[:2] == (owner, pin)), None)
+                    if entry is None:
+                        disconnections.append((owner, pin, net))
+                        connections.append((owner, pin, output))
+                    else:
+                        connections[entry] = (owner, pin, output)
 
     # each new gate at the mean of the pins it connects, new flops held beside their scan neighbour
     members = collections.defaultdict(list)
@@ -1138,6 +1210,7 @@ def main():
         "fillers_removed": len(removed_fills),
         "fillers_added": len(new_fills),
         "nets_added": len(created_nets),
+        "fanout_buffers": buffered,
         "nets_touched": len(touched),
         "placement_distance_um": sorted(round((abs(placements[r["name"]][0] - (r["target"] or (0, 0))[0]) +
                                                 abs(placements[r["name"]][1] - (r["target"] or (0, 0))[1])) / 1000, 1)
