@@ -33,7 +33,8 @@ base database, and each change is applied to a copy.
    * - second
      - ``eco2/bench.patch``
      - STATUS flag and row in every quiet snapshot, a directed flag, row and
-       clear case in the peeling run
+       clear case in the peeling run, the relink wait counter and the first
+       word's latency checked against the bounds below
    * - second
      - ``eco2/constraints.patch``
      - the new status holding registers in the snapshot exception of each mode
@@ -96,6 +97,55 @@ snapshot cycle, and an event in that cycle leaves it set. The row field keeps
 its value after a clear until the next event, and reads 0 after a core reset
 until the first one.
 
+Rate and relink waits
+~~~~~~~~~~~~~~~~~~~~~
+
+A pixel with a fifth peak takes five passes of 32 cycles in its lane, so three
+lanes deliver a dense pixel every 160 / 3 = 53.3 cycles at best, against the
+relink's 48. The lanes then bind the rate (53.81 cycles a pixel on the dense
+workload, within the limit of 56), and in steady state the relink idles
+``L - 48`` cycles a pixel, ``L`` being the lanes' cycles a pixel. At the lanes'
+bound that is 5.3 cycles a pixel, 171 a row and about 21,800 a dense frame.
+
+RELINK_WAIT therefore no longer reads 0 in steady state. It counts the cycles
+in which the relink's loader waits for a pixel not yet written, which is close
+to the idle time but not equal to it, for two reasons. The six cycles in which
+a waited column is read and loaded into the window are idle but not counted.
+The loader also works one column ahead of the compare stages, so a wait can
+overlap the compute of the centre before, by at most 16 of its 24 cycles,
+since the loader spends the first 8 on the column's other four pixels. Over a
+window of time in which the return stream starts ``n`` rows, the relink
+computes at least ``n - 1`` whole steps of 1,536 cycles and touches at most
+``n + 1`` steps of sweep 1, so
+
+``0 < RELINK_WAIT <= window - 1,536 x (n - 1) + 512 x (n + 1)``
+
+where the lower bound holds because a relink that never waits would run at 48
+cycles a pixel, faster than the lanes. The ``workload`` run of the second
+change's testbench reads 14,992 cycles over 64 rows at 53.81 cycles a pixel
+(7.32 a pixel, against a bound of 46,764), and the ``counters`` run 2,482
+over 13 rows (5.97 a pixel, bound 10,722).
+
+Latency of a frame's first word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's first word leaves after sweep 2 of row 0, which waits until sweep 1
+has passed rows 0 to 2, and sweep 1 of row 2 reads rows 0 to 4. The first
+160 pixels must thus be peeled and written. Lanes take pixel pairs in turn, so
+pair 79 (pixels 158 and 159) is the 27th pair of lane 1, and each pair takes
+ten passes of 32 cycles. A dense frame that starts with the lanes and the
+relink idle, with no stall at either stream, sends its first word at most
+
+``19 + 128 + 27 x 320 + 300 = 9,087``
+
+cycles after its first beat: 19 cycles to load its settings bank (as measured
+by the ``reset_min`` run), 128 until
+lane 1 holds its first pair, and up to 300 for the last pass's decision, the
+link into the store, the last sweep-1 centres of row 2, the first sweep-2
+centre and the output stage (212 measured). The testbench checks 9,100 cycles.
+The same count with four passes gives 7,359 cycles for the base revision.
+The ``workload``, ``counters`` and ``ahb_reset`` runs measure 8,999 cycles.
+
 Trial synthesis
 ---------------
 
@@ -135,13 +185,14 @@ clock net of the base.
 Testbench
 ---------
 
-At the same commit the base and the first change pass all twelve runs
+The base, the first change and the second change each pass all twelve runs
 (``make -f scripts/eco.mk base-bench eco1-bench eco2-bench``). The second
-change passes nine. Its lanes take five passes of 32 cycles, so three lanes bind the rate at
-53.81 cycles a pixel on the dense workload, and the relink waits for them.
-These runs fail for that reason:
+change's ``workload`` run prints ``FIGURE cycles_per_pixel 53.81``.
 
-- ``workload`` and ``counters``, whose relink wait counter reads 14,992 and
-  2,482 cycles in steady state where 0 is required
-- ``ahb_reset``, whose dense frame sends no word within the 6,000 cycles of
-  register bank reset in which the run expects one
+In the second change's testbench the ``workload`` and ``counters`` runs check
+RELINK_WAIT against the bounds above where the base requires 0, and check the
+first word of their first frame against 9,100 cycles. The ``ahb_reset`` run
+holds ``hresetn`` low for 6,000 cycles and then until 9,100 cycles have passed
+since its dense frame's first beat, so that the frame's first word falls
+within the register bank reset, and it checks that word's latency too. With a
+limit of 8,990 cycles, or with the counter read as 0, these checks fail.
