@@ -179,6 +179,13 @@ or moves are measured by the frozen check on its own layout.
      - 1,433,198
      - 17 (status unit: flag, row, their holding registers, clear bit)
 
+The first change's figures above compare the upper four amplitude bits. With
+the whole amplitude compared, the same rule gives 55,134 cells, 10,707
+registers and 1,431,239 um2 for the first change, with 138 cells more than
+the base in the relink, and 55,293 cells, 10,724 registers and 1,432,973 um2
+for the second. The added logic has not been synthesized alone again for the
+whole-amplitude compare.
+
 No clock gate is added. Every added register is clocked by a clock gate or
 clock net of the base.
 
