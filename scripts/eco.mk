@@ -24,7 +24,7 @@ eco_bench_runs := $(shell python3 -c 'import json; print("\n".join(json.load(ope
 # A hunk that does not apply exactly, with no fuzz, fails the copy. Offsets are accepted.
 define eco_variant
 $(ECO_BUILD)/$(1)/applied: $(eco_sources) $(eco_patches_$(1)) scripts/eco.mk
-	rm -rf $(ECO_BUILD)/$(1)
+	rm -rf $(addprefix $(ECO_BUILD)/$(1)/,$(ECO_SOURCES))
 	mkdir -p $(ECO_BUILD)/$(1)
 	cp -r $(ECO_SOURCES) $(ECO_BUILD)/$(1)/
 	for patch in $(eco_patches_$(1)); do \
@@ -79,3 +79,101 @@ $(ECO_BUILD)/eco2/cells.txt: $(ECO_BUILD)/eco1/synth/synth.v $(ECO_BUILD)/eco2/s
 .PHONY: eco-cells
 eco-cells: $(ECO_BUILD)/eco1/cells.txt $(ECO_BUILD)/eco2/cells.txt
 	cat $^
+
+# design description of a change, pointing at its copy
+$(ECO_BUILD)/%/design.json: $(ECO_BUILD)/%/applied design.json scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO_BUILD)/$* > $@.new
+	mv $@.new $@
+
+# layout of a change: a patch of the routed database of the revision it applies to, from the
+# synthesis of its RTL, placed and routed on that database alone
+ECO_THREADS ?= 8
+eco_start_eco1 := build/layout
+eco_start_eco2 := $(ECO_BUILD)/eco1/layout
+eco_stdcell := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+eco_sram_views := $(wildcard build/layout/lib/*.lib)
+
+define eco_layout
+$(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py
+	mkdir -p $$(@D)
+	python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
+	  --new $(ECO_BUILD)/$(1)/synth/synth.v --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --tcl $$@.new --summary $$(@D)/patch.json \
+	  > $$(@D)/patch.log
+	mv $$@.new $$@
+
+$(ECO_BUILD)/$(1)/layout/eco.sum: $(ECO_BUILD)/$(1)/layout/patch.tcl $(eco_start_$(1))/final.odb $(eco_start_$(1))/final.spef \
+  flow/eco.tcl flow/corners.tcl flow/timing.tcl flow/report.tcl $(ECO_BUILD)/$(1)/constraints/flow.sdc FORCE
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $(ECO_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) layout: inputs changed"; fi
+
+$(ECO_BUILD)/$(1)/layout/final.odb $(ECO_BUILD)/$(1)/layout/final.def &: $(ECO_BUILD)/$(1)/layout/eco.sum
+	mkdir -p $(ECO_BUILD)/$(1)/layout/lib
+	cp $(eco_start_$(1))/lib/*.lib $(ECO_BUILD)/$(1)/layout/lib/
+	cp $(eco_start_$(1))/outline.tcl $(eco_start_$(1))/regions.tcl $(ECO_BUILD)/$(1)/layout/
+	LAYOUT_DIR=$(ECO_BUILD)/$(1)/layout FLOW_SDC=$(ECO_BUILD)/$(1)/constraints/flow.sdc \
+	  ECO_START_DB=$(eco_start_$(1))/final.odb ECO_PATCH=$(ECO_BUILD)/$(1)/layout/patch.tcl \
+	  $$(PNR) -exit -no_splash -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/$(1)/layout/eco.log
+	@test -s $(ECO_BUILD)/$(1)/layout/final.odb && test -s $(ECO_BUILD)/$(1)/layout/final.def
+
+$(ECO_BUILD)/$(1)/layout/final.gds: $(ECO_BUILD)/$(1)/layout/final.def flow/gds.py
+	LAYOUT_DIR=$(ECO_BUILD)/$(1)/layout $$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO_BUILD)/$(1)/layout/gds.log
+	@test -s $$@
+
+$(ECO_BUILD)/$(1)/layout/final.png: $(ECO_BUILD)/$(1)/layout/final.def flow/picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/$(1)/layout/picture.log 2>&1
+	@test -s $$@
+
+$(1)-layout: $(ECO_BUILD)/$(1)/layout/final.gds $(ECO_BUILD)/$(1)/design.json
+endef
+
+$(foreach variant,eco1 eco2,$(eval $(call eco_layout,$(variant))))
+.PHONY: eco1-layout eco2-layout FORCE
+
+# the project's own checks on a change's layout: floorplan and pins, scan shift through the
+# chains as changed, the four-state run of the changed RTL, the layout figures and the supply
+# wiring against the start; each runs even when an earlier one fails
+FOUR_STATE_SIM ?= tools/four_state_sim.sh
+define eco_checks
+$(1)-checks: $(1)-layout
+	@status=0; dir=$(ECO_BUILD)/$(1); \
+	CHECK_STAGE=placed CHECK_DEF=$$$$dir/layout/final.def $$(OPENROAD) -exit -no_splash -threads $$(THREADS) \
+	  scripts/check_floorplan.tcl > $$$$dir/check_floorplan.log 2>&1 || { echo "FAIL $(1) floorplan check"; status=1; }; \
+	tail -3 $$$$dir/check_floorplan.log; \
+	THREADS=$$(THREADS) scripts/scan_shift.sh $$$$dir/layout/final.v $$$$dir/scan/check > $$$$dir/check_scan.log 2>&1 \
+	  || { echo "FAIL $(1) scan shift"; status=1; }; \
+	grep -E '^(PASS|FAIL|chain)' $$$$dir/check_scan.log | tail -12; \
+	python3 scripts/reset_x_files.py $$$$dir/reset_x --design $$$$dir/design.json && \
+	  $(FOUR_STATE_SIM) $$$$dir/reset_x/files.f reset_x_tb > $$$$dir/check_reset_x.log 2>&1 && \
+	  grep -q '^PASS reset' $$$$dir/check_reset_x.log || { echo "FAIL $(1) four-state reset run"; status=1; }; \
+	grep -E '^(PASS|FAIL)' $$$$dir/check_reset_x.log | tail -3; \
+	LAYOUT_DIR=$$$$dir/layout FLOW_SDC=$$$$dir/constraints/flow.sdc FIGURES_DB=$$$$dir/layout/final.odb \
+	  FIGURES_SPEF=$$$$dir/layout/final.spef FIGURES_CLOCKS=$$$$dir/layout/figures_clock.rpt \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) scripts/layout_figures.tcl > $$$$dir/check_figures.log 2>&1 \
+	  || { echo "FAIL $(1) layout figures"; status=1; }; \
+	grep -E '^(figure|FAIL|layout figures)' $$$$dir/check_figures.log; \
+	python3 scripts/check_supply_shapes.py $(eco_start_$(1))/final.def $$$$dir/layout/final.def || { echo "FAIL $(1) supply wiring"; status=1; }; \
+	python3 scripts/eco_except.py --check signoff/$(1).toml $$$$dir/layout/patch.json || { echo "FAIL $(1) except list"; status=1; }; \
+	exit $$$$status
+.PHONY: $(1)-checks
+endef
+$(foreach variant,eco1 eco2,$(eval $(call eco_checks,$(variant))))
+
+# a copy of the first change's DEF with one supply strap moved must fail the supply comparison
+.PHONY: check-supply-shapes-selftest
+check-supply-shapes-selftest: $(ECO_BUILD)/eco1/layout/final.def
+	python3 scripts/supply_break.py $< $(ECO_BUILD)/eco1/layout/supply_broken.def
+	@if python3 scripts/check_supply_shapes.py build/layout/final.def $(ECO_BUILD)/eco1/layout/supply_broken.def \
+	  > $(ECO_BUILD)/eco1/layout/supply_selftest.log 2>&1; then \
+	  echo "MISS the moved strap passed the supply comparison"; exit 1; \
+	elif grep -q '^FAIL supply net VDD' $(ECO_BUILD)/eco1/layout/supply_selftest.log; then \
+	  grep '^FAIL' $(ECO_BUILD)/eco1/layout/supply_selftest.log; echo "ok   the moved strap fails the supply comparison"; \
+	else \
+	  cat $(ECO_BUILD)/eco1/layout/supply_selftest.log; echo "MISS the moved strap did not fail on VDD"; exit 1; \
+	fi
+
+# the except lists of both [frozen] tables, from the patch summaries
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/eco1/layout/patch.tcl $(ECO_BUILD)/eco2/layout/patch.tcl
+	python3 scripts/eco_except.py signoff/eco1.toml $(ECO_BUILD)/eco1/layout/patch.json
+	python3 scripts/eco_except.py signoff/eco2.toml $(ECO_BUILD)/eco2/layout/patch.json
