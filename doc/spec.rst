@@ -779,9 +779,10 @@ Late changes
 ------------
 
 The first late change adds an amplitude floor ``F`` (AMP_FLOOR, 4 bits): in
-both sweeps a neighbor candidate counts only if ``a_m[7:4] >= F``. It adds one
-compare to each of the 16 compare columns, which keep about 1 ns of slack for
-it in the base revision.
+both sweeps a neighbor candidate counts only if its whole amplitude reaches
+the floor (``a_m >= F``). It adds one compare to each of the 16 compare columns,
+which keep about 1 ns of slack for it in the base revision. The scale of the
+floor and its reason are given with the change in ``eco/README.rst``.
 
 The second late change lets a lane that found four returns run a fifth pass,
 which writes no candidate. If its peak reaches ``T_4`` (``Y > 0`` and

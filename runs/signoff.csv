@@ -13,3 +13,4 @@ dalyan_dep-base,setup_slack_ns,0.744508
 dalyan_dep-base,synth_cells,55097
 dalyan_dep-base,timed_endpoints,95744
 dalyan_dep-base,wire_length_um,3.88116e+06
+dalyan_dep-eco1,synth_cells,55126
