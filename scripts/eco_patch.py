@@ -919,6 +919,24 @@ def main():
     fanout = collections.Counter()
     for net, items in old.loads.items():
         fanout[net] = len(items)
+    # where every leaf of a clock source is full, the flop takes the net one level up the tree,
+    # which drives leaf buffers only, nearest first
+    def clock_with_room(source, place):
+        leaves = {old.cells[name][1]["CLK"] for name in clock_nets.get(source, [])}
+        choices = []
+        for leaf in leaves:
+            driver = old.driver.get(leaf)
+            if not driver or not driver[0]:
+                continue
+            master, pins = old.cells[driver[0]]
+            if not master.startswith("sg13g2_buf_") or fanout[pins["A"]] >= CLOCK_FANOUT:
+                continue
+            spot = location(driver[0])
+            choices.append((abs(spot[0] - place[0]) + abs(spot[1] - place[1]), pins["A"]))
+        if not choices:
+            fail(f"no clock net of {source} has room for another flop")
+        return min(choices)[1]
+
     for record, pins in new_flops:
         candidates = [name for name in clock_nets.get(record["clock"], []) if "_sync." not in name]
         if not candidates:
@@ -939,6 +957,8 @@ def main():
                 best, best_cost = candidate, cost
         neighbour_pins = old.cells[best][1]
         clock_net = neighbour_pins["CLK"]
+        if fanout[clock_net] >= CLOCK_FANOUT:
+            clock_net = clock_with_room(record["clock"], location(best))
         fanout[clock_net] += 1
         record["pins"]["CLK"] = clock_net
         # the scan enable from a net of its buffer tree that has room for one more load
@@ -980,6 +1000,9 @@ def main():
 
     for net in sorted(grown):
         items = patched_loads.get(net, [])
+        if any(pin in ("CLK", "A_CLK", "GATE") and kind == "old" and old.cells[owner][0].startswith(("sg13g2_sdf", "sg13g2_slgcp"))
+               for kind, owner, pin in items if kind == "old") or any(pin == "CLK" for kind, owner, pin in items if kind == "new"):
+            continue
         before = len([load for load in old.loads.get(net, []) if old.cells[load[0]][0] != DIODE])
         if len(items) <= CLOCK_FANOUT or len(items) <= before:
             continue
