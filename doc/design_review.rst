@@ -33,8 +33,11 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The dispatcher fills free lane buffers at once, only the store write
        waits for the row's slot, and each column load waits only for the
        written flags of its five pixels.
-     - ``workload`` prints cycles a pixel (bar 48.3); ``counters`` reads
-       RELINK_WAIT as 0 in steady state
+     - ``workload`` prints cycles a pixel against the bar of 56 for three
+       lanes (48.0 on the base in run r006, 53.81 on the second change in run
+       r008); ``counters`` reads RELINK_WAIT as 0 in steady state on the base
+       and within the bound of the second change's specification on that
+       revision
    * - R3
      - The fifth pass of the second late change must subtract four returns,
        but the residual stage had three slots. A fourth slot costs 640 to
@@ -43,8 +46,9 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - serious
      - The base revision has four residual slots enabled by their found flags
        and a pass counter that reaches five.
-     - trial synthesis of the second late change with its cell count, then
-       the frozen-layout counts and the equivalence proof of that revision
+     - trial synthesis of the second late change with its cell count (run
+       r005), then the frozen-layout counts (150 cells added, limit 150) and
+       the equivalence proofs of that revision (run r008)
    * - R4
      - The relink's window, load column and operand registers alone are
        about 2,450 scan flops, 65% of a 330 um band, before the store pin
@@ -94,7 +98,8 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
        snapshot. The interface description states the outcome when set and
        clear meet in one cycle.
      - ``counters`` (clear with an event one cycle after and in the same
-       cycle)
+       cycle) on the base, and the same for the flag with the second change's
+       testbench (``peeling``, run r008)
    * - R9
      - A 16-way largest-term search has four compare-and-select levels of
        about 1.75 ns each, against about 5.8 ns in the cycle that also holds
@@ -102,7 +107,9 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - serious
      - The search has its own pipeline stages beside the sum, and the support
        path stays at three cycles.
-     - relink setup at the slow corner with OCV at placement and after routing
+     - relink setup at the slow corner with OCV at placement and after routing;
+       the worst setup paths of run r006 and the compare stage before and
+       after the first change (run r007)
    * - R10
      - Per-pixel state held for two pixels misses the fill pair: between
        cycles 256 and 330 of a lane, two read and two fill pixels are live,
@@ -116,10 +123,12 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The planned ceiling of 66,000 synthesized cells lets a netlist three
        times the 33,000 placed cells pass the size check.
      - minor
-     - No change. The ceiling only catches a runaway netlist; the placed
-       cell count against 33,000 is the project's own figure and sets
-       ``LANES``.
-     - the project's cell count at each synthesis and placement
+     - No change to the ceiling, which only catches a runaway netlist. The
+       first synthesis set ``LANES`` by the placed cell count nearest 33,000;
+       the specification then corrected the planned size by unit to 65,334
+       placed cells within 5%.
+     - the layout figures check against the specification's planned size
+       (run r006), with a self-test that fails on a smaller plan
    * - R12
      - The sign-off utilization counts the keep-out in the core and reads
        about 45%, not the planned 46%.

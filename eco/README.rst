@@ -189,6 +189,79 @@ whole-amplitude compare.
 No clock gate is added. Every added register is clocked by a clock gate or
 clock net of the base.
 
+Layout stages
+-------------
+
+Each change is a stage on the routed database of the revision before it: the
+first on the base (``build/layout``), the second on the first
+(``build/eco1/layout``). ``make eco1-layout`` and ``make eco2-layout`` run it,
+and each writes its database, DEF, GDS, netlist and SPEF into
+``build/eco1/layout`` or ``build/eco2/layout``.
+
+``scripts/eco_patch.py`` works out the patch from the routed netlist and a
+synthesis of the changed RTL by the project's synthesis rule. It simulates both
+netlists on the same random words at every register, SRAM output and port, and
+compares each register input, clock-gate enable, SRAM input and output port.
+An input whose words differ, or whose cone reaches a new register, has
+changed. Its cone is copied from the new netlist down to the nets whose words
+an existing net already carries, where the existing net reaches no register or
+port that the new one does not. New registers keep the names of the
+synthesis. The patched netlist is then simulated against the new one on three
+further sets of words that the build did not use; a reused net that differs
+there is banned for that net and the patch is built again. The first change
+needed three rounds (18, then 1, then no difference). The gates of the
+replaced cones that drive nothing afterwards are removed with their antenna
+diodes.
+
+Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). It takes a leaf of the
+clock tree of its own clock source, the leaf of the nearest flop of its unit
+that has room under the fanout limit of 8. Where every leaf of that source is
+full, it takes the net one level up the tree, which drives only leaf buffers
+(two flops of the first change, on the settings banks' and holding gates). No
+clock gate and no clock buffer is added. Each new flop is inserted in the scan
+chain just ahead of that nearest flop, and its scan enable comes from a net of
+the scan-enable tree with room. A net that the patch leaves over the fanout
+limit gets buffers over groups of nearby loads.
+
+New cells go on free sites near the mean of the pins that they connect, found
+among the filler cells and the sites of removed gates; the fillers under them
+go, and what is left of a gap is filled again. No other cell moves.
+``flow/eco.tcl`` then reads the start database, applies the patch, removes
+the wires of every net whose pins changed, routes those nets globally and in
+detail with the rest in place, repairs antennas, and extracts.
+
+.. list-table:: Patches (``build/ecoN/layout/patch.json``)
+   :header-rows: 1
+
+   * - Change
+     - Cells added
+     - of them flops
+     - of them fanout buffers
+     - Gates removed
+     - Limit (added + moved)
+   * - first
+     - 366
+     - 20
+     - 17
+     - 96
+     - 400
+   * - second
+     - 150
+     - 17
+     - 3
+     - 36
+     - 150
+
+The sign-off variants ``eco1`` and ``eco2`` hold each layout to its start with
+a ``[frozen]`` table. Its except list names the new flops, which the clock
+tree check counts, and the removed gates, which the placement check counts;
+``make eco-except`` writes it from the patch summary, and the project's checks
+of each change fail when the committed list differs. The Metal5 straps share
+their layer with rerouted signal wires, so ``[frozen]`` holds TopMetal1 alone,
+and ``scripts/check_supply_shapes.py`` compares every supply wire of the DEF
+with the start instead (``make eco1-checks``, ``make eco2-checks``; its self-test
+``make check-supply-shapes-selftest`` moves one Metal5 strap).
+
 Testbench
 ---------
 

@@ -1,7 +1,13 @@
-# hand-off views of a routed layout, the base revision unless told otherwise, e.g.
-# make handoff HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
+# hand-off views of the base and the eco2 revision; handoff-one makes those of one routed layout,
+# the base unless told otherwise, e.g.
+# make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-one handoff-selftest
+handoff: layout eco2-layout
+	$(MAKE) --no-print-directory handoff-one
+	$(MAKE) --no-print-directory handoff-one HANDOFF_LAYOUT=$(ECO_BUILD)/eco2/layout HANDOFF_DIR=$(BUILD)/handoff/eco2 \
+	  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/eco2/constraints
+
 
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff/base
@@ -88,7 +94,7 @@ handoff_views := $(handoff_base).gds $(handoff_base).lef $(handoff_base).v $(han
 handoff_checks := $(HANDOFF_WORK)/lib.checked $(HANDOFF_WORK)/lef.checked \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).checked))
 
-handoff: $(handoff_views) $(handoff_checks)
+handoff-one: $(handoff_views) $(handoff_checks)
 	@ls -l $(handoff_views)
 
 # each broken copy must fail its check on the fault named, or the check is a miss
