@@ -96,7 +96,7 @@ eco_sram_views := $(wildcard build/layout/lib/*.lib)
 define eco_layout
 $(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py
 	mkdir -p $$(@D)
-	python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
 	  --new $(ECO_BUILD)/$(1)/synth/synth.v --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --tcl $$@.new --summary $$(@D)/patch.json \
 	  > $$(@D)/patch.log

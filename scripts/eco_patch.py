@@ -1158,7 +1158,7 @@ def main():
     for name in removed_fills:
         x, y, width = fills[name]
         gaps[y].append((x, x + width))
-    for name in removed:
+    for name in sorted(removed):
         master, place = components[name][1], components[name][2]
         gaps[place[1]].append((place[0], place[0] + sizes[master][0]))
     for y, items in gaps.items():
