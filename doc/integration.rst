@@ -28,15 +28,15 @@ grid, the clock tree and the placement of unchanged cells frozen.
    * - base
      - first stepping
      - the block as specified
-     - signed off (run r004)
+     - signed off (run r006)
    * - eco1
      - none
      - amplitude floor of the first late change
-     - a step towards eco2, not laid out and not signed off
+     - a step towards eco2, signed off (run r007)
    * - eco2
      - next stepping
      - both late changes
-     - not laid out and not signed off
+     - signed off (run r008)
 
 The base revision is taken for the first stepping. The eco2 revision carries
 both changes and is taken for the next stepping. The eco1 revision is never
@@ -57,7 +57,7 @@ straps and Metal1 rails are its own, and the SRAMs' ``VDDARRAY!`` is joined to
 The specification allows a static IR drop of 3% per rail from the chip's supply
 to any cell, and the drop of the block adds to that of the chip. With every
 TopMetal1 strap held at the supply, the block's own drop is 0.07% at 78.0 mW
-on the sustained workload at the typical corner (run r004). The chip
+on the sustained workload at the typical corner (run r006). The chip
 may therefore take up to 2.93% per rail down to the TopMetal1 straps. This
 share assumes that the chip connects every strap. A chip grid that leaves
 straps unconnected raises the block's own drop, and that case has not been
@@ -280,19 +280,19 @@ The clock gates take ``scan_en`` on their test enable.
      - 342
      - run r003, ``make check-scan``
    * - eco1
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - the revision is not laid out
+     - 1,477
+     - 1,482, 1,482, 1,481, 1,479, 1,478, 1,478
+     - 350
+     - run r007, ``make eco1-checks``
    * - eco2
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - the revision is not laid out
+     - 1,479
+     - 1,496, 1,482, 1,481, 1,479, 1,478, 1,478
+     - 351
+     - run r008, ``make eco2-checks``
 
-New flops of the late changes join existing chains, so the chain lengths of
-eco1 and eco2 will differ from the base. Each row is filled in from the run
-that measures it.
+New flops of the late changes join existing chains next to the flop of their
+unit nearest to them, so the chains of eco1 and eco2 are longer than the
+base's by the flops that each change adds (20 and 17).
 
 SRAM test pins
 --------------
@@ -308,14 +308,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision into
-``build/handoff/base``. The same target writes another revision's views from
+``build/handoff/base`` and those of the eco2 revision into
+``build/handoff/eco2``. ``make handoff-one`` writes one revision's views from
 its routed layout and its constraints::
 
-   make handoff HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 \
+   make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 \
      HANDOFF_CONSTRAINTS=build/eco2/constraints
 
-The eco2 constraints are the patched copy that ``make eco2`` writes. The eco2
-layout does not exist yet, so its views have not been made.
+The eco2 constraints are the patched copy that ``make eco2`` writes.
 
 .. list-table:: Views
    :header-rows: 1
@@ -410,4 +410,5 @@ project's clock reference and the mean arrival itself.
 Not checked: the abstract, the timing models and the SPEF have not been read
 by a chip-level floorplan or timing run, and no flat timing of the block inside
 a chip has been done. The GDS is not checked again here. Its DRC and LVS are
-those of run r004 on the same layout, rebuilt from the same flow.
+those of run r006 for the base, whose layout is byte for byte that of run
+r004, and of run r008 for the eco2 revision.

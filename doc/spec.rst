@@ -800,5 +800,5 @@ pass. A fault in either is invisible at the ports of the base revision. The
 provision costs 2,865 cells and 29,521 um2 in the three lanes (5.2% of the
 synthesized cells and 3.1% of the standard-cell area), measured by synthesizing
 the lanes with three slots and a two-bit pass counter against the base
-revision (run r007). The second late change's trial count of about 134 cells
+revision (run r006). The second late change's trial count of about 134 cells
 rests on this provision, since its fifth pass must subtract the fourth return.

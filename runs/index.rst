@@ -32,7 +32,7 @@ Runs
      -
      - 1,121,027
    * - r003 first whole sign-off
-     - 0ef868c
+     - 349606d
      - sign-off
      - +0.745
      - 0
@@ -41,7 +41,7 @@ Runs
      - 0
      - 1,195,964
    * - r004 recorded sign-off
-     - 0ef868c
+     - 0b503b3
      - sign-off
      - +0.745
      - 0
@@ -58,7 +58,36 @@ Runs
      -
      -
      -
+   * - r006 reference sign-off of the base, release bars
+     - 34d7265
+     - sign-off
+     - +0.745
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,195,964
+   * - r007 first late change on the routed base
+     - 6252d1e
+     - sign-off
+     - @eco1_setup@
+     - 0
+     - @eco1_hold@
+     - 0
+     - 0
+     - 1,199,473
+   * - r008 second late change on r007
+     - 6252d1e
+     - sign-off
+     - +0.317
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,201,361
 
+Each row names the one commit whose checkout builds that run's layout. The
+layouts of r003, r004 and r006 are the same DEF byte for byte.
 Setup and hold are the sign-off command's figures where the stage reached
 sign-off, else the flow's own, at the slow corner for setup and the worst
 corner for hold.

@@ -1,7 +1,7 @@
 r003: first routed layout and whole sign-off
 ============================================
 
-The base revision (commit 0ef868c, flow commit 349606d) was laid out to GDS
+The base revision, as commit 349606d builds it, was laid out to GDS
 with ``make layout`` in 75 s on eight threads and signed off with
 ``signoff run signoff/dalyan_dep.toml``, every group and every mode, in 39
 minutes on eight cores.

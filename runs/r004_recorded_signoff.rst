@@ -1,8 +1,10 @@
 r004: recorded sign-off of the base revision
 ============================================
 
-The same routed layout as r003 (RTL of commit 0ef868c, flow of commit
-0b503b3), with the constraint and configuration fixes that r003 called for,
+The routed layout of r003, as commit 0b503b3 builds it (its flow differs from
+that of 349606d only in comments of the flow constraints, and run r006 rebuilt
+the same DEF byte for byte from a later commit), with the sign-off constraint
+and configuration fixes that r003 called for,
 was signed off with ``signoff run signoff/dalyan_dep.toml --record`` in 34
 minutes on ten cores. Every check passed::
 

@@ -13,4 +13,33 @@ dalyan_dep-base,setup_slack_ns,0.744508
 dalyan_dep-base,synth_cells,55097
 dalyan_dep-base,timed_endpoints,95744
 dalyan_dep-base,wire_length_um,3.88116e+06
+dalyan_dep-eco1,bench_cycles_per_pixel,48
+dalyan_dep-eco1,cell_area_um2,1.19947e+06
+dalyan_dep-eco1,core_area_um2,3.17816e+06
+dalyan_dep-eco1,die_area_um2,3.25623e+06
+dalyan_dep-eco1,eco_cells,366
+dalyan_dep-eco1,excepted_endpoints,13353
+dalyan_dep-eco1,exceptions,51
+dalyan_dep-eco1,hold_slack_ns,0.056167
+dalyan_dep-eco1,max_delays_ns,7.14
+dalyan_dep-eco1,period_ns,7.14
+dalyan_dep-eco1,power_mw,78.148
+dalyan_dep-eco1,setup_slack_ns,0.735309
 dalyan_dep-eco1,synth_cells,55126
+dalyan_dep-eco1,timed_endpoints,95932
+dalyan_dep-eco1,wire_length_um,3.95049e+06
+dalyan_dep-eco2,bench_cycles_per_pixel,53.81
+dalyan_dep-eco2,cell_area_um2,1.20136e+06
+dalyan_dep-eco2,core_area_um2,3.17816e+06
+dalyan_dep-eco2,die_area_um2,3.25623e+06
+dalyan_dep-eco2,eco_cells,150
+dalyan_dep-eco2,excepted_endpoints,13424
+dalyan_dep-eco2,exceptions,51
+dalyan_dep-eco2,hold_slack_ns,0.056334
+dalyan_dep-eco2,max_delays_ns,7.14
+dalyan_dep-eco2,period_ns,7.14
+dalyan_dep-eco2,power_mw,78.6825
+dalyan_dep-eco2,setup_slack_ns,0.316877
+dalyan_dep-eco2,synth_cells,55285
+dalyan_dep-eco2,timed_endpoints,96099
+dalyan_dep-eco2,wire_length_um,3.98711e+06
