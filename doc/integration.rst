@@ -400,6 +400,12 @@ run r004.
        closed and nothing over the keep-out
      - 242 signal pins, 6 layers closed
 
+``make handoff`` at commit 6252d1e, in the clean build of run r008, wrote the
+views of both revisions and passed every check on each. For the eco2
+revision the inputs were within 1.4 ps and the outputs up to 71 ps (slow), 43
+ps (typical) and 48 ps (fast) lower, and the median clock-to-output was
+1.526 ns at the typical and 0.996 ns at the fast corner.
+
 The outputs read lower under the hand-off constraints because the project's
 clock reference shares the clock tree with each output register and earns
 back part of the derate on it, which a number from the clock pin cannot. The

@@ -70,9 +70,9 @@ Runs
    * - r007 first late change on the routed base
      - 6252d1e
      - sign-off
-     - @eco1_setup@
+     - +0.735
      - 0
-     - @eco1_hold@
+     - +0.056
      - 0
      - 0
      - 1,199,473

@@ -4,7 +4,7 @@ r007: first late change (amplitude floor) on the routed base
 The first change was applied to the routed base of run r006 as a layout
 stage of its own (``make eco1-layout``, ``scripts/eco_patch.py`` and
 ``flow/eco.tcl``) and signed off as variant ``eco1`` from a clean clone of
-commit @commit@: ``make signoff SIGNOFF_VARIANTS=eco1``, then the sign-off
+commit 6252d1e: ``make signoff SIGNOFF_VARIANTS=eco1``, then the sign-off
 command with ``--record`` and, once the figures were committed, with the
 release bars.
 
@@ -24,45 +24,124 @@ are unchanged functions, since an amplitude of 16 or more always reaches a
    * - Figure
      - Value
    * - Cells added (sign-off frozen check)
-     - @added@, of them 20 scan flops and 17 fanout buffers (limit 400 with
+     - 366, of them 20 scan flops and 17 fanout buffers (limit 400 with
        moved cells)
    * - Cells moved, resized
-     - @moved@, @resized@
+     - 0, 0
    * - Cells removed
-     - @removed@ gates of the replaced cones
+     - 96 gates of the replaced cones
    * - Nets rerouted
-     - @rerouted@
+     - 972
    * - Fillers
      - 599 removed under the new cells, 489 added in the gaps left over
    * - Placed cells
      - 65,604 (+0.41% on the plan)
 
-.. list-table:: Slack before and after, slow corner, func (``make eco-paths``)
+.. list-table:: Slack before and after, slow corner, func (the stage paths by ``make eco-paths`` on the router's extraction)
    :header-rows: 1
 
    * - Path
      - Base
      - First change
    * - Relink compare stage (to ``compare_counted`` and ``compare_term``)
-     - @cmp_before@
-     - @cmp_after@
+     - 2.632 ns
+     - 1.457 ns
    * - Status crossing (from the counters' holding registers)
-     - @status_before@
-     - @status_after@
+     - 6.338 ns
+     - 6.337 ns
    * - Settings crossing (from ``settings_hold``)
-     - @settings_before@
-     - @settings_after@
+     - 5.778 ns
+     - 5.778 ns
    * - Whole design, setup / hold (sign-off command)
      - +0.745 / +0.056 ns
-     - @setup@ / @hold@ ns
+     - +0.735 / +0.056 ns
 
 The worst compare-stage path of the change starts at the new
 ``operand_floor`` register, which reaches the sixteen columns through fanout
-buffers, and has @cmp_after@ ns of slack.
+buffers, and has 1.457 ns of slack.
 
-Sign-off::
+Sign-off with the release bars, after the record run::
 
-@signoff_lines@
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS dalyan_dep-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+.. list-table:: Timing by mode and corner (ns), sign-off command
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - 0.735
+     - 1.997
+     - 2.452
+     - 0.227
+     - 0.127
+     - 0.056
+   * - capture
+     - 4.567
+     - 5.611
+     - 6.166
+     - 0.227
+     - 0.127
+     - 0.056
+   * - shift
+     - 4.567
+     - 5.611
+     - 6.166
+     - 0.227
+     - 0.127
+     - 0.056
+
+Every slack is positive, so TNS is 0. IR drop 0.073%, power 78.1 mW, DRC 0
+and LVS clean, clock skew 0.312 ns and port skew 0.157 ns by the sign-off
+command; mutants 26 of 30 and 18 of 20, the same survivors as the base. The
+worst setup paths are those of the base, from the settings bank into lane 2,
+0.010 ns worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ns)
+     - Units
+   * - ``u_cdc_settings.settings_bank1[55]$_DFF_PP1_``
+     - ``g_lane[2].u_lane.stage2_sub[95]$_DFF_P_``
+     - 0.735
+     - u_cdc_settings, g_lane[2].u_lane
+   * - ``u_cdc_settings.settings_bank1[55]$_DFF_PP1_``
+     - ``g_lane[2].u_lane.stage2_sub[93]$_DFF_P_``
+     - 0.779
+     - u_cdc_settings, g_lane[2].u_lane
+   * - ``g_lane[2].u_lane.stage1_pixel$_DFF_P_``
+     - ``g_lane[2].u_lane.stage2_sub[58]$_DFF_P_``
+     - 0.787
+     - g_lane[2].u_lane
+   * - ``u_cdc_settings.settings_bank1[55]$_DFF_PP1_``
+     - ``g_lane[2].u_lane.stage2_sub[94]$_DFF_P_``
+     - 0.797
+     - u_cdc_settings, g_lane[2].u_lane
+   * - ``g_lane[2].u_lane.stage1_pixel$_DFF_P_``
+     - ``g_lane[2].u_lane.stage2_sub[59]$_DFF_P_``
+     - 0.822
+     - g_lane[2].u_lane
+
+The worst hold paths are the base's, at lane 1's input SRAM (+0.056 ns).
 
 Scan chains after the change: 1,477, 1,482, 1,482, 1,481, 1,479, 1,478, 1,478
 and 350 flops, shift clean (``make eco1-checks``). Register skew at the slow
