@@ -60,7 +60,8 @@ The worst compare-stage path of the change starts at the new
 ``operand_floor`` register, which reaches the sixteen columns through fanout
 buffers, and has 1.457 ns of slack.
 
-Sign-off with the release bars, after the record run::
+Sign-off with the release bars, run in the same clone after the record run
+had written the rows of ``runs/signoff.csv`` that are committed::
 
    PASS  frozen       8 of 8 items passed
    PASS  equiv        6 of 6 items passed

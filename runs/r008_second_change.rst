@@ -52,8 +52,8 @@ the simulation check.
      - +0.317 / +0.056 ns
 
 The status crossing's worst path now starts at a new row holding register.
-The record run wrote its figures to ``runs/signoff.csv``; the run with the
-release bars then compared them (see the release section of the README).
+The record run wrote its figures to ``runs/signoff.csv``, and the run with
+the release bars compared them.
 
 .. list-table:: Timing by mode and corner (ns), sign-off command
    :header-rows: 1
@@ -169,7 +169,7 @@ window. The fifth-peak cases of the ``peeling`` run do not reach them. This is
 listed as a weakness of the second change's testbench. The others (14, 93,
 102) are those of the base.
 
-Sign-off::
+Sign-off, the record run::
 
    PASS  frozen       8 of 8 items passed
    PASS  equiv        6 of 6 items passed
@@ -182,6 +182,12 @@ Sign-off::
    PASS  mutants      2 of 2 items passed
    PASS  goals        3 of 3 items passed
    SIGNOFF PASS dalyan_dep-eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+and the run with the release bars, in the same clone with the figures
+committed::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS dalyan_dep-eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 With three lanes and five passes the dense workload runs at 53.81 cycles a
 pixel, within the limit of 56; RELINK_WAIT and the first word's latency are
