@@ -13,7 +13,7 @@ FLOW_SDC ?= constraints/flow.sdc
 SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-THREADS ?= 4
+THREADS ?= 8
 CTS_ARGS ?=
 PIN_ORDER ?= flow/pin_order.txt
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER
