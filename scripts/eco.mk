@@ -93,12 +93,16 @@ eco_start_eco2 := $(ECO_BUILD)/eco1/layout
 eco_stdcell := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 eco_sram_views := $(wildcard build/layout/lib/*.lib)
 
+# the first change keeps the flop placement with which it was signed off
+eco_flops_eco1 := scan
+eco_flops_eco2 := logic
+
 define eco_layout
 $(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py
 	mkdir -p $$(@D)
 	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
 	  --new $(ECO_BUILD)/$(1)/synth/synth.v --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --tcl $$@.new --summary $$(@D)/patch.json \
+	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --flops-by $(eco_flops_$(1)) --tcl $$@.new --summary $$(@D)/patch.json \
 	  > $$(@D)/patch.log
 	mv $$@.new $$@
 

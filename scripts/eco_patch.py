@@ -8,8 +8,11 @@ has changed. Its fan-in cone is copied from the new netlist, down to nets whose
 signature an existing net already carries, and the gates of the old cone that
 drive nothing afterwards are removed. New cells take free sites near their
 loads: filler cells and the sites of removed gates, refilled around them.
-New registers become scan flops on a clock leaf of their own clock source,
-each inserted in the scan chain just ahead of its nearest neighbour there.
+New registers are placed by their drivers and loads like the gates, and
+become scan flops on the nearest clock leaf of their own clock source with
+room, each inserted in the scan chain just ahead of the nearest flop there.
+With --flops-by scan they are held beside that flop instead, preferring one of
+their own unit.
 The result is a Tcl script of database edits and a summary.
 """
 
@@ -535,6 +538,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--flops-by", choices=("logic", "scan"), default="logic",
+                        help="place new flops by their drivers and loads, or beside their scan neighbour")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
@@ -905,6 +910,59 @@ def main():
     diodes = [name for name, (master, pins) in old.cells.items()
               if master == DIODE and pins.get("A") in dead_nets]
 
+    # each new cell at the mean of the pins it connects; a new flop counts only its data and output
+    # nets, since its clock leaf and scan link are taken from where it lands
+    def settle(flops_move):
+        members = collections.defaultdict(list)
+        for record in created_cells.values():
+            for pin, net in record["pins"].items():
+                members[net].append(record["name"])
+        for name, pin, net in connections:
+            members[net].append(name)
+        by_name = {record["name"]: record for record in created_cells.values()}
+        position = {record["name"]: record["target"] for record in created_cells.values()}
+
+        def endpoints(net):
+            points = list(members.get(net, []))
+            driver = old.driver.get(net)
+            if driver and driver[0] and driver[0] not in removed:
+                points.append(driver[0])
+            if len(old.loads.get(net, [])) <= 16:
+                points.extend(load[0] for load in old.loads.get(net, []) if load[0] not in removed)
+            return points
+
+        def nets_of(record):
+            if record["name"] in flop_names:
+                return [record["pins"][pin] for pin in ("D", "Q") if pin in record["pins"]]
+            return list(record["pins"].values())
+
+        net_points = {}
+        for record in created_cells.values():
+            for net in nets_of(record):
+                if net not in net_points:
+                    net_points[net] = endpoints(net)
+        for _ in range(40):
+            for record in created_cells.values():
+                if record["name"] in flop_names and not flops_move:
+                    continue
+                xs, ys = [], []
+                for net in nets_of(record):
+                    for point in net_points[net]:
+                        if point == record["name"]:
+                            continue
+                        place = position.get(point) if point in by_name else location(point)
+                        if place:
+                            xs.append(place[0])
+                            ys.append(place[1])
+                if xs:
+                    position[record["name"]] = (sum(xs) // len(xs), sum(ys) // len(ys))
+        for record in created_cells.values():
+            record["target"] = position[record["name"]]
+
+    flop_names = {record["name"] for record, _ in new_flops}
+    if args.flops_by == "logic":
+        settle(flops_move=True)
+
     # clock leaf, scan link and scan enable of each new flop
     clock_nets = collections.defaultdict(list)
     for register, name in old_registers.items():
@@ -937,6 +995,18 @@ def main():
             fail(f"no clock net of {source} has room for another flop")
         return min(choices)[1]
 
+    # the nearest leaf of a clock source with room for one more flop, by its driver
+    def leaf_with_room(source, place):
+        choices = []
+        for leaf in {old.cells[name][1]["CLK"] for name in clock_nets.get(source, [])}:
+            driver = old.driver.get(leaf)
+            if fanout[leaf] >= CLOCK_FANOUT or not driver or not driver[0]:
+                continue
+            spot = location(driver[0])
+            if spot:
+                choices.append((abs(spot[0] - place[0]) + abs(spot[1] - place[1]), leaf))
+        return min(choices)[1] if choices else None
+
     for record, pins in new_flops:
         candidates = [name for name in clock_nets.get(record["clock"], []) if "_sync." not in name]
         if not candidates:
@@ -949,14 +1019,16 @@ def main():
             clock_net = old.cells[candidate][1]["CLK"]
             cost = abs(place[0] - target[0]) + abs(place[1] - target[1])
             # a flop of the same unit where its leaf has room
-            if candidate.split(".")[0] != unit:
+            if args.flops_by == "scan" and candidate.split(".")[0] != unit:
                 cost += 500000
-            if fanout[clock_net] >= CLOCK_FANOUT:
+            if fanout[clock_net] >= CLOCK_FANOUT and args.flops_by == "scan":
                 cost += 10 ** 9
             if best_cost is None or cost < best_cost:
                 best, best_cost = candidate, cost
         neighbour_pins = old.cells[best][1]
         clock_net = neighbour_pins["CLK"]
+        if args.flops_by == "logic":
+            clock_net = leaf_with_room(record["clock"], target) or clock_net
         if fanout[clock_net] >= CLOCK_FANOUT:
             clock_net = clock_with_room(record["clock"], location(best))
         fanout[clock_net] += 1
@@ -969,7 +1041,8 @@ def main():
         connections.append((best, "SCD", record["pins"]["Q"]))
         scan_input[best] = record["pins"]["Q"]
         record["scan_next"] = best
-        record["target"] = location(best)
+        if args.flops_by == "scan":
+            record["target"] = location(best)
 
     # nets that the patch leaves with more loads than the kit's fanout limit get buffers, each
     # taking a group of loads that lie together
@@ -1036,49 +1109,7 @@ def main():
                     else:
                         connections[entry] = (owner, pin, output)
 
-    # each new gate at the mean of the pins it connects, new flops held beside their scan neighbour
-    members = collections.defaultdict(list)
-    for record in created_cells.values():
-        for pin, net in record["pins"].items():
-            members[net].append(record["name"])
-    for name, pin, net in connections:
-        members[net].append(name)
-    by_name = {record["name"]: record for record in created_cells.values()}
-    position = {record["name"]: record["target"] for record in created_cells.values()}
-
-    def endpoints(net):
-        points = []
-        for name in members.get(net, []):
-            points.append(name)
-        driver = old.driver.get(net)
-        if driver and driver[0] and driver[0] not in removed:
-            points.append(driver[0])
-        if len(old.loads.get(net, [])) <= 16:
-            points.extend(load[0] for load in old.loads.get(net, []) if load[0] not in removed)
-        return points
-
-    net_points = {}
-    for record in created_cells.values():
-        for net in record["pins"].values():
-            if net not in net_points:
-                net_points[net] = endpoints(net)
-    for _ in range(40):
-        for record in created_cells.values():
-            if "scan_next" in record:
-                continue
-            xs, ys = [], []
-            for net in record["pins"].values():
-                for point in net_points[net]:
-                    if point == record["name"]:
-                        continue
-                    place = position.get(point) if point in by_name else location(point)
-                    if place:
-                        xs.append(place[0])
-                        ys.append(place[1])
-            if xs:
-                position[record["name"]] = (sum(xs) // len(xs), sum(ys) // len(ys))
-    for record in created_cells.values():
-        record["target"] = position[record["name"]]
+    settle(flops_move=False)
 
     # legal sites: filler cells and the sites of removed gates, by row
     row_of = {}
