@@ -128,6 +128,10 @@ $(ECO_BUILD)/$(1)/layout/final.png: $(ECO_BUILD)/$(1)/layout/final.def flow/pict
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/$(1)/layout/picture.log 2>&1
 	@test -s $$@
 
+$(ECO_BUILD)/$(1)/layout/new_cells.png: $(ECO_BUILD)/$(1)/layout/final.def $(ECO_BUILD)/$(1)/layout/patch.json scripts/eco_picture.py
+	$$(PYTHON_EXE) scripts/eco_picture.py --def $$< --patch $(ECO_BUILD)/$(1)/layout/patch.json --prefix $(1) --png $$@ \
+	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
 $(1)-layout: $(ECO_BUILD)/$(1)/layout/final.gds $(ECO_BUILD)/$(1)/design.json
 endef
 
