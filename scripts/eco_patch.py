@@ -62,6 +62,7 @@ DIODE = "sg13g2_antennanp"
 FILL_MASTERS = [("sg13g2_fill_8", 8), ("sg13g2_fill_4", 4), ("sg13g2_fill_2", 2), ("sg13g2_fill_1", 1)]
 SCAN_FLOP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 CLOCK_FANOUT = 8
+CLOCK_REACH = 60000
 PORT_INDEX = {}
 
 
@@ -995,16 +996,35 @@ def main():
             fail(f"no clock net of {source} has room for another flop")
         return min(choices)[1]
 
-    # the nearest leaf of a clock source with room for one more flop, by its driver
+    # the clock net with room nearest to a flop, by the nearest pin already on it: a leaf of its
+    # clock source, or the net one level up, which costs 30 um more since its wire and insertion
+    # delay differ most from the flop's neighbours
+    def net_point(net, place):
+        points = [location(name) for name, _ in old.loads.get(net, [])]
+        driver = old.driver.get(net)
+        if driver and driver[0]:
+            points.append(location(driver[0]))
+        return min(((abs(point[0] - place[0]) + abs(point[1] - place[1]), point) for point in points if point), default=None)
+
+    def net_distance(net, place):
+        nearest_pin = net_point(net, place)
+        return nearest_pin[0] if nearest_pin else None
+
     def leaf_with_room(source, place):
         choices = []
         for leaf in {old.cells[name][1]["CLK"] for name in clock_nets.get(source, [])}:
             driver = old.driver.get(leaf)
-            if fanout[leaf] >= CLOCK_FANOUT or not driver or not driver[0]:
+            if not driver or not driver[0]:
                 continue
-            spot = location(driver[0])
-            if spot:
-                choices.append((abs(spot[0] - place[0]) + abs(spot[1] - place[1]), leaf))
+            if fanout[leaf] < CLOCK_FANOUT:
+                distance = net_distance(leaf, place)
+                if distance is not None:
+                    choices.append((distance, leaf))
+            master, pins = old.cells[driver[0]]
+            if master.startswith("sg13g2_buf_") and fanout[pins["A"]] < CLOCK_FANOUT:
+                distance = net_distance(pins["A"], place)
+                if distance is not None:
+                    choices.append((distance + 30000, pins["A"]))
         return min(choices)[1] if choices else None
 
     for record, pins in new_flops:
@@ -1013,6 +1033,17 @@ def main():
             fail(f"no scan flop of the layout is clocked from {record['clock']}")
         unit = record["register"].split(".")[0]
         target = record["target"]
+        # a flop far from every clock net with room moves towards the nearest, so that its clock
+        # wire stays short enough for the slew limit at the leaves
+        chosen_clock = None
+        if args.flops_by == "logic":
+            chosen_clock = leaf_with_room(record["clock"], target)
+            if chosen_clock:
+                reach, point = net_point(chosen_clock, target)
+                if reach > CLOCK_REACH:
+                    share = CLOCK_REACH / reach
+                    target = (round(point[0] + (target[0] - point[0]) * share), round(point[1] + (target[1] - point[1]) * share))
+                    record["target"] = target
         best, best_cost = None, None
         for candidate in candidates:
             place = location(candidate)
@@ -1027,8 +1058,8 @@ def main():
                 best, best_cost = candidate, cost
         neighbour_pins = old.cells[best][1]
         clock_net = neighbour_pins["CLK"]
-        if args.flops_by == "logic":
-            clock_net = leaf_with_room(record["clock"], target) or clock_net
+        if chosen_clock:
+            clock_net = chosen_clock
         if fanout[clock_net] >= CLOCK_FANOUT:
             clock_net = clock_with_room(record["clock"], location(best))
         fanout[clock_net] += 1
