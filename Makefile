@@ -67,6 +67,10 @@ $(eval $(call stage,cts,$(LAYOUT_DIR)/clock_tree.odb $(CORNERS_TCL) $(TIMING_TCL
 $(eval $(call stage,grt,$(LAYOUT_DIR)/cts.odb $(CORNERS_TCL) $(TIMING_TCL) flow/grt.tcl))
 $(eval $(call stage,drt,$(LAYOUT_DIR)/grt.odb $(CORNERS_TCL) $(TIMING_TCL) flow/drt.tcl,final))
 
+# routed netlist and parasitics, written with the routed database
+$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
+	@test -s $@
+
 # GDS of the routed layout with the cells' and SRAMs' own layouts
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LAYOUT_DIR)/gds.log

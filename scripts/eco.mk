@@ -107,7 +107,8 @@ $(ECO_BUILD)/$(1)/layout/eco.sum: $(ECO_BUILD)/$(1)/layout/patch.tcl $(eco_start
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $(ECO_THREADS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) layout: inputs changed"; fi
 
-$(ECO_BUILD)/$(1)/layout/final.odb $(ECO_BUILD)/$(1)/layout/final.def &: $(ECO_BUILD)/$(1)/layout/eco.sum
+$(ECO_BUILD)/$(1)/layout/final.odb $(ECO_BUILD)/$(1)/layout/final.def $(ECO_BUILD)/$(1)/layout/final.v \
+  $(ECO_BUILD)/$(1)/layout/final.spef &: $(ECO_BUILD)/$(1)/layout/eco.sum
 	mkdir -p $(ECO_BUILD)/$(1)/layout/lib
 	cp $(eco_start_$(1))/lib/*.lib $(ECO_BUILD)/$(1)/layout/lib/
 	cp $(eco_start_$(1))/outline.tcl $(eco_start_$(1))/regions.tcl $(ECO_BUILD)/$(1)/layout/
