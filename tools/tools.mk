@@ -29,3 +29,6 @@ sim:
 
 # clock tree: bound the skew, or the tree builder spends about 0.9 ns of it on timing
 CTS_ARGS = -max_skew 0.15
+
+# timer warnings that the chip-level reading of the hand-off views expects
+TIMER_MESSAGES = tools/timer_messages.txt
