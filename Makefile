@@ -163,3 +163,4 @@ signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.p
 	exit $$status
 
 include scripts/handoff.mk
+include scripts/integration.mk
