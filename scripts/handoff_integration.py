@@ -623,6 +623,54 @@ def command_compare(arguments):
     return 1 if faults else 0
 
 
+# figures of every revision and corner as a table of the integration notes
+def command_table(arguments):
+    row = re.compile(r"(\w+)\s+(setup|hold)\s+(-?[\d.]+)\s+(-|-?[\d.]+)\s+(-|[-+][\d.]+)\s+([-+][\d.]+) to ([-+][\d.]+)\s+(ok|outside|no figure)")
+    figures = {}
+    faults = Faults()
+    for variant in arguments.variants:
+        for corner in arguments.corners:
+            path = os.path.join(arguments.folder, variant, corner, "compare.txt")
+            if not os.path.isfile(path):
+                faults.add(f"no comparison {path}")
+                continue
+            for number, line in enumerate(open(path), 1):
+                match = row.fullmatch(line.rstrip("\n"))
+                if match:
+                    figures[(variant, corner, match.group(1), match.group(2))] = match.groups()[2:]
+                elif not re.match(r"(group\s|FAIL |integration )", line):
+                    faults.add(f"{path}:{number}: unparsed line: {line.rstrip()}")
+    if faults:
+        for line in faults.lines:
+            print(f"FAIL {line}")
+        return 1
+    lines = [f".. written by scripts/handoff_integration.py table (make handoff-integration-table) from {arguments.folder}; do not edit", ""]
+    for variant in arguments.variants:
+        lines += [f".. list-table:: Port slack at the top against sign-off, {variant} (ns)", "   :header-rows: 1", "",
+                  "   * - Port group", "     - Check"]
+        for corner in arguments.corners:
+            label = corner.split("_")[0]
+            lines += [f"     - Top, {label}", f"     - Sign-off, {label}", f"     - Difference, {label}", f"     - Tolerance, {label}"]
+        for group, _ in PORT_GROUPS:
+            for check in ("setup", "hold"):
+                cells = [figures.get((variant, corner, group, check)) for corner in arguments.corners]
+                if not any(cells):
+                    continue
+                lines += [f"   * - ``{group}``", f"     - {check}"]
+                for cell in cells:
+                    if cell is None:
+                        lines += ["     -"] * 4
+                        continue
+                    top, reference, difference, low, high, verdict = cell
+                    mark = "" if verdict == "ok" else f" ({verdict})"
+                    lines += [f"     - {top}", f"     - {reference}", f"     - {difference}{mark}", f"     - {low} to {high}"]
+        lines.append("")
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(lines))
+    print(f"table: {arguments.out} from {len(figures)} group checks")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -644,13 +692,18 @@ def main():
     compare.add_argument("--tolerance", type=float, required=True)
     compare.add_argument("--label", required=True)
     compare.add_argument("--out", required=True)
+    table = commands.add_parser("table")
+    table.add_argument("--folder", required=True)
+    table.add_argument("--variants", nargs="+", required=True)
+    table.add_argument("--corners", nargs="+", required=True)
+    table.add_argument("--out", required=True)
     arguments = parser.parse_args()
     for name in ("lef", "liberty", "pin_order", "sdc", "allow", "expect", "timing", "log", "layout_def", "messages"):
         path = getattr(arguments, name, None)
         if path is not None and not os.path.isfile(path):
             print(f"FAIL missing file {path}")
             return 1
-    return command_top(arguments) if arguments.command == "top" else command_compare(arguments)
+    return {"top": command_top, "compare": command_compare, "table": command_table}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@
 # make handoff-integration INTEGRATION_SIGNOFF_eco2=build/so_slack_eco2
 # and otherwise from a slack run of the sign-off command that make keeps in $(INTEGRATION_DIR)
 
-.PHONY: handoff-integration handoff-integration-one handoff-integration-signoff handoff-integration-selftest
+.PHONY: handoff-integration handoff-integration-one handoff-integration-signoff handoff-integration-selftest \
+  handoff-integration-table
 
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_VARIANTS ?= base eco2
@@ -34,6 +35,11 @@ handoff-integration: handoff
 	  done; \
 	done; \
 	exit $$status
+
+# the figures of the last comparisons as the table of the integration notes
+handoff-integration-table:
+	python3 scripts/handoff_integration.py table --folder $(INTEGRATION_DIR) --variants $(INTEGRATION_VARIANTS) \
+	  --corners $(INTEGRATION_CORNERS) --out doc/integration_slacks.inc
 
 handoff-integration-signoff: $(foreach variant,$(INTEGRATION_VARIANTS),$(INTEGRATION_DIR)/signoff_$(variant)/report.json)
 
