@@ -237,6 +237,110 @@ budget on each clock and must be held steady across the edges of both.
 ``ahb_hreadyout`` is tied high and ``ahb_hresp`` low. ``ahb_hsize[2]``,
 ``ahb_htrans[0]`` and ``ahb_hwdata[31:29]`` are not read.
 
+Port timing at a chip-level top
+-------------------------------
+
+The hand-off views are read together as a chip would read them by ``make
+handoff-integration``. A flop-free top, ``dalyan_dep_top``, instantiates the
+block once as ``u_block`` and wires each of its ports straight to the block
+pin of the same name. The block is given by its abstract and the timing model
+of one corner, the port drivers by the cells' Liberty of that corner, and the
+constraints are the plain func hand-off constraints of that corner, read at the
+top unchanged except for the 14 crossing exceptions that name the block's own
+registers. Those match nothing at the top, and the model has no path that they
+would cut. The router's timer then gives every port its worst setup and hold
+slack, and the worst of each port group is compared with sign-off's port slack
+of the same revision and corner.
+
+Sign-off's figure for a group is the least slack among the paths of its timing
+table that start at an input of the group or end at an output of it. The table
+keeps the worst path of each endpoint only, so a port path that ends at a
+register whose worst path starts elsewhere is not in the figure, and the figure
+can read higher than the port's own worst.
+
+The check fails on a pin that the abstract, the model and the pin order do not
+all have, on a direction that they disagree on, on a pin that its constraints
+time but the model gives no arc, on a pin that the top leaves unconstrained, on
+a line of any input that it cannot read, on a timer warning other than the one
+for the two tied outputs, on a missing sign-off report or one of another layout
+than the views', and on a group slack outside the tolerance below.
+``make handoff-integration-selftest`` gives it eight broken inputs (a model
+without the arcs of ``ret_last``, an abstract with ``hist_sof`` renamed,
+constraints with an unknown command, a model with ``ret_valid`` 0.5 ns late,
+constraints without the port delays of ``ret_ready``, a cut timer output, a
+missing and a stale sign-off report), and each must fail on its own fault.
+
+Tolerance
+~~~~~~~~~
+
+Both analyses time the same netlist with the same cells and constraints. Three
+effects make them differ without a fault in the views.
+
+* Parasitics. The views carry the router's extraction with the kit's typical
+  rules, scaled to the corners, while sign-off extracts again with its own rule
+  sets. On the block's flat netlist under the project's constraints, the input
+  slacks on the views' parasitics lie within 27 ps of sign-off's in both
+  revisions at both corners.
+* Table lookup. The model's arcs are tables at fixed slews and loads. Timed
+  without derates, the top and the block's flat netlist on the views'
+  parasitics and constraints agree within 8 ps in every port group (base, slow
+  corner).
+* Clock reconvergence at the outputs. Sign-off counts the output delays from a
+  register near the mean clock arrival and earns back the derate on the part of
+  the tree that this register shares with the output register. The model counts
+  from the clock pin and earns nothing. The credit is at most the early to late
+  spread of that register's arrival, which is the spread of the mean that the
+  hand-off constraints state (0.171 ns on ``clk`` and 0.071 ns on ``hclk`` at
+  the slow corner of the base).
+
+The tolerance is therefore 35 ps either way for every group, the sum of the
+first two, and an output group may in addition read lower than sign-off by the
+spread of its clock. Both figures were measured in run r010, and no allowance
+is made for an error of the model.
+
+Results
+~~~~~~~
+
+The tables below are from run r010 (``make handoff-integration`` at commit
+3d57c87, base and eco2 at the slow and fast corners). They are rewritten from
+the last comparison by ``make handoff-integration-table``. Sign-off's figures
+come from a slack run of the sign-off command that make keeps in
+``build/integration/signoff_<variant>`` and repeats when the revision's layout
+or constraints change. ``INTEGRATION_SIGNOFF_<variant>`` can name another
+folder of ``signoff run ... --only slack --out DIR`` instead, and the check
+then fails with ``no sign-off report`` when the folder has no report and with
+``timed another layout`` when its report is of another layout than the views.
+
+.. include:: integration_slacks.inc
+
+Every output group lies within the tolerance at both corners of both revisions.
+Every input group but ``rst_n`` reads more slack at the top than in sign-off,
+by 0.04 to 0.17 ns at the slow corner and 0.01 to 0.09 ns at the fast corner,
+and 44 of the 52 input comparisons lie outside the tolerance, so the check
+fails.
+
+The cause is the model's setup and hold arcs. The models are written from the
+constraints without their derates, so that the chip derates the block's arcs as
+it does its own cells. The chip's derates act on delay arcs, the clock tree and
+clock-to-output arcs of the model included, but not on timing checks, so the
+5% on the block's own data path from each input and on its capture clock is
+lost at the top. Timed without derates at both levels, the top and the flat
+netlist agree within 8 ps, which places the whole difference there. Until the
+models carry that derate, the chip must take the input slacks of the block from
+sign-off, as in the tables above, and not from the models.
+
+``rst_n`` reads 7.05 ns at the top and 5.26 ns in sign-off at the slow corner.
+Its bound of one core cycle from the pin to the synchronizer ignores the clock
+latency, but the model writes it as a setup arc against ``clk`` with the clock
+insertion delay subtracted, so the top gains that delay (about 1.8 ns at the
+slow corner). The chip cannot time this bound from the model, and must hold
+``rst_n`` to it from the netlist and parasitics.
+
+Not checked here: the capture and shift modes and the typical corner (the
+models are of the func mode, and the check runs the slow and fast corners
+only), the SPEF and netlist views, and the abstract's shapes, which the
+abstract's own check covers. The check is not part of ``make signoff``.
+
 Scan and test mode
 ------------------
 
@@ -413,8 +517,9 @@ hand-off constraints are therefore the more pessimistic at the outputs. The
 inputs differ by up to 1.4 ps at the typical corner, the distance between the
 project's clock reference and the mean arrival itself.
 
-Not checked: the abstract, the timing models and the SPEF have not been read
-by a chip-level floorplan or timing run, and no flat timing of the block inside
-a chip has been done. The GDS is not checked again here. Its DRC and LVS are
+Not checked: the SPEF has not been read by a chip-level run, the abstract has
+not been placed in a chip floorplan, and no flat timing of the block inside a
+chip has been done. The abstract and the timing models have been read by the
+chip-level timing of section Port timing at a chip-level top. The GDS is not checked again here. Its DRC and LVS are
 those of run r006 for the base, whose layout is byte for byte that of run
 r004, and of run r008 for the eco2 revision.
