@@ -85,6 +85,15 @@ Runs
      - 0
      - 0
      - 1,201,361
+   * - r010 hand-off views at a chip-level top
+     - 3d57c87
+     - hand-off
+     - +0.745 (base), +0.317 (eco2)
+     - 0
+     - +0.056
+     -
+     -
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
