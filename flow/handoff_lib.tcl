@@ -36,4 +36,8 @@ if {[regexp -line {^\[(WARNING|ERROR) [^\]]*\].*$} $messages message]} {
 # The writer applies the derates to the setup, hold, pulse and period checks only. The clock tree
 # and clock-to-output arcs are written without them, and the chip derates those as its own cells.
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_MODEL_LIB)
+
+# checks of the inputs bounded without clock latency, from ideal clocks
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_IDEAL_LIB)

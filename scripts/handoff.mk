@@ -69,13 +69,17 @@ $(HANDOFF_WORK)/$(1)_$(2).checked: $(handoff_base)_$(1)_$(2).sdc $(HANDOFF_WORK)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# timing models, one corner loaded in each session
+# timing models, one corner loaded in each session; the inputs bounded without clock latency
+# take their checks from a second model written with ideal clocks
 define handoff_lib
 $(handoff_base)_$(1).lib: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(1).spef $(handoff_base)_func_$(1).sdc \
-  flow/handoff_lib.tcl $(handoff_corner_tcl) | $(HANDOFF_WORK)
+  flow/handoff_lib.tcl $(handoff_corner_tcl) scripts/handoff_lib_bounds.py | $(HANDOFF_WORK)
 	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(handoff_base)_$(1).spef HANDOFF_SDC=$(handoff_base)_func_$(1).sdc \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_LIB=$$@ $(handoff_run) flow/handoff_lib.tcl \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_MODEL_LIB=$(HANDOFF_WORK)/model_$(1).lib \
+	  HANDOFF_IDEAL_LIB=$(HANDOFF_WORK)/model_$(1)_ideal.lib $(handoff_run) flow/handoff_lib.tcl \
 	  >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
+	python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_$(1).lib --ideal $(HANDOFF_WORK)/model_$(1)_ideal.lib \
+	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --out $$@ | tee -a $(HANDOFF_WORK)/lib_$(1).log
 	@test -s $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
@@ -108,6 +112,8 @@ handoff-selftest: $(handoff_views)
 	@sed 's/get_ports hist_ready\]/get_ports hist_readyy]/' $(handoff_base)_func_typ_1p20V_25C.sdc >$(handoff_selftest)/misnamed.sdc
 	@sed '/^set_input_delay -clock clk -max/s/-max [0-9.]*/-max 3.0/' $(handoff_base)_func_typ_1p20V_25C.sdc >$(handoff_selftest)/shifted.sdc
 	@sed '/^  PIN ret_last$$/,/^  END ret_last$$/d' $(handoff_base).lef >$(handoff_selftest)/pinless.lef
+	@sed '/pin("rst_n")/,/^    }$$/s/setup_rising/hold_rising/' $(HANDOFF_WORK)/model_slow_1p08V_125C_ideal.lib \
+	  >$(handoff_selftest)/ideal_without_setup.lib
 	@status=0; \
 	$(call handoff_expect,misnamed_port,HANDOFF_CORNER=typ_1p20V_25C HANDOFF_SPEF=$(handoff_base)_typ_1p20V_25C.spef \
 	  HANDOFF_SDC=$(handoff_selftest)/misnamed.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/func_typ_1p20V_25C.slacks \
@@ -121,4 +127,7 @@ handoff-selftest: $(handoff_views)
 	  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt,lies over the keep-out); \
 	$(call handoff_expect,pin_missing,python3 scripts/check_lef.py $(handoff_selftest)/pinless.lef \
 	  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt,ret_last of the pin order has no pin); \
+	$(call handoff_expect,bound_arc_missing,python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C.lib \
+	  --ideal $(handoff_selftest)/ideal_without_setup.lib --sdc $(HANDOFF_WORK)/model_slow_1p08V_125C.sdc \
+	  --out $(handoff_selftest)/bound.lib,rst_n has no setup_rising arc to clk); \
 	exit $$status
