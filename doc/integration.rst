@@ -230,8 +230,12 @@ set the drivers and loads that the budgets were met with.
 The budgets were met with every input driven by ``sg13g2_buf_2`` and each
 clock by ``sg13g2_buf_8``. In the func mode ``rst_n`` has no budget on ``clk``.
 It is bounded to 7.14 ns from the pin to the synchronizer and has no hold
-check, because its release is synchronized inside the block. In the capture and shift modes every port has 10 ns in and
-out, a quarter of the 40 ns period, with a load of 20 fF. ``scan_en`` carries a
+check, because its release is synchronized inside the block. The bound ignores
+clock latency, and the chip must time it the same way, with the maximum delay
+of the hand-off constraints (``set_max_delay 7.14 -ignore_clock_latency -from
+[get_ports rst_n]``) and not with an input delay on ``clk``. In the capture and
+shift modes every port has 10 ns in and out, a quarter of the 40 ns period,
+with a load of 20 fF. ``scan_en`` carries a
 budget on each clock and must be held steady across the edges of both.
 
 ``ahb_hreadyout`` is tied high and ``ahb_hresp`` low. ``ahb_hsize[2]``,
@@ -302,7 +306,7 @@ Results
 ~~~~~~~
 
 The tables below are from run r010 (``make handoff-integration`` at commit
-3d57c87, base and eco2 at the slow and fast corners). They are rewritten from
+aced262, base and eco2 at the slow and fast corners). They are rewritten from
 the last comparison by ``make handoff-integration-table``. Sign-off's figures
 come from a slack run of the sign-off command that make keeps in
 ``build/integration/signoff_<variant>`` and repeats when the revision's layout
@@ -313,28 +317,35 @@ then fails with ``no sign-off report`` when the folder has no report and with
 
 .. include:: integration_slacks.inc
 
-Every output group lies within the tolerance at both corners of both revisions.
-Every input group but ``rst_n`` reads more slack at the top than in sign-off,
-by 0.04 to 0.17 ns at the slow corner and 0.01 to 0.09 ns at the fast corner,
-and 44 of the 52 input comparisons lie outside the tolerance, so the check
-fails.
+Every group lies within the tolerance at both corners of both revisions, so
+the check passes. The input groups differ from sign-off by at most 34 ps at the
+slow corner (``scan_in_clk`` setup, base) and 22 ps at the fast corner. The
+output groups read 20 to 191 ps lower than sign-off, within the spread of their
+clocks, and ``rst_n`` differs by 9 ps. The largest input difference lies 1 ps
+inside the tolerance, so an error of the models of a few picoseconds at the
+scan inputs would not be seen.
 
-The cause is the model's setup and hold arcs. The models are written from the
-constraints without their derates, so that the chip derates the block's arcs as
-it does its own cells. The chip's derates act on delay arcs, the clock tree and
-clock-to-output arcs of the model included, but not on timing checks, so the
-5% on the block's own data path from each input and on its capture clock is
-lost at the top. Timed without derates at both levels, the top and the flat
-netlist agree within 8 ps, which places the whole difference there. Until the
-models carry that derate, the chip must take the input slacks of the block from
-sign-off, as in the tables above, and not from the models.
+The models carry the derate of the constraints in their setup and hold checks.
+The chip's derates act on delay arcs, the clock tree and clock-to-output arcs
+of the model included, but not on timing checks. A model written without
+derates therefore lost the 5% on the block's own data path from each input and
+on its capture clock, and read 0.01 to 0.17 ns more input slack than sign-off.
+The model is now written with the derates, which the writer applies to the
+checks alone, so the chip derates every delay arc once. Against a model of the
+same layout written without derates, the setup and hold arcs of the base grow
+by 0.04 to 0.17 ns at the slow corner and the smallest slews, the minimum
+period of ``clk`` from 6.07 to 6.46 ns, and no clock tree or clock-to-output arc
+changes (run r010).
 
-``rst_n`` reads 7.05 ns at the top and 5.26 ns in sign-off at the slow corner.
-Its bound of one core cycle from the pin to the synchronizer ignores the clock
-latency, but the model writes it as a setup arc against ``clk`` with the clock
-insertion delay subtracted, so the top gains that delay (about 1.8 ns at the
-slow corner). The chip cannot time this bound from the model, and must hold
-``rst_n`` to it from the netlist and parasitics.
+The bound of ``rst_n`` ignores the clock latency. A model written with
+propagated clocks subtracts the clock insertion delay from its setup arc, so the
+top gained that delay (1.79 ns at the slow corner). The arc of ``rst_n`` is
+therefore taken from a second model, written in the same session with ideal
+clocks, and is the pin's path to the synchronizer with its derate plus the
+flops' check time (1.83 ns at the smallest slews, slow corner). Read with the
+maximum delay of the hand-off constraints, it gives sign-off's bound. Timed
+instead against an input delay on ``clk``, it would be pessimistic by the
+clock insertion delay.
 
 Not checked here: the capture and shift modes and the typical corner (the
 models are of the func mode, and the check runs the slow and fast corners
@@ -455,14 +466,18 @@ here.
 
 Each timing model is written in a session of its own with only that corner's
 cell and SRAM libraries loaded, from the func-mode constraints without the
-driving cells and the derates. A driving cell on the clock pins would be
-counted into every arc, and the chip derates the block's arcs as it does its
-own cells. The model leaves out the exceptions that name an endpoint. All of
-them start at registers of the clock crossings, so no arc of the model is
-changed by them. It carries no scan or capture timing, which the chip takes
-from the netlist, the SPEF and the test-mode constraints. At the fast corner
-the SRAMs' views are those characterized at -55 C, the nearest that the kit
-provides to the cells' -40 C, as in the layout flow.
+driving cells, because a driving cell on the clock pins would be counted into
+every arc. The derates stay, and the writer applies them to the setup, hold,
+period and pulse width checks only. The clock tree and clock-to-output arcs are
+written without them, so the chip derates those as it does its own cells.
+``rst_n``, whose bound ignores clock latency, takes its arc from a second model
+written with ideal clocks, as section Port timing at a chip-level top explains.
+The model leaves out the exceptions that name an endpoint. All of them start at
+registers of the clock crossings, so no arc of the model is changed by them.
+It carries no scan or capture timing, which the chip takes from the netlist,
+the SPEF and the test-mode constraints. At the fast corner the SRAMs' views are
+those characterized at -55 C, the nearest that the kit provides to the cells'
+-40 C, as in the layout flow.
 
 The project's constraints count port delays from the mean clock arrival
 through a helper of the sign-off command. The hand-off constraints write them
@@ -498,6 +513,10 @@ run r004.
      - every clock-to-output and clock tree arc faster at each faster corner
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
        of 2.484 / 1.522 / 0.994 ns (slow / typical / fast)
+   * - Bounded inputs of the timing models
+     - every check arc of an input bounded without clock latency is found in
+       the model written with ideal clocks, which gives that arc
+     - ``rst_n`` setup 1.83 ns at the smallest slews, slow corner (run r010)
    * - Abstract
      - outline of the die, every pin of the pin order on its layer at its
        center, ``VDD`` and ``VSS`` on TopMetal1 only, Metal1 to TopMetal1

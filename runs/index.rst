@@ -86,9 +86,9 @@ Runs
      - 0
      - 1,201,361
    * - r010 hand-off views at a chip-level top
-     - 3d57c87
+     - aced262
      - hand-off
-     - +0.745 (base), +0.317 (eco2)
+     - +0.745 (base), +0.595 (eco2)
      - 0
      - +0.056
      -

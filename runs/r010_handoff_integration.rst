@@ -105,11 +105,9 @@ revisions and both corners. ``rst_n`` keeps its difference without derates,
 because its model arc has the clock insertion delay subtracted while its bound
 ignores clock latency.
 
-Nothing was changed in the views. The input figures of the models are
-optimistic by 5% of the block's internal input path and clock insertion, and
-the chip must take the input slacks from sign-off until the models carry that
-derate. The bound of ``rst_n`` cannot be timed from the model at all. Both stay
-open, and the integration notes tell the chip so.
+At commit 3d57c87 nothing was changed in the views. The input figures of the
+models were optimistic by 5% of the block's internal input path and clock
+insertion, and the bound of ``rst_n`` could not be timed from the model at all.
 
 ``make handoff`` itself stopped on the first call in the new build folder,
 with no rule for the first change's routed netlist, which the second change's
@@ -117,6 +115,90 @@ patch reads. The routed netlist and parasitics are now named as outputs of the
 routing and late-change stages, and the next call built both revisions' views
 in 2 minutes 11 seconds after the 39 seconds that synthesis and the base
 layout had taken.
+
+Fix
+---
+
+Each timing model is now written with the derates of the constraints. The
+writer applies them to the setup, hold, period and pulse width checks only, and
+leaves the clock tree and clock-to-output arcs as before, which the chip
+derates. Against a model of the same base layout written without derates, the
+setup and hold arcs grow by 0.04 to 0.17 ns at the slow corner and the smallest
+slews, and no delay arc changes. The arc of ``rst_n`` comes from a second model
+written in the same session with ideal clocks, so that it holds the path to
+the synchronizer and the flops' check time without the clock insertion delay
+(1.83 ns at the smallest slews, slow corner, against 0.23 ns with it). Read
+with the top's ``set_max_delay 7.14 -ignore_clock_latency``, it gives
+sign-off's bound. The tolerance and the sign-off constraints are unchanged.
+
+The check was run again at commit aced262, which also carries the patch
+script's new placement of the second change's flops (commit d32c43c), in the
+same build folder. ``make handoff`` rebuilt the eco2 layout and both revisions' views in 2 minutes 33
+seconds (base DEF SHA-256 ``5c3bd45b...`` as before, eco2 ``0318fbb6...``).
+``make handoff-integration`` then took 3 minutes 26 seconds at 8 threads, of
+which 89 and 88 seconds were the two slack runs of the sign-off command, and a
+second call at commit aced262, after a change of one comment in the model
+script, rewrote the six models and gave the same figures in 26 seconds::
+
+   integration base slow_1p08V_125C: PASS, 23 group checks, 0 faults
+   integration base fast_1p32V_m40C: PASS, 23 group checks, 0 faults
+   integration eco2 slow_1p08V_125C: PASS, 23 group checks, 0 faults
+   integration eco2 fast_1p32V_m40C: PASS, 23 group checks, 0 faults
+
+.. list-table:: Largest difference, top less sign-off, over both revisions and both corners (ns)
+   :header-rows: 1
+
+   * - Port group
+     - Setup, before
+     - Setup, after
+     - Hold, before
+     - Hold, after
+   * - ``hist_in``
+     - +0.169
+     - -0.006
+     - +0.114
+     - +0.005
+   * - ``ret_ready``
+     - +0.170
+     - +0.021
+     - +0.100
+     - -0.005
+   * - ``scan_in_clk``
+     - +0.159
+     - +0.034
+     - +0.085
+     - -0.015
+   * - ``ahb_in``
+     - +0.115
+     - -0.021
+     - +0.057
+     - +0.012
+   * - ``hresetn``
+     - +0.104
+     - -0.013
+     - +0.048
+     - -0.003
+   * - ``scan_in_hclk``
+     - +0.068
+     - +0.015
+     - +0.039
+     - -0.013
+   * - ``rst_n``
+     - +1.789
+     - -0.009
+     -
+     -
+
+The before columns are those of the first run, whose eco2 layout preceded the
+new flop placement. The output groups did not change (up to 191 ps lower than
+sign-off, within the clock spread). A base model written the old way, without
+derates, from the same layout and timed at the top against the new sign-off
+report still fails with the same 13 faults, so the check tells the two models
+apart. ``scan_in_clk`` setup lies 1 ps inside the
+tolerance, so the check leaves little room for error at the scan inputs.
+``make handoff-selftest`` passes on both revisions with a sixth case, an ideal
+model without the setup arc of ``rst_n``, which the merge rejects, and ``make
+handoff-integration-selftest`` passes all eight cases.
 
 Not checked: the capture and shift modes, the typical corner, the SPEF and
 netlist views and a chip floorplan with the abstract. The sign-off figure of a
