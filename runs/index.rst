@@ -94,6 +94,15 @@ Runs
      -
      -
      -
+   * - r011 second late change, new flops placed by their logic
+     - d32c43c
+     - sign-off
+     - +0.595
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,201,361
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
