@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+"""Prepare the miter of an original and a mutated copy for a sequential proof.
+
+    mutant_miter.py MITER_JSON OUT_JSON
+
+Reads the flattened miter that Yosys wrote (cells of the two copies under gold. and
+gate.) and writes it back with these changes, each of which the proof relies on:
+
+- Clock gates become enables. A flop on a gate's clock loads at a clock edge exactly
+  when the gate's latched enable is 1, which is the enable at that edge.
+- Registers that no reset sets start at any value, the same in both copies where the
+  copies have the same register: both start from one free input. A register that has
+  a reset in one copy and none in the other starts free in the copy without one.
+- SRAM macros are cut out. Each macro's outputs become one free input shared by both
+  copies, and its inputs are compared like the ports, so that the two memories see the
+  same accesses and hold the same words.
+- Functional mode: scan_en and test_mode are 0. The reset input is asserted in the
+  first cycle and free afterwards.
+"""
+
+import json
+import sys
+
+MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+CLOCK_GATE = "sg13g2_slgcp_1"
+FLOPS = ("$dff", "$dffe", "$adff", "$adffe")
+FUNCTIONAL = {"in_scan_en": 0, "in_test_mode": 0}
+RESETS = ("in_rst_n",)
+
+
+class Netlist:
+    def __init__(self, module):
+        self.module = module
+        self.cells = module["cells"]
+        self.next_bit = 1 + max(
+            [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+            + [bit for cell in self.cells.values() for conn in cell["connections"].values()
+               for bit in conn if isinstance(bit, int)])
+        self.count = 0
+
+    def bits(self, width):
+        first = self.next_bit
+        self.next_bit += width
+        return list(range(first, first + width))
+
+    def name(self, what):
+        self.count += 1
+        return f"$proof${what}${self.count}"
+
+    def cell(self, kind, parameters, connections, directions):
+        name = self.name(kind.strip("$"))
+        self.cells[name] = {"hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+                            "port_directions": directions, "connections": connections}
+        return name
+
+    def binary(self, kind, a, b, width_y):
+        y = self.bits(width_y)
+        self.cell(kind, {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(a), "B_WIDTH": len(b), "Y_WIDTH": width_y},
+                  {"A": a, "B": b, "Y": y}, {"A": "input", "B": "input", "Y": "output"})
+        return y
+
+    def unary(self, kind, a, width_y):
+        y = self.bits(width_y)
+        self.cell(kind, {"A_SIGNED": 0, "A_WIDTH": len(a), "Y_WIDTH": width_y},
+                  {"A": a, "Y": y}, {"A": "input", "Y": "output"})
+        return y
+
+    def initstate(self):
+        y = self.bits(1)
+        self.cell("$initstate", {}, {"Y": y}, {"Y": "output"})
+        return y
+
+    def port(self, name, width):
+        bits = self.bits(width)
+        self.module["ports"][name] = {"direction": "input", "bits": bits}
+        self.module["netnames"][name] = {"hide_name": 0, "bits": bits, "attributes": {}}
+        return bits
+
+
+def replace_bits(netlist, mapping):
+    """Point every load of the bits in mapping at their new drivers."""
+    for cell in netlist.cells.values():
+        for pin, conn in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                cell["connections"][pin] = [mapping.get(bit, bit) for bit in conn]
+    for net in netlist.module["netnames"].values():
+        net["bits"] = [mapping.get(bit, bit) for bit in net["bits"]]
+    for port in netlist.module["ports"].values():
+        if port["direction"] == "output":
+            port["bits"] = [mapping.get(bit, bit) for bit in port["bits"]]
+
+
+def parameter(cell, key, default):
+    value = cell["parameters"].get(key, default)
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def gates_to_enables(netlist):
+    gates = {name: cell for name, cell in netlist.cells.items() if cell["type"] == CLOCK_GATE}
+    by_clock = {}
+    for name, gate in gates.items():
+        enable = netlist.binary("$or", gate["connections"]["GATE"], gate["connections"]["SCE"], 1)
+        by_clock[gate["connections"]["GCLK"][0]] = (gate["connections"]["CLK"], enable)
+    converted = 0
+    for name, cell in list(netlist.cells.items()):
+        if cell["type"] not in FLOPS or cell["connections"]["CLK"][0] not in by_clock:
+            continue
+        clock, enable = by_clock[cell["connections"]["CLK"][0]]
+        if parameter(cell, "CLK_POLARITY", 1) != 1:
+            sys.exit(f"mutant_miter: {name} takes the falling edge of a gated clock")
+        cell["connections"]["CLK"] = clock
+        if cell["type"] in ("$dffe", "$adffe"):
+            own = cell["connections"]["EN"]
+            if parameter(cell, "EN_POLARITY", 1) != 1:
+                own = netlist.unary("$not", own, 1)
+            cell["connections"]["EN"] = netlist.binary("$and", own, enable, 1)
+        else:
+            cell["connections"]["EN"] = enable
+            cell["port_directions"]["EN"] = "input"
+            cell["type"] = cell["type"] + "e"
+        cell["parameters"]["EN_POLARITY"] = 1
+        converted += 1
+    left = [name for name, cell in netlist.cells.items()
+            if any(bit in by_clock for pin, conn in cell["connections"].items()
+                   if cell["port_directions"].get(pin) == "input" and cell["type"] != CLOCK_GATE for bit in conn)]
+    if left:
+        sys.exit(f"mutant_miter: gated clocks still drive {len(left)} cells, such as {left[0]}")
+    for name in gates:
+        del netlist.cells[name]
+    return len(gates), converted
+
+
+def bit_names(netlist):
+    """The first public name of every bit, as (copy, name, index)."""
+    names = {}
+    for name, net in sorted(netlist.module["netnames"].items(), key=lambda item: (item[1]["hide_name"], item[0])):
+        if net["hide_name"] or not (name.startswith("gold.") or name.startswith("gate.")):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int) and bit not in names:
+                names[bit] = (name[:4], name[5:], index)
+    return names
+
+
+def pair_unreset(netlist):
+    """Both copies' register bits of one name start from one free input.
+
+    Each bit starts at 0 in both copies and is read through a multiplexer that shows the
+    shared input in the first cycle, so that the pair is equal from the start and signal
+    correspondence can merge it.
+    """
+    names = bit_names(netlist)
+    unreset = {}
+    unnamed = 0
+    for cell in netlist.cells.values():
+        if cell["type"] in ("$dff", "$dffe"):
+            for bit in cell["connections"]["Q"]:
+                if bit in names:
+                    unreset[names[bit]] = bit
+                else:
+                    unnamed += 1
+    first = None
+    mapping = {}
+    keep = set()
+    paired = 0
+    free = set()
+    for (copy, net, index), bit in sorted(unreset.items()):
+        partner = unreset.get(("gate" if copy == "gold" else "gold", net, index))
+        if partner is None:
+            if copy == "gate":
+                free.add(net)
+            continue
+        if copy != "gold":
+            continue
+        if first is None:
+            first = netlist.initstate()
+        start = netlist.port(f"start_{paired}", 1)
+        for own in (bit, partner):
+            netlist.module["netnames"][netlist.name("start")] = {"hide_name": 1, "bits": [own],
+                                                                 "attributes": {"init": "0"}}
+            shown = netlist.bits(1)
+            keep.add(netlist.cell("$mux", {"WIDTH": 1}, {"A": [own], "B": start, "S": first, "Y": shown},
+                                  {"A": "input", "B": "input", "S": "input", "Y": "output"}))
+            mapping[own] = shown[0]
+        paired += 1
+    replace_loads(netlist, mapping, keep)
+    for port in netlist.module["ports"].values():
+        if port["direction"] == "output":
+            port["bits"] = [mapping.get(bit, bit) for bit in port["bits"]]
+    return paired, unnamed, sorted(free)
+
+
+def cut_macros(netlist, checks):
+    pairs = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] in MACROS:
+            pairs.setdefault(name[5:], {})[name[:4]] = name
+    mapping = {}
+    for path, copies in sorted(pairs.items()):
+        if set(copies) != {"gold", "gate"}:
+            sys.exit(f"mutant_miter: macro {path} is not in both copies")
+        gold = netlist.cells[copies["gold"]]
+        gate = netlist.cells[copies["gate"]]
+        for pin, direction in gold["port_directions"].items():
+            if direction == "output":
+                shared = netlist.port("macro_" + path.replace(".", "_") + "_" + pin, len(gold["connections"][pin]))
+                for bit, new in zip(gold["connections"][pin] + gate["connections"][pin], shared + shared):
+                    if isinstance(bit, int):
+                        mapping[bit] = new
+            else:
+                checks.append(netlist.binary("$ne", gold["connections"][pin], gate["connections"][pin], 1)[0])
+        del netlist.cells[copies["gold"]]
+        del netlist.cells[copies["gate"]]
+    replace_bits(netlist, mapping)
+    return len(pairs)
+
+
+def functional_mode(netlist):
+    mapping = {}
+    keep = set()
+    ports = netlist.module["ports"]
+    for name, value in FUNCTIONAL.items():
+        if name in ports:
+            for bit in ports.pop(name)["bits"]:
+                mapping[bit] = str(value)
+    for name in RESETS:
+        if name in ports:
+            free = ports[name]["bits"]
+            later = netlist.unary("$not", netlist.initstate(), 1)
+            held = netlist.bits(1)
+            keep = {netlist.cell("$and", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+                                 {"A": free, "B": later, "Y": held}, {"A": "input", "B": "input", "Y": "output"})}
+            new_name = name + "_free"
+            ports[new_name] = ports.pop(name)
+            netlist.module["netnames"][new_name] = {"hide_name": 0, "bits": free, "attributes": {}}
+            mapping[free[0]] = held[0]
+    replace_loads(netlist, mapping, keep)
+
+
+def replace_loads(netlist, mapping, keep):
+    for name, cell in netlist.cells.items():
+        if name in keep:
+            continue
+        for pin, conn in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                cell["connections"][pin] = [mapping.get(bit, bit) for bit in conn]
+
+
+def main():
+    source, target = sys.argv[1:3]
+    design = json.load(open(source))
+    netlist = Netlist(design["modules"]["miter"])
+
+    # pin directions of the cells that the miter keeps as boxes
+    for cell in netlist.cells.values():
+        if "port_directions" not in cell:
+            box = design["modules"].get(cell["type"])
+            if box is None:
+                sys.exit(f"mutant_miter: no pin directions for cell type {cell['type']}")
+            cell["port_directions"] = {pin: port["direction"] for pin, port in box["ports"].items()}
+
+    gates, flops = gates_to_enables(netlist)
+    paired, unnamed, free = pair_unreset(netlist)
+    checks = []
+    macros = cut_macros(netlist, checks)
+    functional_mode(netlist)
+
+    # macro inputs join the port compare in the assertion
+    if checks:
+        differ = netlist.unary("$reduce_or", checks, 1)
+        ok = netlist.unary("$not", differ, 1)
+        netlist.cell("$assert", {}, {"A": ok, "EN": ["1"]}, {"A": "input", "EN": "input"})
+
+    json.dump(design, open(target, "w"))
+    print(f"miter: {gates} clock gates as enables of {flops} flops, {paired} unreset register bits paired "
+          f"({unnamed} without a name start free in each copy), {macros} macros cut, "
+          f"free at start in the mutant alone: {', '.join(free) if free else 'none'}")
+
+
+if __name__ == "__main__":
+    main()
