@@ -33,14 +33,20 @@ base database, and each change is applied to a copy.
    * - second
      - ``eco2/bench.patch``
      - STATUS flag and row in every quiet snapshot, a directed flag, row and
-       clear case in the peeling run, the relink wait counter and the first
-       word's latency checked against the bounds below
+       clear case in the peeling run, frames in the peeling run whose fifth
+       pass reads the fourth residual slot, the relink wait counter and the
+       first word's latency checked against the bounds below
    * - second
      - ``eco2/constraints.patch``
      - the new status holding registers in the snapshot exception of each mode
 
 ``make -f scripts/eco.mk eco1`` (or ``eco2``) makes the copy in
-``build/eco1``. A hunk that does not apply exactly fails the copy. The targets
+``build/eco1``. A hunk that does not apply exactly fails the copy. A patch is
+changed by editing the copy and writing the difference from the copy of the
+change before it, for the second change's testbench::
+
+   diff -u --label a/tb/dalyan_dep_tb.sv --label b/tb/dalyan_dep_tb.sv \
+     build/eco1/tb/dalyan_dep_tb.sv build/eco2/tb/dalyan_dep_tb.sv > eco/eco2/bench.patch The targets
 ``eco1-synth``, ``eco1-bench`` and ``eco-cells`` run the synthesis rule, the
 testbench runs (``ECO_RUNS`` picks some) and the count of cells and registers
 by module against the netlist that each change applies to.
@@ -96,6 +102,46 @@ the lowest-numbered lane is taken. The clear-mask bit 21 clears the flag in the
 snapshot cycle, and an event in that cycle leaves it set. The row field keeps
 its value after a clear until the next event, and reads 0 after a core reset
 until the first one.
+
+Fourth residual slot
+~~~~~~~~~~~~~~~~~~~~
+
+The fifth pass is the only pass that subtracts the fourth return, so the
+second change's testbench checks that subtraction through the flag. The
+``peeling`` run sends frames of three rows in which every pixel holds four
+pulses that subtract to zero, with the fourth at bin 200 + column, so that its
+window starts at every position of a histogram word. The flag and row expected
+after each frame come from the model, which is first held to the pixels as
+built (four returns, the fourth at its depth and amplitude).
+
+.. list-table:: Fourth-slot frames of the ``peeling`` run
+   :header-rows: 1
+
+   * - Template
+     - Fourth return
+     - Pixels
+     - Expected
+   * - flat (all weights 1)
+     - 128 to 254, the others 255
+     - all alike
+     - no flag
+   * - flat
+     - as above
+     - one pixel in row 0 or 1 with one count added under tap 0 to 7 of its
+       fourth pulse, one frame for each tap
+     - flag and that row
+   * - peaked (weight 2 at tap 3)
+     - 128, with 255 in the bin of weight 2
+     - all alike
+     - no flag
+
+Any part of the fourth return's subtraction that goes missing, at any tap and
+in any amplitude bit that is set, leaves a residual and sets the flag where
+the model gives none. A subtraction that takes more than it should removes the
+added count and clears the flag where the model sets it. In the peaked frame
+the amplitude rounds to 128 and the tap of weight 2 takes 256, so that frame
+checks the top amplitude bit in the subtraction of weight 2. Later rows hold
+pixels without a fifth peak, so a false event in them moves the row.
 
 Rate and relink waits
 ~~~~~~~~~~~~~~~~~~~~~
