@@ -201,6 +201,17 @@ Sign-off, the record run::
    PASS  goals        3 of 3 items passed
    SIGNOFF PASS dalyan_dep-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The run with the release bars, in the project folder with the figures
+committed (sources of commit 29d45e0, 56 minutes)::
+
+   PASS  record       17 of 17 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutants check caught 28 of 30 and 18 of 20 with the first of the new
+fourth-slot cases of the testbench; mutant 30 was caught, and 0 still
+survived.
+
 The record run wrote the eco2 figures to ``runs/signoff.csv`` (setup slack
 0.317 to 0.595 ns, wire length 3.987 to 3.975 m; the others within 0.01%).
 
