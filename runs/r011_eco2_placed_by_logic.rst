@@ -210,7 +210,11 @@ committed (sources of commit 29d45e0, 56 minutes)::
 
 Its mutants check caught 28 of 30 and 18 of 20 with the first of the new
 fourth-slot cases of the testbench; mutant 30 was caught, and 0 still
-survived.
+survived. With the second case added (commit d9f3d88, the same layout),
+``signoff run signoff/dalyan_dep.toml -D variant=eco2 --only
+bench,coverage,mutants`` gave 16 of 16 bench items, 100% of lines and 99.6% of
+branches, and 29 of 30 and 18 of 20 mutants caught, with 0 and 30 caught
+(survivors 14, 93 and 102, the base's; run r009).
 
 The record run wrote the eco2 figures to ``runs/signoff.csv`` (setup slack
 0.317 to 0.595 ns, wire length 3.987 to 3.975 m; the others within 0.01%).
