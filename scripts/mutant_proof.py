@@ -49,6 +49,8 @@ def read_copy(name, root, scope, files, extra):
         "memory_map",
         "opt_dff -nodffe -nosdff",
         "opt_clean",
+        # x in the RTL is taken as 0, the same in both copies
+        "setundef -zero",
         f"rename {scope} {name}",
         f"design -stash {name}",
     ]
@@ -81,7 +83,7 @@ def main():
     script += [
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
-        "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter",
+        "miter -equiv -flatten -make_assert gold gate miter",
         "hierarchy -top miter",
     ]
     script += [f"read_liberty -lib {lib}" for lib in LIBERTY]
@@ -101,13 +103,12 @@ def main():
         sys.exit(3)
     print(prepared.stdout.strip())
 
-    # and-inverter graph with the resets taken at the clock edge; x taken as 0 in both copies
+    # and-inverter graph with the resets taken at the clock edge
     script = [
         "read_json " + str(work / "prepared.json"),
         "hierarchy -top miter",
         "async2sync",
         "opt_clean",
-        "setundef -zero",
         "techmap",
         "opt -fast",
         "dffunmap",
