@@ -193,3 +193,29 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - ``settings`` of the first change's testbench (floors of 4 and 10, links
        to candidates exactly at the floor), which fails on the upper-bit
        compare and on ``a > F``
+   * - E2
+     - The second change's testbench did not see the fourth residual slot,
+       which only its fifth pass subtracts. Two mutants of the draw survived
+       there on that revision (run r008): the top amplitude bit of the fourth
+       return in the term of a tap of weight 2, and the first tap of its
+       window when the window starts at bin 5 of a histogram word.
+     - serious
+     - The ``peeling`` run adds frames in which every pixel's four returns
+       subtract to zero, the fourth at 128 or more and at every position of
+       a histogram word, under a flat template and under one with a tap of
+       weight 2, and frames with one count left under each tap of the fourth
+       return. The flag and row expected come from the model.
+     - ``peeling`` of the second change's testbench; both mutants caught in
+       run r009 (29 of 30 and 18 of 20 on that revision)
+   * - E3
+     - Four mutants of the base survive every testbench run and were argued
+       invisible at the block's ports without proof: a phantom bit in the
+       relink's frame-active mask, the input stage's frame-start bit loaded
+       outside frame starts, and two relink registers without reset.
+     - minor
+     - No design change. Sequential proofs from reset compare each mutated
+       RTL with the RTL at the ports of the units that read the change
+       (``make mutant-proofs``).
+     - run r009: the two registers without reset and the frame-start bit
+       proved invisible; the phantom frame-active bit unproved
+

@@ -85,6 +85,16 @@ Runs
      - 0
      - 0
      - 1,201,361
+   * - r009 fifth pass in the second change's testbench, proofs of the
+       base's surviving mutants
+     - cd67514
+     - testbench, mutants, proofs
+     -
+     -
+     -
+     -
+     -
+     -
    * - r010 hand-off views at a chip-level top
      - aced262
      - hand-off
