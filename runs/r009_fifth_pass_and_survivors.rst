@@ -20,7 +20,7 @@ the fourth return's amplitude rounds to 128 and that tap subtracts 256. The
 take 14 s in Verilator. All twelve pass in the simulator too (``tools/sim.sh``
 on the change's copy).
 
-Runs, from ``build/`` of branch verif, with the draw that sign-off makes from
+Runs, from a build folder of the testbench as committed here, with the draw that sign-off makes from
 the RTL when no seed is given, as in run r008 (the same 52 mutants with the
 same changes, compared line by line with the report of run r008)::
 
@@ -164,5 +164,4 @@ What failed or stayed open
 - Scan mode is not covered (``scan_en`` and ``test_mode`` held at 0). A reset
   pulse that starts and ends between two clock edges, which the synchronizer
   never passes to the core units, is not modelled.
-- The README's statement of the base's surviving mutants was written before
-  these proofs and is left as it stands.
+- Mutant 14 stays unproved; the README lists it.
