@@ -41,15 +41,16 @@ base database, and each change is applied to a copy.
      - the new status holding registers in the snapshot exception of each mode
 
 ``make -f scripts/eco.mk eco1`` (or ``eco2``) makes the copy in
-``build/eco1``. A hunk that does not apply exactly fails the copy. A patch is
-changed by editing the copy and writing the difference from the copy of the
-change before it, for the second change's testbench::
-
-   diff -u --label a/tb/dalyan_dep_tb.sv --label b/tb/dalyan_dep_tb.sv \
-     build/eco1/tb/dalyan_dep_tb.sv build/eco2/tb/dalyan_dep_tb.sv > eco/eco2/bench.patch The targets
+``build/eco1``. A hunk that does not apply exactly fails the copy. The targets
 ``eco1-synth``, ``eco1-bench`` and ``eco-cells`` run the synthesis rule, the
 testbench runs (``ECO_RUNS`` picks some) and the count of cells and registers
 by module against the netlist that each change applies to.
+
+A patch is changed by editing the copy and writing the difference from the
+copy of the change before it, for the second change's testbench::
+
+   diff -u --label a/tb/dalyan_dep_tb.sv --label b/tb/dalyan_dep_tb.sv \
+     build/eco1/tb/dalyan_dep_tb.sv build/eco2/tb/dalyan_dep_tb.sv > eco/eco2/bench.patch
 
 Amplitude floor
 ---------------
