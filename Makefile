@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 THREADS ?= 8
 CTS_ARGS ?=
 PIN_ORDER ?= flow/pin_order.txt
-export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER CORE_SIZE EAST_CHANNEL SETUP_MARGIN
 
 all: place
 
@@ -29,7 +29,7 @@ $(LAYOUT_DIR):
 # while the content stays the same, so make looks no further than it.
 define stage
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)"; } >$$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_DIR)/$(1).sum
@@ -141,6 +141,7 @@ unit-sizes:
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/proofs.mk
+include scripts/grade.mk
 
 # the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
 # project's own checks; each runs even when an earlier one fails, and the target fails at the end

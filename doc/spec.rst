@@ -802,3 +802,113 @@ synthesized cells and 3.1% of the standard-cell area), measured by synthesizing
 the lanes with three slots and a two-bit pass counter against the base
 revision (run r006). The second late change's trial count of about 134 cells
 rests on this provision, since its fifth pass must subtract the fourth return.
+
+Speed grade dalyan_dep160
+-------------------------
+
+The grade dalyan_dep160 runs the second stepping's function (the revision with
+both late changes) with ``clk`` at 6.25 ns (160 MHz), for 2.97 Mpixel/s with
+three lanes. Its RTL is that of the second late change, and at the ports it
+behaves exactly as that revision does. Unlike the late changes it is a full
+implementation: synthesis, scan, floorplan, grid, placement, clock tree and
+routing are its own. It keeps the base's outline (2,051.04 x 1,587.60 um), pins
+with their sides, order and shapes, keep-out and supply plan, so that it takes
+the same place on the chip.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+   * - func
+     - 6.25 ns
+     - 20 ns, asynchronous to ``clk``
+   * - capture, shift
+     - 40 ns
+     - 40 ns
+
+The front end's histogram readout clock runs at 160 MHz with the grade. The
+front end's and the packer's port delays are physical and keep their values in
+ns, so the block's own share of each falls by the 0.89 ns by which the period
+falls. The share below is the period less the outside budget and the 0.2 ns
+setup uncertainty, counted from the registers' mean clock arrival.
+
+.. list-table:: Port budgets of the grade in the func mode
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Block's share at 6.25 ns
+     - Block's share at 7.14 ns
+   * - ``hist_valid``, ``hist_sof``, ``hist_data``
+     - 2.9 ns input delay
+     - 3.15 ns
+     - 4.04 ns
+   * - ``hist_ready``
+     - 3.2 ns output delay
+     - 2.85 ns
+     - 3.74 ns
+   * - ``ret_ready``
+     - 3.6 ns input delay
+     - 2.45 ns
+     - 3.34 ns
+   * - ``ret_valid``, ``ret_last``, ``ret_data``
+     - 3.9 ns output delay
+     - 2.15 ns
+     - 3.04 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 1.5625 ns in and out, a quarter of the period
+     - 4.4875 ns
+     - 5.155 ns
+   * - ``ahb_`` ports, ``hresetn``, ``scan_in[7]``, ``scan_out[7]``
+     - as the base, on ``hclk``
+     - as the base
+     - as the base
+
+The hold budget stays 0 ns at every port. ``rst_n`` is bounded to one core
+cycle, 6.25 ns from the pin to the synchronizer, ignoring clock latency, with
+no hold check.
+
+Every path of the settings and status crossings is bounded to one core cycle,
+6.25 ns. This stays below the two destination cycles of a synchronizer, 12.5
+ns into ``clk`` and 40 ns into ``hclk``, so held data has settled before the
+synchronized control uses it.
+
+The minimum reset length keeps its rule: 8 ``clk`` cycles (50 ns) and 4
+``hclk`` cycles (80 ns), whichever is longer, so 80 ns in the func mode, as in
+the base. No pipeline depth changes, so the 8 cycles still clear every core
+pipeline and handshake.
+
+The clock tree targets follow the rule of section Clocks, resets and modes.
+The ``clk`` register skew is at most 5% of 6.25 ns rounded down, 0.31 ns, and
+``hclk`` keeps 0.15 ns. The SRAM clock branches keep their window of 0.4 to 0.8
+ns before the registers' mean. At its early end the write path into an SRAM
+keeps 6.25 less 0.8 ns and the 0.2 ns uncertainty, 5.25 ns, for the launching
+register's clock-to-output, the wires and the SRAM's setup.
+
+The RTL has no change of its own, so latency and cycles a pixel are those of
+the second late change: 53.81 cycles a pixel on the dense workload (run r011),
+which gives 1000 / (6.25 x 53.81) = 2.97 Mpixel/s against the 2.9 Mpixel/s
+that the requirements planned.
+
+The pins, keep-out and supply plan are the base's, and the SRAMs and bands are
+placed by the base's scripts with one change. The relink and lane 2 share the
+east column, which holds more logic than its bands take at the placement
+density (1,112 um of band height needed against 909 um), so both spill into
+the center channel. At 6.25 ns the timing-driven placer also drew about 730 of
+the relink's window and load registers into the lane 2 band, below the row of
+the second store SRAM and the first lane 2 SRAM, which spans the whole column.
+The nets between them could then cross that row only in the 10 um die margin,
+and global routing was one track short there. The grade therefore places the
+east column's SRAMs 25.28 um west of the core's east edge, which leaves a
+routing channel beside them and puts their west edge on the 7.2 um grid of the
+global router's cells. Fencing either band instead, or placing again with the
+relink kept out of the lane 2 band, overflowed the bands (run r013).
+
+The grade starts at 46.35% utilization without the keep-out, against the
+base's 46%, because the outline is the base's and the grade's synthesis at
+6.25 ns gives 954,944 um2 of cells against the base's 940,746 um2 (run r013).
+Timing repair after the clock tree and after global routing keeps a setup
+margin of 0.15 ns, by which the base's worst slack fell from global routing to
+sign-off's extraction (0.892 to 0.745 ns in run r006).

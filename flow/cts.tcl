@@ -13,7 +13,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 repair_design
 
 # setup at the slow corner, hold at both
-repair_timing -setup
+# a setup margin where SETUP_MARGIN asks for one
+# The 160 MHz grade repairs to 0.15 ns, the amount by which the base's worst setup slack fell
+# from global route to sign-off's extraction (0.892 to 0.745 ns in run r006).
+set setup_margin {}
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set setup_margin [list -setup_margin $::env(SETUP_MARGIN)]
+}
+repair_timing -setup {*}$setup_margin
 repair_timing -hold -hold_margin 0.1
 
 detailed_placement

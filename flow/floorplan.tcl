@@ -33,6 +33,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 
+# a speed grade keeps the base's outline, so that it takes the same place on the chip
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
+
 # margins are whole numbers of sites, rows and track pitches
 set margin_x 10.08
 set margin_y 11.34

@@ -226,7 +226,11 @@ foreach lane $west_lanes {
 }
 
 # east column: the store band at the north, the last lane above the keep-out
-set east_x [expr {$core_x2 - $column_width}]
+# EAST_CHANNEL opens a routing channel between the column's SRAMs and the core's east edge. In the
+# 160 MHz grade the placer puts some of the relink's registers in the lane 2 band, and their nets
+# cross the SRAM row between the two bands only there.
+set east_channel [expr {[info exists ::env(EAST_CHANNEL)] && $::env(EAST_CHANNEL) ne "" ? $::env(EAST_CHANNEL) : 0.0}]
+set east_x [expr {$core_x2 - $column_width - $east_channel}]
 set store_0_y [expr {$core_y2 - $store_sram_height}]
 set store_1_y [expr {$store_0_y - $band_height(relink) - $store_sram_height}]
 place_sram $sram(store_0) $east_x $store_0_y R0

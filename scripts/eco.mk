@@ -4,12 +4,16 @@
 TOOLS_MK ?= tools/tools.mk
 ECO_BUILD ?= build
 ECO_SOURCES := rtl model tb constraints
-ECO_VARIANTS := base eco1 eco2
+ECO_VARIANTS := base eco1 eco2 dalyan_dep160
 ECO_RUNS ?= all
 
 eco_patches_base :=
 eco_patches_eco1 := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 eco_patches_eco2 := $(eco_patches_eco1) eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/bench.patch eco/eco2/constraints.patch
+
+# the 160 MHz grade: the second change's sources with the grade's own patches
+eco_patches_dalyan_dep160 := $(eco_patches_eco2) $(wildcard grade/rtl.patch) grade/constraints.patch
+eco_clocks_dalyan_dep160 := clk=6.25
 
 eco_design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 eco_sources := $(shell find $(ECO_SOURCES) -type f)
@@ -82,7 +86,7 @@ eco-cells: $(ECO_BUILD)/eco1/cells.txt $(ECO_BUILD)/eco2/cells.txt
 
 # design description of a change, pointing at its copy
 $(ECO_BUILD)/%/design.json: $(ECO_BUILD)/%/applied design.json scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO_BUILD)/$* > $@.new
+	python3 scripts/eco_design.py design.json $(ECO_BUILD)/$* $(eco_clocks_$*) > $@.new
 	mv $@.new $@
 
 # layout of a change: a patch of the routed database of the revision it applies to, from the
