@@ -270,6 +270,18 @@ chain just ahead of that nearest flop, and its scan enable comes from a net of
 the scan-enable tree with room. A net that the patch leaves over the fanout
 limit gets buffers over groups of nearby loads.
 
+The second change places its new flops at the mean of their drivers and loads
+and picks the clock net by its arrival. Its layout stage first times the
+routed first change on its own extraction and writes the slow-corner arrival
+of every clock leaf and of every net one level up the tree
+(``build/eco2/layout/clock_nets.rpt``), with each clock's register window. A
+flop takes only a net with room whose arrival keeps the window of its clock
+within the register skew target of the specification, less 20 ps for the
+flop's own wire and load. Among those it takes the net nearest to it, with a
+later net preferred at 5 um for every 10 ps, since a later capture clock gives
+its input cone more time. The flop then moves to within 60 um of that net, so
+that the clock slew stays within its limit.
+
 New cells go on free sites near the mean of the pins that they connect, found
 among the filler cells and the sites of removed gates; the fillers under them
 go, and what is left of a gap is filled again. No other cell moves.

@@ -97,12 +97,27 @@ eco_sram_views := $(wildcard build/layout/lib/*.lib)
 eco_flops_eco1 := scan
 eco_flops_eco2 := logic
 
+# the second change picks its flops' clock nets by their arrival on the start's own extraction
+eco_clock_nets_eco2 := $(ECO_BUILD)/eco2/layout/clock_nets.rpt
+eco_patch_options_eco2 := --clock-arrivals $(eco_clock_nets_eco2) --spec doc/spec.rst
+
+$(eco_clock_nets_eco2): $(eco_start_eco2)/final.odb $(eco_start_eco2)/final.spef $(ECO_BUILD)/eco1/constraints/flow.sdc \
+  flow/eco_clock_nets.tcl flow/corners.tcl flow/timing.tcl flow/report.tcl
+	mkdir -p $(@D)
+	LAYOUT_DIR=$(eco_start_eco2) FLOW_SDC=$(ECO_BUILD)/eco1/constraints/flow.sdc CLOCK_NETS_DB=$(eco_start_eco2)/final.odb \
+	  CLOCK_NETS_SPEF=$(eco_start_eco2)/final.spef CLOCK_NETS_REPORT=$@.new \
+	  $(PNR) -exit -no_splash -threads $(ECO_THREADS) flow/eco_clock_nets.tcl > $(@D)/clock_nets.log 2>&1
+	@grep -q '^window clk ' $@.new && grep -q '^upper ' $@.new
+	mv $@.new $@
+
 define eco_layout
-$(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py
+$(ECO_BUILD)/$(1)/layout/patch.tcl: $(eco_start_$(1))/final.v $(eco_start_$(1))/final.def $(ECO_BUILD)/$(1)/synth/synth.v scripts/eco_patch.py \
+  $(eco_clock_nets_$(1)) $(if $(eco_clock_nets_$(1)),doc/spec.rst)
 	mkdir -p $$(@D)
 	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(eco_start_$(1))/final.v --def $(eco_start_$(1))/final.def \
 	  --new $(ECO_BUILD)/$(1)/synth/synth.v --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --flops-by $(eco_flops_$(1)) --tcl $$@.new --summary $$(@D)/patch.json \
+	  --lef $(eco_stdcell)/lef/sg13g2_stdcell.lef --prefix $(1) --flops-by $(eco_flops_$(1)) $(eco_patch_options_$(1)) \
+	  --tcl $$@.new --summary $$(@D)/patch.json \
 	  > $$(@D)/patch.log
 	mv $$@.new $$@
 

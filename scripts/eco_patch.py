@@ -11,6 +11,9 @@ loads: filler cells and the sites of removed gates, refilled around them.
 New registers are placed by their drivers and loads like the gates, and
 become scan flops on the nearest clock leaf of their own clock source with
 room, each inserted in the scan chain just ahead of the nearest flop there.
+Given the slow-corner arrival of each clock net of the layout, a flop takes
+only a net whose arrival keeps its clock's register window within the skew
+target of the specification.
 With --flops-by scan they are held beside that flop instead, preferring one of
 their own unit.
 The result is a Tcl script of database edits and a summary.
@@ -63,6 +66,8 @@ FILL_MASTERS = [("sg13g2_fill_8", 8), ("sg13g2_fill_4", 4), ("sg13g2_fill_2", 2)
 SCAN_FLOP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 CLOCK_FANOUT = 8
 CLOCK_REACH = 60000
+ARRIVAL_MARGIN = 0.02
+LATE_WEIGHT = 500000
 PORT_INDEX = {}
 
 
@@ -529,6 +534,35 @@ def read_lef_sizes(path):
     return sizes
 
 
+# window of each clock's register arrivals, and the arrival range of each clock net at its loads
+def read_clock_arrivals(path):
+    windows, nets = {}, {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 7 and words[0] == "window" and words[2:4] == ["registers", "min"] and words[5] == "max":
+            windows[words[1]] = [float(words[4]), float(words[6])]
+        elif len(words) == 9 and words[0] in ("leaf", "upper") and words[3] == "loads":
+            nets[words[1]] = (words[2], float(words[6]), float(words[8]))
+        else:
+            fail(f"unread line in {path}: {line.strip()}")
+    if not windows or not nets:
+        fail(f"{path} holds no clock window or no clock net")
+    return windows, nets
+
+
+# register skew target of each clock, from the specification's table of clock tree targets
+def read_skew_targets(path):
+    text = open(path).read()
+    table = re.search(r"^\.\. list-table:: Clock tree targets[^\n]*\n(.*?)\n(?=\S)", text, re.S | re.M)
+    if not table:
+        fail(f"{path} has no table of clock tree targets")
+    targets = {clock: float(limit) for clock, limit in
+               re.findall(r"^   \* - ``(\w+)``\n     - at most ([\d.]+) ns$", table.group(1), re.M)}
+    if not targets:
+        fail(f"no register skew target read from {path}")
+    return targets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the routed layout")
@@ -539,9 +573,17 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--clock-arrivals", help="slow-corner arrival of each clock net of the routed layout")
+    parser.add_argument("--spec", help="specification with the clock tree targets")
     parser.add_argument("--flops-by", choices=("logic", "scan"), default="logic",
                         help="place new flops by their drivers and loads, or beside their scan neighbour")
     args = parser.parse_args()
+    if args.clock_arrivals and not args.spec:
+        parser.error("--clock-arrivals needs --spec")
+    clock_choices = {}
+    if args.clock_arrivals:
+        windows, arrivals = read_clock_arrivals(args.clock_arrivals)
+        skew_targets = read_skew_targets(args.spec)
 
     liberty = read_liberty(args.liberty)
     Netlist.liberty = liberty
@@ -1027,6 +1069,49 @@ def main():
                     choices.append((distance + 30000, pins["A"]))
         return min(choices)[1] if choices else None
 
+    # with the start's clock arrivals, a net with room is taken only where its arrival keeps the
+    # register window of its clock within the skew target, less a margin for the flop's own wire
+    # and load. A later net is preferred, since it gives the new register's input cone more time:
+    # each 10 ps before the latest register counts as 5 um of distance.
+    def clock_by_arrival(name, source, place):
+        nets = set()
+        for leaf in {old.cells[flop][1]["CLK"] for flop in clock_nets.get(source, [])}:
+            driver = old.driver.get(leaf)
+            if not driver or not driver[0]:
+                continue
+            if fanout[leaf] < CLOCK_FANOUT:
+                nets.add(leaf)
+            master, pins = old.cells[driver[0]]
+            if master.startswith("sg13g2_buf_") and fanout[pins["A"]] < CLOCK_FANOUT:
+                nets.add(pins["A"])
+        choices, outside = [], []
+        for net in sorted(nets):
+            if net not in arrivals:
+                fail(f"clock net {net} has no arrival in {args.clock_arrivals}")
+            clock, earliest, latest = arrivals[net]
+            low, high = windows[clock]
+            window = max(high, latest) - min(low, earliest)
+            distance = net_distance(net, place)
+            if distance is None:
+                continue
+            cost = distance + LATE_WEIGHT * (high - latest)
+            if window <= skew_targets[clock] - ARRIVAL_MARGIN:
+                choices.append((cost, net, window))
+            else:
+                outside.append((window, cost, net))
+        if choices:
+            _, net, window = min(choices)
+        elif outside:
+            window, _, net = min(outside)
+            print(f"clock net of {name}: none keeps the window within the target, {net} widens it to {window:.3f} ns",
+                  file=sys.stderr)
+        else:
+            return None
+        clock, earliest, latest = arrivals[net]
+        windows[clock] = [min(windows[clock][0], earliest), max(windows[clock][1], latest)]
+        clock_choices[name] = {"net": net, "arrival_ns": [earliest, latest], "window_ns": round(window, 4)}
+        return net
+
     for record, pins in new_flops:
         candidates = [name for name in clock_nets.get(record["clock"], []) if "_sync." not in name]
         if not candidates:
@@ -1036,14 +1121,16 @@ def main():
         # a flop far from every clock net with room moves towards the nearest, so that its clock
         # wire stays short enough for the slew limit at the leaves
         chosen_clock = None
-        if args.flops_by == "logic":
+        if args.flops_by == "logic" and args.clock_arrivals:
+            chosen_clock = clock_by_arrival(record["name"], record["clock"], target)
+        elif args.flops_by == "logic":
             chosen_clock = leaf_with_room(record["clock"], target)
-            if chosen_clock:
-                reach, point = net_point(chosen_clock, target)
-                if reach > CLOCK_REACH:
-                    share = CLOCK_REACH / reach
-                    target = (round(point[0] + (target[0] - point[0]) * share), round(point[1] + (target[1] - point[1]) * share))
-                    record["target"] = target
+        if chosen_clock:
+            reach, point = net_point(chosen_clock, target)
+            if reach > CLOCK_REACH:
+                share = CLOCK_REACH / reach
+                target = (round(point[0] + (target[0] - point[0]) * share), round(point[1] + (target[1] - point[1]) * share))
+                record["target"] = target
         best, best_cost = None, None
         for candidate in candidates:
             place = location(candidate)
@@ -1301,6 +1388,9 @@ def main():
                                                 abs(placements[r["name"]][1] - (r["target"] or (0, 0))[1])) / 1000, 1)
                                         for r in created_cells.values())[-5:],
     }
+    if args.clock_arrivals:
+        summary["clock_nets"] = clock_choices
+        summary["clock_windows_ns"] = {clock: [round(low, 4), round(high, 4)] for clock, (low, high) in windows.items()}
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1, default=dict)
     print(json.dumps({key: value for key, value in summary.items() if key not in ("changed_inputs", "removed_cells")},
