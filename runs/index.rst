@@ -113,6 +113,16 @@ Runs
      - 0
      - 0
      - 1,201,361
+   * - r012 second late change, clock nets of the new flops chosen by
+       arrival
+     - c0bb0b7
+     - sign-off
+     - +0.730
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,201,361
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.

@@ -35,11 +35,11 @@ dalyan_dep-eco2,die_area_um2,3.25623e+06
 dalyan_dep-eco2,eco_cells,150
 dalyan_dep-eco2,excepted_endpoints,13424
 dalyan_dep-eco2,exceptions,51
-dalyan_dep-eco2,hold_slack_ns,0.056339
+dalyan_dep-eco2,hold_slack_ns,0.056538
 dalyan_dep-eco2,max_delays_ns,7.14
 dalyan_dep-eco2,period_ns,7.14
-dalyan_dep-eco2,power_mw,78.6849
-dalyan_dep-eco2,setup_slack_ns,0.595229
+dalyan_dep-eco2,power_mw,78.693
+dalyan_dep-eco2,setup_slack_ns,0.730467
 dalyan_dep-eco2,synth_cells,55285
 dalyan_dep-eco2,timed_endpoints,96099
-dalyan_dep-eco2,wire_length_um,3.97511e+06
+dalyan_dep-eco2,wire_length_um,3.97672e+06
