@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan added cases
 S1 to S5. Each finding below is shown by a failing case, and each has the test
-or run that covers it. Bench runs are named by their ``+test`` plusarg.
+or run that covers it. Bench runs are named by their ``+test`` plusarg. The
+plan of the 160 MHz grade (specification, section Speed grade dalyan_dep160)
+was reviewed the same way against the requirements and the specification
+alone, before its layout was committed, and gave cases G1 to G6.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -219,3 +222,58 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - run r009: the two registers without reset and the frame-start bit
        proved invisible; the phantom frame-active bit unproved
 
+   * - G1
+     - The grade's plan left the relink's compare stage about 0.11 ns at 6.25
+       ns, from the 1 ns that section Late changes gives it at 7.14 ns, before
+       the amplitude floor's compare that the second stepping carries on the
+       same stage, so the stage was expected to miss by 0.2 to 0.5 ns.
+     - serious
+     - No change. The 1 ns was the base's figure without the floor. The
+       grade's routed layout gives the stage +1.298 ns at 6.25 ns (the eco2
+       revision +1.457 ns at 7.14 ns), with the floor's compare in it.
+     - run r014 (``flow/eco_paths.tcl`` on the grade's extraction; worst setup
+       of the sign-off command in every mode and corner)
+   * - G2
+     - The requirements name 140 MHz as the front end's readout clock. A
+       160 MHz core fed by a 140 MHz front end would take the histogram
+       stream across clocks without a synchronizer.
+     - serious
+     - No FIFO. The grade is defined with the front end reading out at
+       160 MHz: its limits set ``clk`` to 6.25 ns and keep the front end's
+       port delays in ns. The specification's grade section and the
+       integration notes state this as a condition of using the grade.
+     - specification, section Speed grade dalyan_dep160; integration notes,
+       grade section
+   * - G3
+     - Port delays count from the registers' mean clock arrival. Taken from
+       the slow corner alone, the fast corner's hold at the ports would be
+       misjudged by the difference in insertion delay (0.8 ns in a worked
+       example).
+     - moderate
+     - No change. The constraints take the reference from the sign-off
+       command's helper, which references the registers' mean arrival at
+       each corner once the tree is built.
+     - run r014: port hold at the fast corner in the sign-off command's
+       slack check
+   * - G4
+     - The bound of 56 cycles a pixel gives 2.857 Mpixel/s at 6.25 ns, below
+       the 2.9 Mpixel/s goal, which needs 55.17 cycles or fewer.
+     - moderate
+     - The grade has no pipeline change, so its cycles a pixel are the
+       second stepping's. Both the bound and the goal of 2.9 Mpixel/s are
+       limits of the grade, and sign-off judges both on the workload run.
+     - run r014, goals ``bench_cycles_per_pixel`` and
+       ``pixel_rate_mpixel_s``
+   * - G5
+     - The plan gave the SRAM write path 5.45 ns at the early end of the
+       branch window, leaving out the 0.2 ns uncertainty.
+     - minor
+     - Corrected to 5.25 ns in the grade's section.
+     - run r014, setup into the SRAM pins at the slow corner
+   * - G6
+     - The plan stated no starting utilization for the grade, whose outline
+       is fixed at the base's while its cells grow.
+     - minor
+     - The grade's section states 46.35% without the keep-out, from its own
+       synthesis, against the base's 46%.
+     - run r013 (floorplan log), layout figures of run r014
