@@ -123,6 +123,15 @@ Runs
      - 0
      - 0
      - 1,201,361
+   * - r013 160 MHz grade, placement and routing trials (trial 8)
+     - 35f74e6
+     - detailed routing
+     - +0.533
+     - 0
+     - +0.076
+     - 0 (trial 1: 1)
+     - 0
+     - 1,225,680
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
