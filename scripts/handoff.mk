@@ -1,12 +1,14 @@
-# hand-off views of the base and the eco2 revision; handoff-one makes those of one routed layout,
-# the base unless told otherwise, e.g.
+# hand-off views of the base, the eco2 revision and the 160 MHz grade; handoff-one makes those of
+# one routed layout, the base unless told otherwise, e.g.
 # make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
 
 .PHONY: handoff handoff-one handoff-selftest
-handoff: layout eco2-layout
+handoff: layout eco2-layout grade-layout
 	$(MAKE) --no-print-directory handoff-one
 	$(MAKE) --no-print-directory handoff-one HANDOFF_LAYOUT=$(ECO_BUILD)/eco2/layout HANDOFF_DIR=$(BUILD)/handoff/eco2 \
 	  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/eco2/constraints
+	$(MAKE) --no-print-directory handoff-one HANDOFF_LAYOUT=$(GRADE_BUILD)/layout HANDOFF_DIR=$(BUILD)/handoff/$(GRADE) \
+	  HANDOFF_CONSTRAINTS=$(GRADE_BUILD)/constraints
 
 
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
