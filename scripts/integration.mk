@@ -7,7 +7,7 @@
   handoff-integration-table
 
 INTEGRATION_DIR ?= $(BUILD)/integration
-INTEGRATION_VARIANTS ?= base eco2
+INTEGRATION_VARIANTS ?= base eco2 $(GRADE)
 INTEGRATION_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 INTEGRATION_VARIANT ?= base
 INTEGRATION_CORNER ?= slow_1p08V_125C
@@ -16,8 +16,12 @@ INTEGRATION_CORNER ?= slow_1p08V_125C
 # the integration notes derive this figure, and outputs may read lower by the clock's spread as well.
 INTEGRATION_TOLERANCE ?= 0.035
 
-integration_def = $(if $(filter base,$(1)),$(LAYOUT_DIR)/final.def,$(ECO_BUILD)/$(1)/layout/final.def)
-integration_constraints = $(if $(filter base,$(1)),constraints,$(ECO_BUILD)/$(1)/constraints)
+# layout, constraints and sign-off configuration of each revision; the base and the late changes are
+# variants of one configuration, and the grade is a level of its own with a build folder of its own
+integration_def = $(if $(filter base,$(1)),$(LAYOUT_DIR)/final.def,$(if $(filter $(GRADE),$(1)),$(GRADE_BUILD)/layout/final.def,$(ECO_BUILD)/$(1)/layout/final.def))
+integration_constraints = $(if $(filter base,$(1)),constraints,$(if $(filter $(GRADE),$(1)),$(GRADE_BUILD)/constraints,$(ECO_BUILD)/$(1)/constraints))
+integration_config = $(if $(filter $(GRADE),$(1)),signoff/$(GRADE).toml,signoff/dalyan_dep.toml)
+integration_config_flags = $(if $(filter $(GRADE),$(1)),,-D variant=$(1))
 integration_signoff = $(or $(INTEGRATION_SIGNOFF_$(1)),$(INTEGRATION_DIR)/signoff_$(1))
 
 handoff-integration: handoff
@@ -36,10 +40,15 @@ handoff-integration: handoff
 	done; \
 	exit $$status
 
-# the figures of the last comparisons as the table of the integration notes
+# the figures of the last comparisons as the tables of the integration notes, the grade's in a file
+# of its own for its section
+integration_table = python3 scripts/handoff_integration.py table --folder $(INTEGRATION_DIR) --variants $(1) \
+  --corners $(INTEGRATION_CORNERS) --out $(2)
+integration_revisions = $(filter-out $(GRADE),$(INTEGRATION_VARIANTS))
+
 handoff-integration-table:
-	python3 scripts/handoff_integration.py table --folder $(INTEGRATION_DIR) --variants $(INTEGRATION_VARIANTS) \
-	  --corners $(INTEGRATION_CORNERS) --out doc/integration_slacks.inc
+	$(if $(integration_revisions),$(call integration_table,$(integration_revisions),doc/integration_slacks.inc))
+	$(if $(filter $(GRADE),$(INTEGRATION_VARIANTS)),$(call integration_table,$(GRADE),doc/integration_slacks_$(GRADE).inc))
 
 handoff-integration-signoff: $(foreach variant,$(INTEGRATION_VARIANTS),$(INTEGRATION_DIR)/signoff_$(variant)/report.json)
 
@@ -48,11 +57,11 @@ define integration_signoff_rule
 $(INTEGRATION_DIR)/signoff_$(1)/report.json: $(call integration_def,$(1)) \
   $(foreach mode,func capture shift,$(call integration_constraints,$(1))/$(mode).sdc)
 	mkdir -p $(INTEGRATION_DIR)
-	signoff run signoff/dalyan_dep.toml -D variant=$(1) --only slack --out $(INTEGRATION_DIR)/signoff_$(1) \
+	signoff run $(call integration_config,$(1)) $(call integration_config_flags,$(1)) --only slack --out $(INTEGRATION_DIR)/signoff_$(1) \
 	  >$(INTEGRATION_DIR)/signoff_$(1).log 2>&1 || { tail -5 $(INTEGRATION_DIR)/signoff_$(1).log; exit 1; }
 	@test -s $$@
 endef
-$(foreach variant,base eco1 eco2,$(eval $(call integration_signoff_rule,$(variant))))
+$(foreach variant,base eco1 eco2 $(GRADE),$(eval $(call integration_signoff_rule,$(variant))))
 
 integration_here := $(INTEGRATION_DIR)/$(INTEGRATION_VARIANT)/$(INTEGRATION_CORNER)
 integration_views := $(BUILD)/handoff/$(INTEGRATION_VARIANT)
@@ -60,10 +69,11 @@ integration_lef := $(integration_views)/$(DESIGN_NAME).lef
 integration_lib := $(integration_views)/$(DESIGN_NAME)_$(INTEGRATION_CORNER).lib
 integration_sdc := $(integration_views)/$(DESIGN_NAME)_func_$(INTEGRATION_CORNER).sdc
 integration_report := $(call integration_signoff,$(INTEGRATION_VARIANT))/report.json
+integration_allow := $(call integration_config,$(INTEGRATION_VARIANT))
 
 # top netlist and constraints, with the views' pins and arcs checked
 integration_top = python3 scripts/handoff_integration.py top --lef $(strip $(1)) --liberty $(strip $(2)) --pin-order $(integration_views)/pin_order.txt \
-  --sdc $(strip $(3)) --allow signoff/dalyan_dep.toml --out $(strip $(4))
+  --sdc $(strip $(3)) --allow $(integration_allow) --out $(strip $(4))
 
 # the views timed at the top by the router's timer
 integration_time = INTEGRATION_CORNER=$(INTEGRATION_CORNER) INTEGRATION_LEF=$(strip $(1)) INTEGRATION_LIB=$(strip $(2)) \
@@ -75,7 +85,7 @@ integration_compare = python3 scripts/handoff_integration.py compare --expect $(
   --messages $(TIMER_MESSAGES) --tolerance $(INTEGRATION_TOLERANCE) --label "$(INTEGRATION_VARIANT) $(INTEGRATION_CORNER)" --out $(strip $(1))/compare.txt
 
 $(integration_here)/top.v $(integration_here)/top.sdc $(integration_here)/expect.json &: $(integration_lef) $(integration_lib) \
-  $(integration_sdc) $(integration_views)/pin_order.txt signoff/dalyan_dep.toml scripts/handoff_integration.py
+  $(integration_sdc) $(integration_views)/pin_order.txt $(integration_allow) scripts/handoff_integration.py
 	mkdir -p $(integration_here)
 	$(call integration_top,$(integration_lef),$(integration_lib),$(integration_sdc),$(integration_here)) | tee $(integration_here)/views.txt
 
@@ -89,7 +99,8 @@ handoff-integration-one: $(integration_here)/timing.txt $(integration_here)/expe
   $(if $(INTEGRATION_SIGNOFF_$(INTEGRATION_VARIANT)),,$(integration_report))
 	$(call integration_compare,$(integration_here),$(call integration_signoff,$(INTEGRATION_VARIANT)))
 
-# each broken copy must fail on the fault named, or the check is a miss
+# each broken copy must fail on the fault named, or the check is a miss; the late output is the return
+# group's worst at the top, because any other may have 0.5 ns to spare and leave the group's figure as it was
 integration_selftest := $(INTEGRATION_DIR)/selftest
 integration_expect = if { $(2); } >$(integration_selftest)/$(1).log 2>&1; then echo "MISS $(1) passed"; status=1; \
   elif grep -qF "$(strip $(3))" $(integration_selftest)/$(1).log; then echo "ok   $(1) fails: $(strip $(3))"; \
@@ -101,13 +112,16 @@ handoff-integration-selftest: $(integration_here)/timing.txt $(integration_here)
 	@mkdir -p $(addprefix $(integration_selftest)/,arc pin sdc slow open cut missing stale stale_signoff)
 	@python3 scripts/integration_break.py drop-arcs $(integration_lib) $(integration_selftest)/arc.lib ret_last
 	@python3 scripts/integration_break.py rename-pin $(integration_lef) $(integration_selftest)/pin.lef hist_sof hist_start
-	@python3 scripts/integration_break.py delay-arcs $(integration_lib) $(integration_selftest)/slow.lib ret_valid 0.5
+	@latest=$$(awk '$$1 == "port" && $$2 ~ /^ret_(valid|last|data)/ {print $$4, $$2}' $(integration_here)/timing.txt \
+	  | sort -g | head -1 | cut -d' ' -f2); \
+	test -n "$$latest"; \
+	python3 scripts/integration_break.py delay-arcs $(integration_lib) $(integration_selftest)/slow.lib $$latest 0.5
 	@for case in slow open; do cp $(addprefix $(integration_here)/,top.v top.sdc expect.json) $(integration_selftest)/$$case/; done
 	@python3 scripts/integration_break.py drop-delays $(integration_here)/top.sdc $(integration_selftest)/open/top.sdc ret_ready
 	@{ cat $(integration_sdc); echo "set_input_transition 0.2 [get_ports hist_sof]"; } >$(integration_selftest)/unknown.sdc
 	@for case in cut missing stale; do cp $(addprefix $(integration_here)/,timing.txt timer.log expect.json) $(integration_selftest)/$$case/; done
 	@sed -i '$$d' $(integration_selftest)/cut/timing.txt
-	@sed 's/"build\/layout\/final.def": "[0-9a-f]*"/"build\/layout\/final.def": "0"/' $(integration_report) \
+	@sed -E 's/("[^"]*\/final\.def": ")[0-9a-f]+"/\10"/' $(integration_report) \
 	  >$(integration_selftest)/stale_signoff/report.json
 	@status=0; \
 	$(call integration_expect,arc_dropped,$(call integration_top,$(integration_lef),$(integration_selftest)/arc.lib,\
