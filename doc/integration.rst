@@ -40,7 +40,9 @@ grid, the clock tree and the placement of unchanged cells frozen.
 
 The base revision is taken for the first stepping. The eco2 revision carries
 both changes and is taken for the next stepping. The eco1 revision is never
-handed off for a stepping of its own.
+handed off for a stepping of its own. The speed grade dalyan_dep160 has the
+eco2 revision's function on a layout of its own, and section Speed grade
+dalyan_dep160 gives what differs for it.
 
 Power
 -----
@@ -270,7 +272,8 @@ for the two tied outputs, on a missing sign-off report or one of another layout
 than the views', and on a group slack outside the tolerance below.
 ``make handoff-integration-selftest`` gives it eight broken inputs (a model
 without the arcs of ``ret_last``, an abstract with ``hist_sof`` renamed,
-constraints with an unknown command, a model with ``ret_valid`` 0.5 ns late,
+constraints with an unknown command, a model with the return output of least
+slack 0.5 ns late,
 constraints without the port delays of ``ret_ready``, a cut timer output, a
 missing and a stale sign-off report), and each must fail on its own fault.
 
@@ -423,8 +426,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision into
-``build/handoff/base`` and those of the eco2 revision into
-``build/handoff/eco2``. ``make handoff-one`` writes one revision's views from
+``build/handoff/base``, those of the eco2 revision into ``build/handoff/eco2``
+and those of the speed grade into ``build/handoff/dalyan_dep160``. ``make
+handoff-one`` writes one revision's views from
 its routed layout and its constraints::
 
    make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 \
@@ -542,3 +546,186 @@ chip has been done. The abstract and the timing models have been read by the
 chip-level timing of section Port timing at a chip-level top. The GDS is not checked again here. Its DRC and LVS are
 those of run r006 for the base, whose layout is byte for byte that of run
 r004, and of run r008 for the eco2 revision.
+
+Speed grade dalyan_dep160
+-------------------------
+
+The speed grade dalyan_dep160 runs the eco2 revision's function with ``clk`` at
+6.25 ns (160 MHz). Its synthesis, placement, clock tree and routing are its
+own, while the outline, the pins with their order and shapes, the keep-out and
+the supply straps are the base's. It therefore takes the same place on the
+chip, and the sections on power, the keep-out and the pins hold for it
+unchanged. Its timing views are its own. The Dalyan-DEP specification, section
+Speed grade dalyan_dep160, derives its budgets.
+
+``clk`` is the front end's histogram readout clock, so the front end must run
+its readout at 160 MHz when the chip carries the grade. Nothing else in the
+chip's clocking changes.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+   :widths: 10 22 16 52
+
+   * - Clock
+     - func
+     - capture, shift
+     - Mean arrival at the registers, early to late (slow / typical / fast)
+   * - ``clk``
+     - 6.25 ns
+     - 40 ns
+     - 1.520 to 1.680 / 0.944 to 1.043 / 0.615 to 0.679 ns
+   * - ``hclk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - 0.682 to 0.754 / 0.425 to 0.470 / 0.278 to 0.307 ns
+
+The arrivals were measured by the grade's hand-off in run r015, on its routed
+layout with the block's own extraction at each corner.
+
+The front end and the packer keep their port delays in ns, so the block's own
+share of each path is 0.89 ns smaller than in the base. The scan ports on
+``clk`` keep a quarter of the period outside the block. Drivers, loads and the
+hold budget of 0 ns are those of the base.
+
+.. list-table:: Budgets of the grade in the func mode
+   :header-rows: 1
+   :widths: 38 10 14 14 12 12
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+     - Block's share
+   * - ``hist_valid``, ``hist_sof``, ``hist_data``
+     - ``clk``
+     - 2.9 ns
+     -
+     -
+     - 3.15 ns
+   * - ``hist_ready``
+     - ``clk``
+     -
+     - 3.2 ns
+     - 10 fF
+     - 2.85 ns
+   * - ``ret_ready``
+     - ``clk``
+     - 3.6 ns
+     -
+     -
+     - 2.45 ns
+   * - ``ret_valid``, ``ret_last``, ``ret_data``
+     - ``clk``
+     -
+     - 3.9 ns
+     - 40 fF
+     - 2.15 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1.5625 ns
+     - 1.5625 ns
+     - 20 fF
+     - 4.4875 ns
+   * - ``ahb_`` ports, ``hresetn``, ``scan_en``, ``scan_in[7]``,
+       ``scan_out[7]``
+     - ``hclk``
+     - as the base
+     - as the base
+     - as the base
+     - as the base
+
+The block's share is the period less the outside budget and the 0.2 ns setup
+uncertainty, counted from the registers' mean clock arrival.
+
+``rst_n`` is bounded to one core cycle of the grade, 6.25 ns from the pin to
+the synchronizer, ignoring clock latency and with no hold check. The chip must
+time it with ``set_max_delay 6.25 -ignore_clock_latency -from [get_ports
+rst_n]`` from the grade's hand-off constraints. The minimum reset length stays
+80 ns in the func mode (8 ``clk`` cycles are 50 ns, 4 ``hclk`` cycles 80 ns) and
+320 ns in the capture and shift modes.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the grade's views into ``build/handoff/dalyan_dep160``
+with the same file names as the base's, because the cell is ``dalyan_dep`` in
+every revision and the chip takes one of them. The rule is that of the other
+revisions::
+
+   make handoff-one HANDOFF_LAYOUT=build/dalyan_dep160/layout \
+     HANDOFF_DIR=build/handoff/dalyan_dep160 HANDOFF_CONSTRAINTS=build/dalyan_dep160/constraints
+
+The constraints are the grade's own, the eco2 revision's copy with the grade's
+patch, so every period, port delay and bound in the views and their checks is
+taken from them. The hand-off constraints carry the 6.25 ns clock, the
+1.5625 ns scan budgets and the bounds of 6.25 ns on ``rst_n`` and on the clock
+crossings, and the timing models carry the same 5% derate in their checks as
+the base's. The checks of section Checks passed on the grade's views in run
+r015:
+
+.. list-table:: Checks of the grade's views
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Check
+     - Result
+   * - Constraints, each mode and corner
+     - inputs within 0.4 ps, outputs up to 121 ps (slow), 57 ps (typical)
+       and 29 ps (fast) lower, within the spread of 160, 99 and 65 ps
+   * - Timing models
+     - 436 arcs. Clock-to-output at the smallest slew and load has a median
+       of 1.994 / 1.245 / 0.818 ns (slow / typical / fast). The minimum
+       period of ``clk`` is 5.874 ns at the slow corner
+   * - Bounded inputs of the timing models
+     - ``rst_n`` setup 0.493 ns at the smallest slews, slow corner
+   * - Abstract
+     - 242 signal pins, 6 layers closed, the keep-out open
+
+Port timing of the grade at a chip-level top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-integration`` reads the grade's views at the top of section
+Port timing at a chip-level top at 6.25 ns, with the same tolerance, and
+compares them with a slack run of the sign-off command on
+``signoff/dalyan_dep160.toml``. The table below is from run r015.
+
+.. include:: integration_slacks_dalyan_dep160.inc
+
+The check fails for the grade on two port groups. Every other group lies
+within the tolerance at both corners, the outputs by their clock's spread.
+
+``rst_n`` reads 0.233 ns (slow) and 0.096 ns (fast) more slack at the top than
+in sign-off. Sign-off's worst path from ``rst_n`` ends at the input of the
+test-mode reset multiplexer that bypasses the synchronizer. In the func mode
+``test_mode`` holds that multiplexer on the synchronizer, so the path ends
+there, but the maximum delay still bounds it. The timing model has arcs to the
+block's registers only, and the arc of ``rst_n`` is its path to the
+synchronizer, which agrees with sign-off's recovery check there within 5 ps
+(5.642 against 5.644 ns at the slow corner). On the grade's layout the
+multiplexer input lies 0.236 ns further from the pin than the synchronizer
+(slow corner), so the model is optimistic by that much for the chip's reading
+of the bound, which is met with 5.41 ns of slack in sign-off.
+
+``scan_in_clk`` reads 67 ps (slow) and 45 ps (fast) more setup slack and 47 ps
+less hold slack (slow) at the top. The first flops of chains 4, 5 and 6 lie far
+from their pins, and ``scan_in[5]`` reaches a relink register over a wire of
+0.19 pF after its input buffers. With nearly the same capacitance on that wire
+in both (0.191 and 0.196 pF), its delay is 0.067 ns on the views' slow
+parasitics and 0.098 ns on sign-off's, because the views keep the typical
+resistance at every corner. Timed flat in the router with the grade's
+constraints, the views' parasitics give ``scan_in[5]`` 54 ps more setup slack
+than sign-off's (2.887 against 2.833 ns) and ``scan_in[6]`` 32 ps less hold
+slack (0.410 against 0.442 ns), against the 27 ps that the tolerance allows
+for parasitics. At every scan input the model then reads 13 ps more setup
+slack and 15 ps less hold slack than the flat netlist on the same parasitics,
+where the tolerance allows 8 ps for table lookup. The scan inputs meet their
+budgets by 2.83 ns (setup) and 0.44 ns (hold) in sign-off.
+
+``hist_in`` hold differs by 34 ps at the slow corner, 1 ps inside the
+tolerance.
+
+Not checked for the grade: the capture and shift modes and the typical corner
+at the top, the SPEF and netlist views in a chip-level run and a chip
+floorplan with the abstract. The GDS is not checked again here. Its DRC and
+LVS are those of the grade's own sign-off.
