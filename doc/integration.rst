@@ -704,8 +704,8 @@ block's registers only, and the arc of ``rst_n`` is its path to the
 synchronizer, which agrees with sign-off's recovery check there within 5 ps
 (5.642 against 5.644 ns at the slow corner). On the grade's layout the
 multiplexer input lies 0.236 ns further from the pin than the synchronizer
-(slow corner), so the model is optimistic by that much for the chip's reading
-of the bound, which is met with 5.41 ns of slack in sign-off.
+(slow corner), so the chip reads the bound of ``rst_n`` that much more
+optimistically than sign-off, which meets it with 5.41 ns of slack.
 
 ``scan_in_clk`` reads 67 ps (slow) and 45 ps (fast) more setup slack and 47 ps
 less hold slack (slow) at the top. The first flops of chains 4, 5 and 6 lie far
