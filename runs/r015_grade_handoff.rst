@@ -17,7 +17,7 @@ commit 7010b75::
    make handoff-integration-selftest INTEGRATION_VARIANT=dalyan_dep160
    make handoff-integration-table INTEGRATION_VARIANTS=dalyan_dep160
 
-The views took 15 seconds at four threads, and the slack run of the sign-off
+The views took 15 seconds with three jobs of four threads, and the slack run of the sign-off
 command on ``signoff/dalyan_dep160.toml`` took 87 seconds::
 
    PASS  slack        63 of 63 items passed, 86 s
@@ -152,8 +152,9 @@ revision within 9 ps.
 pins. On the flat netlist with the grade's constraints, in the router's timer,
 the views' slow parasitics give ``scan_in[5]`` 54 ps more setup slack than
 sign-off and ``scan_in[6]`` 32 ps less hold slack. Timed again on the
-parasitics that the sign-off run wrote, the same session gave 2.833 and 0.442
-ns, sign-off's own figures, so the difference lies in the parasitics. On the
+parasitics that the sign-off run wrote, the same session came within 1 ps of
+sign-off's figures (2.833 and 0.442 ns), so the difference lies in the
+parasitics. On the
 0.19 pF wire from the last input buffer of ``scan_in[5]`` to its flop::
 
    views      0.1907    0.6088    0.6138    4.1396 ^ rebuffer16102/X (sg13g2_buf_2)
@@ -163,7 +164,7 @@ ns, sign-off's own figures, so the difference lies in the parasitics. On the
 
 The capacitance differs by 2.5% and the wire delay by 47%, because the views
 keep the typical resistance at every corner. The tolerance allows 27 ps for
-parasitics, measured in run r010 on shorter scan paths. The model adds a
+parasitics, measured in run r010 on the base and eco2 layouts. The model adds a
 further 13 ps of setup slack and takes 15 ps of hold slack at every scan input
 against the flat netlist on the same parasitics, over the 8 ps allowed for
 table lookup.
