@@ -554,9 +554,10 @@ The speed grade dalyan_dep160 runs the eco2 revision's function with ``clk`` at
 6.25 ns (160 MHz). Its synthesis, placement, clock tree and routing are its
 own, while the outline, the pins with their order and shapes, the keep-out and
 the supply straps are the base's. It therefore takes the same place on the
-chip, and the sections on power, the keep-out and the pins hold for it
-unchanged. Its timing views are its own. The Dalyan-DEP specification, section
-Speed grade dalyan_dep160, derives its budgets.
+chip, and the sections on the keep-out and the pins and the supply straps of
+section Power hold for it unchanged. Its power and IR drop at 160 MHz are not
+given here, and its timing views are its own. The Dalyan-DEP specification,
+section Speed grade dalyan_dep160, derives its budgets.
 
 ``clk`` is the front end's histogram readout clock, so the front end must run
 its readout at 160 MHz when the chip carries the grade. Nothing else in the
