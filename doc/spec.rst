@@ -481,6 +481,13 @@ the late changes' registers add to existing leaves. ``hclk`` drives no SRAM, and
 its tree of 342 registers meets the builder's bound after routing (0.038 ns in
 run r004).
 
+The clock slew limit is 150 ps. It holds at every pin of a clock tree, which
+takes in the clock buffers and inverters, the clock gates, and the register
+and SRAM clock pins. It is judged on the routed layout's extraction at the
+slow, typical and fast corners, each with its own wire spread, and in every
+mode with that mode's constraints. The greater of the rising and falling
+slew counts.
+
 Throughput
 ----------
 

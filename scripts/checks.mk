@@ -77,3 +77,66 @@ check-layout-figures-selftest: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
 	  fi; \
 	done; \
 	exit $$status
+
+# clock slew at every pin of the clock trees, in each mode at each corner, on any routed layout
+# (SLEW_LAYOUT and SLEW_CONSTRAINTS, such as build/eco2/layout and build/eco2/constraints/)
+SLEW_LAYOUT ?= $(LAYOUT_DIR)
+SLEW_CONSTRAINTS ?= $(dir $(FLOW_SDC))
+SLEW_DIR = $(SLEW_LAYOUT)/clock_slew
+SLEW_MODES := func capture shift
+SLEW_ENV = LAYOUT_DIR=$(SLEW_LAYOUT) SLEW_DB=$(SLEW_LAYOUT)/final.odb SLEW_SPEF_SLOW=$(SLEW_DIR)/slow.spef \
+  SLEW_SPEF_TYPICAL=$(SLEW_LAYOUT)/final.spef SLEW_SPEF_FAST=$(SLEW_DIR)/fast.spef
+SLEW_RUN = $(PNR) -exit -no_splash -threads $(THREADS) scripts/clock_slew.tcl
+
+# The layout's extraction is typical. The slow and fast corners scale every capacitance by 1.12
+# and 0.88, the wire spread that sign-off's timing takes for the kit's rules.
+define slew_parasitics
+rm -f $(SLEW_DIR)/slow.spef $(SLEW_DIR)/fast.spef
+mkdir -p $(SLEW_DIR)
+python3 scripts/scale_spef.py 1.12 $(SLEW_LAYOUT)/final.spef $(SLEW_DIR)/slow.spef
+python3 scripts/scale_spef.py 0.88 $(SLEW_LAYOUT)/final.spef $(SLEW_DIR)/fast.spef
+endef
+
+.PHONY: check-clock-slew check-clock-slew-selftest
+check-clock-slew:
+	$(slew_parasitics)
+	@status=0; \
+	for mode in $(SLEW_MODES); do \
+	  SLEW_MODE=$$mode SLEW_SDC=$(SLEW_CONSTRAINTS)$$mode.sdc SLEW_REPORT=$(SLEW_DIR)/$$mode.rpt \
+	    $(SLEW_ENV) $(SLEW_RUN) > $(SLEW_DIR)/$$mode.log 2>&1 || status=1; \
+	  grep -E '^(clock slew limit|[a-z]+: [0-9]+ clock pins|worst)' $(SLEW_DIR)/$$mode.log; \
+	  grep -m 20 '^FAIL' $(SLEW_DIR)/$$mode.log; \
+	  grep '^clock slew [a-z]*:' $(SLEW_DIR)/$$mode.log || echo "FAIL clock slew $$mode did not finish"; \
+	done; \
+	exit $$status
+
+# The limit lowered to 50 ps must fail on exactly the pins whose reported slew is over it, and
+# a layout without its slow-corner parasitics must fail.
+check-clock-slew-selftest:
+	$(slew_parasitics)
+	python3 scripts/spec_variant.py doc/spec.rst $(SLEW_DIR)/selftest_spec.rst clock-slew 50
+	@status=0; log=$(SLEW_DIR)/selftest.log; \
+	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
+	  SLEW_SPEC=$(SLEW_DIR)/selftest_spec.rst $(SLEW_RUN) > $$log 2>&1; then \
+	  echo "MISS the limit of 50 ps passed"; status=1; \
+	else \
+	  awk '$$4 > 50.0 {print $$2, $$3, $$6}' $(SLEW_DIR)/selftest.rpt | sort -u > $(SLEW_DIR)/selftest_expected.txt; \
+	  sed -n 's/^FAIL func \([a-z]*\) \([a-z]*\) \(.*\) slew [0-9.]* ps, over the limit of 50 ps$$/\1 \2 \3/p' $$log | sort -u > $(SLEW_DIR)/selftest_failed.txt; \
+	  expected=$$(wc -l < $(SLEW_DIR)/selftest_expected.txt); all=$$(wc -l < $(SLEW_DIR)/selftest.rpt); \
+	  if [ $$expected -gt 0 ] && [ $$expected -lt $$all ] && cmp -s $(SLEW_DIR)/selftest_expected.txt $(SLEW_DIR)/selftest_failed.txt \
+	    && [ $$(grep -c '^FAIL' $$log) -eq $$expected ]; then \
+	    echo "ok   the limit of 50 ps fails on the $$expected of $$all pin slews over it, and on no other"; \
+	  else \
+	    echo "MISS the limit of 50 ps failed on other pins than the $$expected over it"; \
+	    diff $(SLEW_DIR)/selftest_expected.txt $(SLEW_DIR)/selftest_failed.txt | head; status=1; \
+	  fi; \
+	fi; \
+	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
+	  SLEW_SPEF_SLOW=$(SLEW_DIR)/missing.spef $(SLEW_RUN) > $$log 2>&1; then \
+	  echo "MISS the layout without slow-corner parasitics passed"; status=1; \
+	elif grep -q '^FAIL no parasitics for the slow corner' $$log; then \
+	  echo "ok   the layout without slow-corner parasitics fails"; \
+	else \
+	  tail -3 $$log; echo "MISS the layout without slow-corner parasitics did not fail on them"; status=1; \
+	fi; \
+	exit $$status

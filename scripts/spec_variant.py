@@ -5,6 +5,7 @@ usage: spec_variant.py SPEC OUT planned CELLS
        spec_variant.py SPEC OUT drop-planned
        spec_variant.py SPEC OUT skew CLOCK NS
        spec_variant.py SPEC OUT window CLOCK LOW HIGH
+       spec_variant.py SPEC OUT clock-slew PS
 """
 
 import re
@@ -42,6 +43,8 @@ def main():
         start, end = clock_row(text, args[3])
         row, count = re.subn(r"[\d.]+ to [\d.]+ ns before", f"{args[4]} to {args[5]} ns before", text[start:end])
         new = text[:start] + row + text[end:]
+    elif change == "clock-slew" and len(args) == 4:
+        new, count = re.subn(r"(The clock slew limit is )[\d.]+ ps\.", r"\g<1>" + args[3] + " ps.", text)
     else:
         fail(__doc__.strip().splitlines()[2])
     if count != 1 or new == text:
