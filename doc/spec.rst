@@ -887,12 +887,26 @@ The minimum reset length keeps its rule: 8 ``clk`` cycles (50 ns) and 4
 the base. No pipeline depth changes, so the 8 cycles still clear every core
 pipeline and handshake.
 
-The clock tree targets follow the rule of section Clocks, resets and modes.
-The ``clk`` register skew is at most 5% of 6.25 ns rounded down, 0.31 ns, and
-``hclk`` keeps 0.15 ns. The SRAM clock branches keep their window of 0.4 to 0.8
-ns before the registers' mean. At its early end the write path into an SRAM
-keeps 6.25 less 0.8 ns and the 0.2 ns uncertainty, 5.25 ns, for the launching
-register's clock-to-output, the wires and the SRAM's setup.
+The clock tree targets follow the rule of section Clocks, resets and modes,
+so the ``clk`` register skew target is 5% of 6.25 ns rounded down. ``hclk`` and
+the SRAM clock branches keep the base's targets.
+
+.. list-table:: Clock tree targets of the grade at the slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Register skew
+     - SRAM clock branches
+   * - ``clk``
+     - at most 0.31 ns
+     - 0.4 to 0.8 ns before the registers' mean
+   * - ``hclk``
+     - at most 0.15 ns
+     - none
+
+At the early end of the SRAM window the write path into an SRAM keeps 6.25
+less 0.8 ns and the 0.2 ns uncertainty, 5.25 ns, for the launching register's
+clock-to-output, the wires and the SRAM's setup.
 
 The RTL has no change of its own, so latency and cycles a pixel are those of
 the second late change: 53.81 cycles a pixel on the dense workload (run r011),
@@ -919,3 +933,48 @@ base's 46%, because the outline is the base's and the grade's synthesis at
 Timing repair after the clock tree and after global routing keeps a setup
 margin of 0.15 ns, by which the base's worst slack fell from global routing to
 sign-off's extraction (0.892 to 0.745 ns in run r006).
+
+The grade's synthesis at 6.25 ns gives 56,380 cells besides the eight SRAMs
+(56,388 in the synthesis log, which counts them), 1,283 more than the base's
+55,097. Layout adds 11,976 cells against the base's 10,237. Most of the
+difference is timing repair at the shorter period and a clock tree of 2,069
+buffers against 1,841. The stages are counted as in section Size, from the
+grade's build of run r013.
+
+.. list-table:: Cells added by the grade's layout
+   :header-rows: 1
+
+   * - Stage
+     - Added
+     - Removed
+     - Placed cells after it
+   * - Synthesis
+     -
+     -
+     - 56,380
+   * - Timing-driven global placement, rebuffering
+     - 5,623 buffers, 3,219 inverters
+     - 2,867 buffers and inverters
+     - 62,355
+   * - Placement, port buffers and design repair
+     - 230 port buffers, 1,512 tie cells, 906 buffers
+     - 334
+     - 64,669
+   * - Clock tree
+     - 2,069 clock buffers, 28 buffers
+     -
+     - 66,766
+   * - Repair after the clock tree
+     - 329 buffers, 737 inverters, 520 hold cells, 291 other logic cells
+     - 2,151
+     - 66,492
+   * - Repair after global routing
+     - 1,352 buffers, 512 hold cells
+     -
+     - 68,356
+
+As for the base, the routed count is taken as the planned size, and the
+tolerance leaves room for the buffers that a later placement and repair may
+add or remove.
+
+The planned size of the grade is 68,356 placed cells, within 5%.

@@ -50,14 +50,20 @@ check-reset-x-selftest:
 # figures of the final layout that sign-off does not judge: placed cells against the planned
 # size, utilization without the keep-out, insertion delay and skew, and the SRAM clock branches
 FIGURES_STAGE ?= final
-FIGURES = FIGURES_DB=$(LAYOUT_DIR)/$(FIGURES_STAGE).odb FIGURES_SPEF=$(LAYOUT_DIR)/$(FIGURES_STAGE).spef \
+FIGURES = FIGURES_DB=$(LAYOUT_DIR)/$(FIGURES_STAGE).odb FIGURES_SPEF=$(LAYOUT_DIR)/$(FIGURES_STAGE).spef $(FIGURES_LEVEL) \
   $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl
+
+# another level reads its own planned size statement and clock tree table
+FIGURES_PLANNED ?=
+FIGURES_TARGETS ?=
+FIGURES_LEVEL = $(if $(FIGURES_PLANNED),FIGURES_PLANNED="$(FIGURES_PLANNED)") $(if $(FIGURES_TARGETS),FIGURES_TARGETS="$(FIGURES_TARGETS)")
+FIGURES_VARIANT = $(if $(FIGURES_PLANNED),--planned "$(FIGURES_PLANNED)") $(if $(FIGURES_TARGETS),--targets "$(FIGURES_TARGETS)")
 .PHONY: check-layout-figures check-layout-figures-selftest
 check-layout-figures: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
 	FIGURES_CLOCKS=$(LAYOUT_DIR)/figures_clock.rpt $(FIGURES) 2>&1 | tee $(LAYOUT_DIR)/figures.log
 
 # copies of the specification, each with one target changed, must fail on that target
-FIGURES_CASES = "planned 60,000|placed cells 65334 are" \
+FIGURES_CASES ?= "planned 60,000|placed cells 65334 are" \
   "drop-planned|states no single planned size" \
   "skew clk 0.20|clk register skew 0.260 ns" \
   "skew hclk 0.030|hclk register skew 0.038 ns" \
@@ -66,7 +72,7 @@ check-layout-figures-selftest: $(LAYOUT_DIR)/$(FIGURES_STAGE).odb
 	@status=0; \
 	for case in $(FIGURES_CASES); do \
 	  change=$${case%%|*}; expect=$${case#*|}; \
-	  python3 scripts/spec_variant.py doc/spec.rst $(LAYOUT_DIR)/selftest_spec.rst $$change || exit 1; \
+	  python3 scripts/spec_variant.py $(FIGURES_VARIANT) doc/spec.rst $(LAYOUT_DIR)/selftest_spec.rst $$change || exit 1; \
 	  if FIGURES_SPEC=$(LAYOUT_DIR)/selftest_spec.rst FIGURES_CLOCKS=$(LAYOUT_DIR)/selftest_clock.rpt \
 	    $(FIGURES) >$(LAYOUT_DIR)/figures_selftest.log 2>&1; then \
 	    echo "MISS the specification with $$change passed the layout figures check"; status=1; \

@@ -52,7 +52,13 @@ if {[catch {open $spec_file} spec]} {
   set spec_text [regsub -all {\s+} $spec_lines " "]
   close $spec
 }
-set statements [regexp -all -inline {The planned size is ([\d,]+) placed cells, within ([\d.]+)%\.} $spec_text]
+# another level names its own statement and table (FIGURES_PLANNED, FIGURES_TARGETS)
+proc literal {text} {
+  regsub -all {[][{}()*+?.\\^$|]} $text {\\&}
+}
+set planned [expr {[info exists ::env(FIGURES_PLANNED)] ? $::env(FIGURES_PLANNED) : "The planned size is"}]
+set targets [expr {[info exists ::env(FIGURES_TARGETS)] ? $::env(FIGURES_TARGETS) : "Clock tree targets"}]
+set statements [regexp -all -inline "[literal $planned] (\[\\d,\]+) placed cells, within (\[\\d.\]+)%\\." $spec_text]
 if {[llength $statements] != 3} {
   miss "$spec_file states no single planned size ([expr {[llength $statements] / 3}] statements)"
 } else {
@@ -73,7 +79,7 @@ array set window_high {}
 set rows {}
 set inside 0
 foreach line [split $spec_lines \n] {
-  if {[regexp {^\.\. list-table:: Clock tree targets} $line]} {
+  if {[regexp "^\\.\\. list-table:: [literal $targets]" $line]} {
     set inside 1
     continue
   }
