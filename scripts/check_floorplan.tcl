@@ -255,7 +255,11 @@ verdict [expr {[llength $wrong_sides] == 0}] \
   "pins by prefix: hist_ clk rst_n north, ret_ east north half, ahb_ hclk hresetn west, scan_ test_mode south [lrange $wrong_sides 0 4]"
 
 # SRAMs: ten, R0 or MX, flush with the west or east core edge, on the grid, apart
+# A level with a routing channel east of the east column (EAST_CHANNEL, in um) has that column's
+# east edge the channel's width inside the core.
 set grid [$tech getManufacturingGrid]
+set east_channel [expr {[info exists ::env(EAST_CHANNEL)] && $::env(EAST_CHANNEL) ne "" ? round($::env(EAST_CHANNEL) * $dbu) : 0}]
+set east_edge [expr {$core_xMax - $east_channel}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -276,7 +280,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   set west [expr {[$box xMin] == $core_xMin}]
-  set east [expr {[$box xMax] == $core_xMax}]
+  set east [expr {[$box xMax] == $east_edge}]
   set column [expr {$west ? "west" : ($east ? "east" : "none")}]
   if {[regexp {store} $name]} {
     set planned east
@@ -304,7 +308,7 @@ foreach inst $macros {
 verdict [expr {[llength $overlaps] == 0}] "SRAMs apart [lrange $overlaps 0 3]"
 
 # in each column, north to south, R0 and MX take turns, so every band's pins face its logic
-foreach column [list $core_xMin $core_xMax] {
+foreach column [list $core_xMin $east_edge] {
   set keyed {}
   foreach inst $macros {
     set box [$inst getBBox]
