@@ -14,10 +14,11 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 	$(SYNTH) tools/synth.tcl $@ $(SYNTH_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E '^(Warning|Error)|FLOW-04[0-6]' $(@D)/synth.log || true
 
-# the placed netlist of the CI flow proved equal to the RTL
+# the placed netlist of the CI flow proved equal to the RTL, in a work folder beside the
+# synthesis netlist, so that each level has its own
 .PHONY: ci-equiv sim
 ci-equiv:
-	tools/eqcheck/prove.sh $(LAYOUT_DIR)/place.odb build/dalyan_dep/equiv $(dir $(SYNTH_NETLIST))hints $(RTL_FILES)
+	tools/eqcheck/prove.sh $(LAYOUT_DIR)/place.odb $(dir $(SYNTH_NETLIST))equiv $(dir $(SYNTH_NETLIST))hints $(RTL_FILES)
 
 # every run of the testbench in the simulator; one run with SIM_RUN='+test=gaps'
 SIM_RUN ?=
