@@ -28,3 +28,33 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) ECO_VARIANTS="bas
 # any target of the flow for the grade, such as grade-place or grade-layout
 grade-%: $(GRADE_BUILD)/synth/synth.v $(GRADE_BUILD)/design.json FORCE
 	$(GRADE_MAKE) $*
+
+# the grade's flow through placement with its floorplan check, for CI
+.PHONY: grade-ci-flow
+grade-ci-flow: grade-place grade-check-floorplan
+
+# the project's own checks on the grade's routed layout: floorplan and pins with the grade's
+# channel, scan shift through every chain, the four-state run of its RTL, the layout figures
+# against its own targets and the clock slew; each runs even when an earlier one fails
+.PHONY: grade-checks
+grade-checks: grade-layout
+	@status=0; dir=$(GRADE_BUILD); \
+	EAST_CHANNEL=$(GRADE_EAST_CHANNEL) CHECK_STAGE=placed CHECK_DEF=$$dir/layout/final.def $(OPENROAD) -exit -no_splash \
+	  -threads $(THREADS) scripts/check_floorplan.tcl > $$dir/check_floorplan.log 2>&1 || { echo "FAIL $(GRADE) floorplan check"; status=1; }; \
+	tail -3 $$dir/check_floorplan.log; \
+	THREADS=$(THREADS) scripts/scan_shift.sh $$dir/layout/final.v $$dir/scan/check > $$dir/check_scan.log 2>&1 \
+	  || { echo "FAIL $(GRADE) scan shift"; status=1; }; \
+	grep -E '^(PASS|FAIL|chain)' $$dir/check_scan.log | tail -12; \
+	python3 scripts/reset_x_files.py $$dir/reset_x --design $$dir/design.json && \
+	  $(FOUR_STATE_SIM) $$dir/reset_x/files.f reset_x_tb > $$dir/check_reset_x.log 2>&1 && \
+	  grep -q '^PASS reset' $$dir/check_reset_x.log || { echo "FAIL $(GRADE) four-state reset run"; status=1; }; \
+	grep -E '^(PASS|FAIL)' $$dir/check_reset_x.log | tail -3; \
+	LAYOUT_DIR=$$dir/layout FLOW_SDC=$$dir/constraints/flow.sdc FIGURES_DB=$$dir/layout/final.odb \
+	  FIGURES_SPEF=$$dir/layout/final.spef FIGURES_CLOCKS=$$dir/layout/figures_clock.rpt \
+	  FIGURES_PLANNED="$(GRADE_PLANNED)" FIGURES_TARGETS="$(GRADE_TARGETS)" \
+	  $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl > $$dir/check_figures.log 2>&1 \
+	  || { echo "FAIL $(GRADE) layout figures"; status=1; }; \
+	grep -E '^(figure|FAIL|layout figures)' $$dir/check_figures.log; \
+	$(MAKE) --no-print-directory check-clock-slew SLEW_LAYOUT=$$dir/layout SLEW_CONSTRAINTS=$$dir/constraints/ \
+	  || { echo "FAIL $(GRADE) clock slew"; status=1; }; \
+	exit $$status
