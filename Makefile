@@ -148,18 +148,25 @@ include scripts/grade.mk
 SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-layout-figures \
   check-layout-figures-selftest check-supply-shapes-selftest eco1-checks eco2-checks
 
-# the whole sign-off of every revision: the base to GDS, both late changes on its routed database,
-# the sign-off command on each (SIGNOFF_FLAGS=--release for the release) and the project's own
-# checks; each runs even when an earlier one fails, and the target fails at the end
+# the whole sign-off of every revision and of the grade: the base to GDS, both late changes on its
+# routed database, the grade from its own synthesis (SIGNOFF_GRADE= leaves it out), the sign-off
+# command on each (SIGNOFF_FLAGS=--release for the release) and the project's own checks; each
+# runs even when an earlier one fails, and the target fails at the end
 SIGNOFF_VARIANTS ?= base eco1 eco2
+SIGNOFF_GRADE ?= $(GRADE)
+SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png
+signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png \
+  $(if $(SIGNOFF_GRADE),grade-layout grade-picture)
 	@status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  signoff run signoff/dalyan_dep.toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for grade in $(SIGNOFF_GRADE); do \
+	  signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
