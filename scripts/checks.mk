@@ -116,8 +116,9 @@ check-clock-slew:
 	done; \
 	exit $$status
 
-# The limit lowered to 50 ps must fail on exactly the pins whose reported slew is over it, and
-# a layout without its slow-corner parasitics must fail.
+# The limit lowered to 50 ps must fail on exactly the pins whose reported slew is over it, a
+# layout without its slow-corner parasitics must fail, and so must a typical extraction that
+# lacks one clock net.
 check-clock-slew-selftest:
 	$(slew_parasitics)
 	python3 scripts/spec_variant.py doc/spec.rst $(SLEW_DIR)/selftest_spec.rst clock-slew 50
@@ -145,4 +146,16 @@ check-clock-slew-selftest:
 	else \
 	  tail -3 $$log; echo "MISS the layout without slow-corner parasitics did not fail on them"; status=1; \
 	fi; \
+	net=$$(awk '$$2 ~ /^clknet_/ {print $$1, $$2; exit}' $(SLEW_LAYOUT)/final.spef); \
+	awk -v index_name="$${net%% *}" '$$1 == "*D_NET" && $$2 == index_name {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	  $(SLEW_LAYOUT)/final.spef > $(SLEW_DIR)/selftest_cut.spef; \
+	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
+	  SLEW_SPEF_TYPICAL=$(SLEW_DIR)/selftest_cut.spef $(SLEW_RUN) > $$log 2>&1; then \
+	  echo "MISS the typical extraction without $${net#* } passed"; status=1; \
+	elif [ -n "$$net" ] && grep -q "^FAIL clock net $${net#* } has no parasitics at the typical corner" $$log; then \
+	  echo "ok   the typical extraction without $${net#* } fails"; \
+	else \
+	  tail -3 $$log; echo "MISS the typical extraction without a clock net ($$net) did not fail on it"; status=1; \
+	fi; \
+	rm -f $(SLEW_DIR)/selftest_cut.spef; \
 	exit $$status

@@ -114,12 +114,27 @@ if {!$kind_count(buffer)} {
   miss "no clock buffer on the clock trees"
 }
 
-# a clock net without parasitics would be timed as a bare pin load
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-foreach line [split $annotation \n] {
-  set name [string map {\\ ""} [string trim $line]]
-  if {[info exists pin_kind($name)]} {
-    miss "clock net driven by $name has no parasitics"
+# A clock net without parasitics at a corner would be timed as a bare pin load there. The
+# annotation report covers one corner only, so each net's wire capacitance is read at each.
+set clock_nets {}
+foreach pin $clock_pins {
+  if {[get_property $pin direction] eq "output"} {
+    lappend clock_nets [get_nets -of_objects $pin]
+  }
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [get_nets -of_objects $source]
+  }
+}
+foreach corner {slow typical fast} {
+  foreach net $clock_nets {
+    with_output_to_variable text {report_net -scene $corner -digits 6 $net}
+    if {![regexp {Wire capacitance: ([\d.]+)} $text -> wire]} {
+      miss "unparsed net report of [get_full_name $net] at the $corner corner"
+    } elseif {$wire == 0.0} {
+      miss "clock net [get_full_name $net] has no parasitics at the $corner corner"
+    }
   }
 }
 
