@@ -937,9 +937,9 @@ sign-off's extraction (0.892 to 0.745 ns in run r006).
 The grade's synthesis at 6.25 ns gives 56,380 cells besides the eight SRAMs
 (56,388 in the synthesis log, which counts them), 1,283 more than the base's
 55,097. Layout adds 11,976 cells against the base's 10,237. Most of the
-difference is timing repair at the shorter period and a clock tree of 2,069
-buffers against 1,841. The stages are counted as in section Size, from the
-grade's build of run r013.
+difference comes from the repair after global routing, which adds 1,864 cells
+against the base's 538 to keep the 0.15 ns setup margin at the shorter period.
+The stages are counted as in section Size, from the grade's build of run r013.
 
 .. list-table:: Cells added by the grade's layout
    :header-rows: 1
