@@ -481,13 +481,6 @@ the late changes' registers add to existing leaves. ``hclk`` drives no SRAM, and
 its tree of 342 registers meets the builder's bound after routing (0.038 ns in
 run r004).
 
-The clock slew limit is 150 ps. It holds at every pin of a clock tree, which
-takes in the clock buffers and inverters, the clock gates, and the register
-and SRAM clock pins. It is judged on the routed layout's extraction at the
-slow, typical and fast corners, each with its own wire spread, and in every
-mode with that mode's constraints. The greater of the rising and falling
-slew counts.
-
 Throughput
 ----------
 
@@ -907,6 +900,13 @@ the SRAM clock branches keep the base's targets.
 At the early end of the SRAM window the write path into an SRAM keeps 6.25
 less 0.8 ns and the 0.2 ns uncertainty, 5.25 ns, for the launching register's
 clock-to-output, the wires and the SRAM's setup.
+
+The clock slew limit is 150 ps. It holds at every pin of the grade's clock
+trees, which take in the clock buffers and inverters, the clock gates, and the
+register and SRAM clock pins. It is judged on the routed layout's extraction
+at the slow, typical and fast corners, each with its own wire spread, and in
+every mode with that mode's constraints. The greater of the rising and falling
+slew counts.
 
 The RTL has no change of its own, so latency and cycles a pixel are those of
 the second late change: 53.81 cycles a pixel on the dense workload (run r011),
