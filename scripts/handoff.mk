@@ -42,8 +42,10 @@ $(handoff_base).lef $(handoff_base).v $(handoff_base).pg.v $(HANDOFF_WORK)/outli
 	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 
 # Parasitics: the kit's rules give the typical wires, and the slow and fast corners scale every
-# capacitance by 1.12 and 0.88, the corner spread that the sign-off timing takes for these rules.
-$(handoff_base)_typ_1p20V_25C.spef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_spef.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+# capacitance by 1.12 and 0.88 and keep the resistance, the corner spread that the sign-off timing
+# takes for these rules (integration notes, section Tolerance).
+$(handoff_base)_typ_1p20V_25C.spef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_spef.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  | $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_SPEF=$@ $(handoff_run) flow/handoff_spef.tcl >$(HANDOFF_WORK)/spef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 	@test -s $@
