@@ -41,3 +41,39 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HAN
 # checks of the inputs bounded without clock latency, from ideal clocks
 unset_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_IDEAL_LIB)
+
+# worst endpoint of each bounded input, registers and SRAMs against every endpoint
+# The model's arcs end at registers and SRAMs only, while the maximum delay also bounds paths that
+# end at other pins, such as the test-mode reset multiplexer behind the synchronizer.
+set checked [dict create]
+foreach cell [concat [all_registers -cells] [get_cells -filter is_memory==1]] {
+  dict set checked [get_full_name $cell] 1
+}
+set endpoints [open $::env(HANDOFF_BOUND_ENDPOINTS) w]
+set bounds 0
+foreach line [split [exec cat $sdc] \n] {
+  if {![regexp {^set_max_delay [0-9.]+ -ignore_clock_latency -from \[get_ports (\w+)\]$} [string trim $line] -> port]} {
+    continue
+  }
+  set register_slack INF
+  set register_end none
+  set worst_slack INF
+  set worst_end none
+  foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {$slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_end [get_full_name $pin]
+    }
+    if {[dict exists $checked [get_full_name [get_cells -of_objects $pin]]] && $slack < $register_slack} {
+      set register_slack $slack
+      set register_end [get_full_name $pin]
+    }
+  }
+  puts $endpoints "$port $register_slack $register_end $worst_slack $worst_end"
+  incr bounds
+}
+close $endpoints
+puts "handoff lib: $bounds bounded inputs, worst endpoints in $::env(HANDOFF_BOUND_ENDPOINTS)"

@@ -80,10 +80,11 @@ $(handoff_base)_$(1).lib: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(1).spef 
   flow/handoff_lib.tcl $(handoff_corner_tcl) scripts/handoff_lib_bounds.py | $(HANDOFF_WORK)
 	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(handoff_base)_$(1).spef HANDOFF_SDC=$(handoff_base)_func_$(1).sdc \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_MODEL_LIB=$(HANDOFF_WORK)/model_$(1).lib \
-	  HANDOFF_IDEAL_LIB=$(HANDOFF_WORK)/model_$(1)_ideal.lib $(handoff_run) flow/handoff_lib.tcl \
-	  >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
+	  HANDOFF_IDEAL_LIB=$(HANDOFF_WORK)/model_$(1)_ideal.lib HANDOFF_BOUND_ENDPOINTS=$(HANDOFF_WORK)/model_$(1)_endpoints.txt \
+	  $(handoff_run) flow/handoff_lib.tcl >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
 	python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_$(1).lib --ideal $(HANDOFF_WORK)/model_$(1)_ideal.lib \
-	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --out $$@ | tee -a $(HANDOFF_WORK)/lib_$(1).log
+	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --endpoints $(HANDOFF_WORK)/model_$(1)_endpoints.txt --out $$@ \
+	  | tee -a $(HANDOFF_WORK)/lib_$(1).log
 	@test -s $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
@@ -118,6 +119,7 @@ handoff-selftest: $(handoff_views)
 	@sed '/^  PIN ret_last$$/,/^  END ret_last$$/d' $(handoff_base).lef >$(handoff_selftest)/pinless.lef
 	@sed '/pin("rst_n")/,/^    }$$/s/setup_rising/hold_rising/' $(HANDOFF_WORK)/model_slow_1p08V_125C_ideal.lib \
 	  >$(handoff_selftest)/ideal_without_setup.lib
+	@grep -v '^rst_n ' $(HANDOFF_WORK)/model_slow_1p08V_125C_endpoints.txt >$(handoff_selftest)/no_endpoints.txt || true
 	@status=0; \
 	$(call handoff_expect,misnamed_port,HANDOFF_CORNER=typ_1p20V_25C HANDOFF_SPEF=$(handoff_base)_typ_1p20V_25C.spef \
 	  HANDOFF_SDC=$(handoff_selftest)/misnamed.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/func_typ_1p20V_25C.slacks \
@@ -133,5 +135,9 @@ handoff-selftest: $(handoff_views)
 	  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt,ret_last of the pin order has no pin); \
 	$(call handoff_expect,bound_arc_missing,python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C.lib \
 	  --ideal $(handoff_selftest)/ideal_without_setup.lib --sdc $(HANDOFF_WORK)/model_slow_1p08V_125C.sdc \
+	  --endpoints $(HANDOFF_WORK)/model_slow_1p08V_125C_endpoints.txt \
 	  --out $(handoff_selftest)/bound.lib,rst_n has no setup_rising arc to clk); \
+	$(call handoff_expect,bound_endpoint_missing,python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C.lib \
+	  --ideal $(HANDOFF_WORK)/model_slow_1p08V_125C_ideal.lib --sdc $(HANDOFF_WORK)/model_slow_1p08V_125C.sdc \
+	  --endpoints $(handoff_selftest)/no_endpoints.txt --out $(handoff_selftest)/bound.lib,rst_n has no worst endpoint); \
 	exit $$status

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
 BOUND = re.compile(r"set_max_delay [\d.]+ -ignore_clock_latency -from \[get_ports (\w+)\]")
 CHECKS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising", "recovery_falling",
           "removal_rising", "removal_falling"}
+LATE_CHECKS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
 
 
 def group_end(text, start):
@@ -52,17 +54,40 @@ def first_value(body):
     return float(values.group(1)) if values else None
 
 
+def read_endpoints(path):
+    endpoints = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise SystemExit(f"handoff lib: {path} line {number}: unreadable endpoint line: {line.strip()}")
+        port, register_slack, register_end, worst_slack, worst_end = fields
+        endpoints[port] = (float(register_slack), register_end, float(worst_slack), worst_end)
+    return endpoints
+
+
+def shift_values(body, delta):
+    def shift_row(match):
+        return '"' + ",".join(f"{float(value) + delta:.5f}" for value in match.group(1).split(",")) + '"'
+
+    def shift_table(match):
+        return match.group(1) + re.sub(r'"([^"]*)"', shift_row, match.group(2)) + ")"
+
+    return re.sub(r"(values\()([^)]*)\)", shift_table, body)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True)
     parser.add_argument("--ideal", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--endpoints", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     model = open(arguments.model).read()
     ideal = open(arguments.ideal).read()
     bounded = [match.group(1) for match in map(BOUND.fullmatch, (line.strip() for line in open(arguments.sdc))) if match]
+    endpoints = read_endpoints(arguments.endpoints)
     model_templates = templates(model)
     ideal_templates = templates(ideal)
     added = []
@@ -80,6 +105,19 @@ def main():
         if not model_arcs:
             faults.append(f"{port} has no check arc in {arguments.model}")
             continue
+        if port not in endpoints:
+            faults.append(f"{port} has no worst endpoint in {arguments.endpoints}")
+            continue
+
+        # The bound also covers endpoints that the model has no arc to. Their lead over the worst
+        # register or SRAM is added to the late checks, so the chip meets the bound's worst endpoint.
+        register_slack, register_end, worst_slack, worst_end = endpoints[port]
+        if not math.isfinite(register_slack) or not math.isfinite(worst_slack):
+            faults.append(f"{port} has no bounded path to a register in {arguments.endpoints}")
+            continue
+        lead = register_slack - worst_slack
+        print(f"handoff lib: {port} bounded, worst endpoint {worst_end} at {worst_slack:.4f} ns, "
+              f"worst register {register_end} at {register_slack:.4f} ns, late checks {lead:+.4f} ns")
         for key, first, last in sorted(model_arcs, key=lambda group: -group[1]):
             if key not in ideal_arcs:
                 faults.append(f"{port} has no {key[1]} arc to {key[0]} in {arguments.ideal}")
@@ -98,6 +136,8 @@ def main():
                     added.append(re.sub(r"\(" + name + r"\)", f"({target})", ideal[start:end], count=1))
                     model_templates[target] = (definition, None, None)
                 body = body.replace(f"({name})", f"({target})")
+            if key[1] in LATE_CHECKS and lead > 0:
+                body = shift_values(body, lead)
             before = first_value(model[first:last])
             model = model[:first] + body + model[last:]
             print(f"handoff lib: {port} {key[1]} to {key[0]} without clock latency, {first_value(body):.4f} ns "
