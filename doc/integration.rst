@@ -133,15 +133,15 @@ the test modes.
      - north, Metal2, x = 1,032.00 um
      - 7.14 ns
      - 40 ns
-     - 1.626 to 1.797 / 1.010 to 1.116 / 0.666 to 0.736 ns
+     - 1.688 to 1.865 / 1.077 to 1.190 / 0.734 to 0.811 ns
    * - ``hclk``
      - west, Metal3, y = 367.50 um
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.672 to 0.743 / 0.423 to 0.467 / 0.281 to 0.311 ns
+     - 0.691 to 0.764 / 0.442 to 0.489 / 0.300 to 0.332 ns
 
-The arrivals were measured by ``make handoff`` at commit d0005eb on the routed
-layout of run r004, with the block's own extraction at each corner. They are
+The arrivals were measured by the base's hand-off in run r015 on the routed
+layout of run r006, with the block's own extraction at each corner. They are
 also in the clock tree arcs of the timing models, and the chip's clock tree
 must allow for them. The SRAM clock pins are reached 0.4 to 0.8 ns before the
 registers' mean at the slow corner, as the specification's floorplan section
@@ -284,10 +284,11 @@ Both analyses time the same netlist with the same cells and constraints. Three
 effects make them differ without a fault in the views.
 
 * Parasitics. The views carry the router's extraction with the kit's typical
-  rules, scaled to the corners, while sign-off extracts again with its own rule
-  sets. On the block's flat netlist under the project's constraints, the input
-  slacks on the views' parasitics lie within 27 ps of sign-off's in both
-  revisions at both corners.
+  rules, scaled to the corners, while sign-off extracts again with another
+  extraction engine. On the block's flat netlist under the project's
+  constraints, the input slacks on the views' parasitics lie within 27 ps of
+  sign-off's in both revisions at both corners (run r010), and within 25 ps in
+  every revision, the grade included, after the change of run r015.
 * Table lookup. The model's arcs are tables at fixed slews and loads. Timed
   without derates, the top and the block's flat netlist on the views'
   parasitics and constraints agree within 8 ps in every port group (base, slow
@@ -297,7 +298,7 @@ effects make them differ without a fault in the views.
   the tree that this register shares with the output register. The model counts
   from the clock pin and earns nothing. The credit is at most the early to late
   spread of that register's arrival, which is the spread of the mean that the
-  hand-off constraints state (0.171 ns on ``clk`` and 0.071 ns on ``hclk`` at
+  hand-off constraints state (0.178 ns on ``clk`` and 0.073 ns on ``hclk`` at
   the slow corner of the base).
 
 The tolerance is therefore 35 ps either way for every group, the sum of the
@@ -305,11 +306,29 @@ first two, and an output group may in addition read lower than sign-off by the
 spread of its clock. Both figures were measured in run r010, and no allowance
 is made for an error of the model.
 
+The parasitics part holds only while the views' wires have sign-off's
+resistance and capacitance at each corner. Sign-off's corner parasitics were
+compared net by net with its typical ones on all three layouts (run r015).
+Every capacitance is 1.12 times the typical one at the slow corner and 0.88
+times at the fast corner, and every resistance is the same at all three
+corners. The views' slow and fast files therefore scale the capacitance by
+those factors and keep the resistance. The typical extraction itself must
+match as well. The routed database carries the via resistance of the layout
+flow's wire estimates, a tenth of the technology LEF's cut resistance (2 against
+20 ohm for ``Via1`` to ``Via4``), while sign-off extracts with the LEF's values.
+The grade's views, extracted from the database as it stood, had 0.18 times
+sign-off's resistance on the median net, so the 0.19 pF wire to the first flop of chain 5
+of the grade took 0.067 ns against sign-off's 0.098 ns. The views' extraction
+now sets every cut layer to its LEF resistance first. Against sign-off's
+typical parasitics the views then have the same resistance within 1% on nine
+nets in ten (median ratio 0.996) and 2.4% more capacitance in total (median
+ratio 1.066), which is the difference between the two extraction engines.
+
 Results
 ~~~~~~~
 
-The tables below are from run r010 (``make handoff-integration`` at commit
-aced262, base and eco2 at the slow and fast corners). They are rewritten from
+The tables below are from run r015 (the steps of ``make handoff-integration``
+at commit 249b827, base and eco2 at the slow and fast corners). They are rewritten from
 the last comparison by ``make handoff-integration-table``. Sign-off's figures
 come from a slack run of the sign-off command that make keeps in
 ``build/integration/signoff_<variant>`` and repeats when the revision's layout
@@ -320,13 +339,23 @@ then fails with ``no sign-off report`` when the folder has no report and with
 
 .. include:: integration_slacks.inc
 
-Every group lies within the tolerance at both corners of both revisions, so
-the check passes. The input groups differ from sign-off by at most 34 ps at the
-slow corner (``scan_in_clk`` setup, base) and 22 ps at the fast corner. The
-output groups read 20 to 191 ps lower than sign-off, within the spread of their
-clocks, and ``rst_n`` differs by 9 ps. The largest input difference lies 1 ps
-inside the tolerance, so an error of the models of a few picoseconds at the
-scan inputs would not be seen.
+The check fails at the slow corner of both revisions on one group,
+``ahb_out`` setup, which reads 0.108 ns (base) and 0.116 ns (eco2) lower than
+sign-off against an allowance of 0.108 ns. The fast corner passes in both. The
+input groups differ from sign-off by at most 21 ps at the slow corner and 10 ps
+at the fast corner, the other output groups read 25 to 201 ps lower, within the
+spread of their clocks, and ``rst_n`` differs by at most 18 ps.
+
+The ``ahb_out`` difference has two parts. Sign-off's clock reference for the
+``hclk`` outputs arrives 69 ps (base) and 70 ps (eco2) later than the
+registers' early mean arrival that the hand-off constraints count from, which
+takes nearly the whole spread of 73 ps. The views' larger capacitance then makes the slowest read
+data path 28 ps (base) and 32 ps (eco2) slower than on sign-off's parasitics,
+timed flat in the router. Run r010 passed this group by 25 ps because the
+views' low via resistance hid the larger capacitance. With an older engine of
+the router's extraction, whose capacitance is within 0.1% of sign-off's in
+total, base and eco2 pass but the grade's ``scan_in_clk`` setup reads 39 ps
+more than sign-off (run r015), so the extraction engine is left as it is.
 
 The models carry the derate of the constraints in their setup and hold checks.
 The chip's derates act on delay arcs, the clock tree and clock-to-output arcs
@@ -345,10 +374,20 @@ propagated clocks subtracts the clock insertion delay from its setup arc, so the
 top gained that delay (1.79 ns at the slow corner). The arc of ``rst_n`` is
 therefore taken from a second model, written in the same session with ideal
 clocks, and is the pin's path to the synchronizer with its derate plus the
-flops' check time (1.83 ns at the smallest slews, slow corner). Read with the
+flops' check time (1.84 ns at the smallest slews, slow corner). Read with the
 maximum delay of the hand-off constraints, it gives sign-off's bound. Timed
 instead against an input delay on ``clk``, it would be pessimistic by the
 clock insertion delay.
+
+The maximum delay bounds every path from ``rst_n``, also those that end at a
+pin without a timing check, while the model only has arcs to registers and
+SRAMs. The hand-off therefore times the ideal-clock session's worst path from
+each bounded input to any endpoint and to a register or SRAM, and adds the
+difference to every value of the input's setup and recovery arcs. In the base
+and eco2 revisions the synchronizer is the worst endpoint and nothing is
+added. In the grade the input of the test-mode reset multiplexer
+(``_048204_/A1``) lies beyond it, and 0.225 ns is added at the slow corner.
+The difference is taken at one input slew and applied to the whole table.
 
 Not checked here: the capture and shift modes and the typical corner (the
 models are of the func mode, and the check runs the slow and fast corners
@@ -462,9 +501,10 @@ The eco2 constraints are the patched copy that ``make eco2`` writes.
      - the pin order, copied
 
 The parasitics are extracted once by the router with the kit's OpenRCX rules,
-which give the typical corner. The slow and fast files scale every capacitance
-by 1.12 and 0.88 and keep the resistance, which is the corner spread that the
-sign-off timing applies to the same rules. The kit also ships minimum and
+which give the typical corner, after every cut layer is set to the resistance
+of the technology LEF. The slow and fast files scale every capacitance by 1.12
+and 0.88 and keep the resistance, which is the corner spread of sign-off's own
+parasitics, as section Tolerance derives. The kit also ships minimum and
 maximum rule sets, which its own set-up leaves unused, and they are not used
 here.
 
@@ -475,7 +515,8 @@ every arc. The derates stay, and the writer applies them to the setup, hold,
 period and pulse width checks only. The clock tree and clock-to-output arcs are
 written without them, so the chip derates those as it does its own cells.
 ``rst_n``, whose bound ignores clock latency, takes its arc from a second model
-written with ideal clocks, as section Port timing at a chip-level top explains.
+written with ideal clocks, and the arc is raised to the bound's worst
+endpoint, as section Port timing at a chip-level top explains.
 The model leaves out the exceptions that name an endpoint. All of them start at
 registers of the clock crossings, so no arc of the model is changed by them.
 It carries no scan or capture timing, which the chip takes from the netlist,
@@ -496,8 +537,8 @@ Checks
 
 ``make handoff`` fails unless each check below passes, and
 ``make handoff-selftest`` feeds each one a broken copy that it must reject.
-The figures are from ``make handoff`` at commit d0005eb on the routed layout of
-run r004.
+The figures are from the base's hand-off in run r015, at commit 249b827 on
+the routed layout of run r006.
 
 .. list-table:: Checks of the views
    :header-rows: 1
@@ -511,34 +552,35 @@ run r004.
        input's setup and hold slack within 2 ps of that under the project's
        constraints, and every output's the same or lower by at most the early
        to late spread of the clock arrivals
-     - inputs within 1.4 ps, outputs up to 71 ps lower (slow), 36 ps
-       (typical) and 35 ps (fast)
+     - inputs within 0.1 ps, outputs up to 105 ps lower (slow), 62 ps
+       (typical) and 45 ps (fast)
    * - Timing models
      - every clock-to-output and clock tree arc faster at each faster corner
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
-       of 2.484 / 1.522 / 0.994 ns (slow / typical / fast)
+       of 2.552 / 1.595 / 1.065 ns (slow / typical / fast)
    * - Bounded inputs of the timing models
      - every check arc of an input bounded without clock latency is found in
-       the model written with ideal clocks, which gives that arc
-     - ``rst_n`` setup 1.83 ns at the smallest slews, slow corner (run r010)
+       the model written with ideal clocks, which gives that arc, and the
+       input's worst bounded endpoint is known
+     - ``rst_n`` setup 1.84 ns at the smallest slews, slow corner, with the
+       synchronizer as the worst endpoint
    * - Abstract
      - outline of the die, every pin of the pin order on its layer at its
        center, ``VDD`` and ``VSS`` on TopMetal1 only, Metal1 to TopMetal1
        closed and nothing over the keep-out
      - 242 signal pins, 6 layers closed
 
-``make handoff`` at commit 6252d1e, in the clean build of run r008, wrote the
-views of both revisions and passed every check on each. For the eco2
-revision the inputs were within 1.4 ps and the outputs up to 71 ps (slow), 43
-ps (typical) and 48 ps (fast) lower, and the median clock-to-output was
-1.526 ns at the typical and 0.996 ns at the fast corner.
+The eco2 revision's views passed every check in the same run. Their inputs
+were within 0.1 ps and their outputs up to 73 ps (slow), 59 ps (typical) and
+61 ps (fast) lower, and the median clock-to-output was 2.560 / 1.600 / 1.069
+ns.
 
 The outputs read lower under the hand-off constraints because the project's
 clock reference shares the clock tree with each output register and earns
 back part of the derate on it, which a number from the clock pin cannot. The
 hand-off constraints are therefore the more pessimistic at the outputs. The
-inputs differ by up to 1.4 ps at the typical corner, the distance between the
-project's clock reference and the mean arrival itself.
+inputs differ by up to 0.1 ps, the distance between the project's clock
+reference and the mean arrival itself.
 
 Not checked: the SPEF has not been read by a chip-level run, the abstract has
 not been placed in a chip floorplan, and no flat timing of the block inside a
@@ -574,11 +616,11 @@ chip's clocking changes.
    * - ``clk``
      - 6.25 ns
      - 40 ns
-     - 1.520 to 1.680 / 0.944 to 1.043 / 0.615 to 0.679 ns
+     - 1.574 to 1.740 / 1.005 to 1.111 / 0.684 to 0.756 ns
    * - ``hclk``
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.682 to 0.754 / 0.425 to 0.470 / 0.278 to 0.307 ns
+     - 0.699 to 0.773 / 0.444 to 0.491 / 0.298 to 0.329 ns
 
 The arrivals were measured by the grade's hand-off in run r015, on its routed
 layout with the block's own extraction at each corner.
@@ -672,14 +714,16 @@ r015:
    * - Check
      - Result
    * - Constraints, each mode and corner
-     - inputs within 0.4 ps, outputs up to 121 ps (slow), 57 ps (typical)
-       and 29 ps (fast) lower, within the spread of 160, 99 and 65 ps
+     - inputs within 0.1 ps, outputs up to 94 ps (slow), 80 ps (typical)
+       and 55 ps (fast) lower, within the spread of 166, 106 and 72 ps
    * - Timing models
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
-       of 1.994 / 1.245 / 0.818 ns (slow / typical / fast). The minimum
-       period of ``clk`` is 5.874 ns at the slow corner
+       of 2.060 / 1.319 / 0.904 ns (slow / typical / fast). The minimum
+       period of ``clk`` is 5.893 ns at the slow corner
    * - Bounded inputs of the timing models
-     - ``rst_n`` setup 0.493 ns at the smallest slews, slow corner
+     - ``rst_n`` setup 0.727 ns at the smallest slews, slow corner, of
+       which 0.225 ns is the lead of the test-mode reset multiplexer over the
+       synchronizer
    * - Abstract
      - 242 signal pins, 6 layers closed, the keep-out open
 
@@ -693,38 +737,35 @@ compares them with a slack run of the sign-off command on
 
 .. include:: integration_slacks_dalyan_dep160.inc
 
-The check fails for the grade on two port groups. Every other group lies
-within the tolerance at both corners, the outputs by their clock's spread.
+Every group lies within the tolerance at both corners, the outputs by their
+clock's spread, so the check passes for the grade. The input groups differ
+from sign-off by at most 30 ps (``scan_in_clk`` hold, slow corner) and
+``rst_n`` by 5 ps.
 
-``rst_n`` reads 0.233 ns (slow) and 0.096 ns (fast) more slack at the top than
+The first reading of the grade's views, in the same run, failed on
+``scan_in_clk`` and ``rst_n`` at both corners. ``scan_in_clk`` read 67 ps
+(slow) and 45 ps (fast) more setup slack and 47 ps less hold slack (slow) than
+sign-off. The first flops of chains 4, 5 and 6 lie far from their pins, and
+``scan_in[5]`` reaches a relink register over a wire of 0.19 pF, whose delay
+was 0.067 ns on the views' slow parasitics and 0.098 ns on sign-off's because
+of the views' low via resistance (section Tolerance). With the cut layers at
+their LEF resistance the wire takes 0.099 ns, and flat in the router the
+views' parasitics give ``scan_in[5]`` 11 ps more setup slack and ``scan_in[6]``
+11 ps less hold slack than sign-off's. The rest of the group's difference is
+the model's. It reads 16 ps more setup slack and 18 ps less hold slack than
+the flat netlist on the same parasitics, more than the 8 ps of table lookup
+that the tolerance was derived with, so the group passes only because its
+parasitics part is small.
+
+``rst_n`` read 0.233 ns (slow) and 0.096 ns (fast) more slack at the top than
 in sign-off. Sign-off's worst path from ``rst_n`` ends at the input of the
 test-mode reset multiplexer that bypasses the synchronizer. In the func mode
-``test_mode`` holds that multiplexer on the synchronizer, so the path ends
-there, but the maximum delay still bounds it. The timing model has arcs to the
-block's registers only, and the arc of ``rst_n`` is its path to the
-synchronizer, which agrees with sign-off's recovery check there within 5 ps
-(5.642 against 5.644 ns at the slow corner). On the grade's layout the
-multiplexer input lies 0.236 ns further from the pin than the synchronizer
-(slow corner), so the chip reads the bound of ``rst_n`` that much more
-optimistically than sign-off, which meets it with 5.41 ns of slack.
-
-``scan_in_clk`` reads 67 ps (slow) and 45 ps (fast) more setup slack and 47 ps
-less hold slack (slow) at the top. The first flops of chains 4, 5 and 6 lie far
-from their pins, and ``scan_in[5]`` reaches a relink register over a wire of
-0.19 pF after its input buffers. With nearly the same capacitance on that wire
-in both (0.191 and 0.196 pF), its delay is 0.067 ns on the views' slow
-parasitics and 0.098 ns on sign-off's, because the views keep the typical
-resistance at every corner. Timed flat in the router with the grade's
-constraints, the views' parasitics give ``scan_in[5]`` 54 ps more setup slack
-than sign-off's (2.887 against 2.833 ns) and ``scan_in[6]`` 32 ps less hold
-slack (0.410 against 0.442 ns), against the 27 ps that the tolerance allows
-for parasitics. At every scan input the model then reads 13 ps more setup
-slack and 15 ps less hold slack than the flat netlist on the same parasitics,
-where the tolerance allows 8 ps for table lookup. The scan inputs meet their
-budgets by 2.83 ns (setup) and 0.44 ns (hold) in sign-off.
-
-``hist_in`` hold differs by 34 ps at the slow corner, 1 ps inside the
-tolerance.
+``test_mode`` holds that multiplexer on the synchronizer, but the maximum delay
+still bounds the path. On the grade's layout that input lies 0.225 ns further
+from the pin than the synchronizer (slow corner, views' parasitics), and the
+model's arc ended at the synchronizer. The arc now includes that lead, and the
+top reads sign-off's 5.408 ns at the slow corner and 5.916 against 5.921 ns at
+the fast corner.
 
 Not checked for the grade: the capture and shift modes and the typical corner
 at the top, the SPEF and netlist views in a chip-level run and a chip
