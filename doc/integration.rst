@@ -312,30 +312,32 @@ compared net by net with its typical ones on all three layouts (run r015).
 Every capacitance is 1.12 times the typical one at the slow corner and 0.88
 times at the fast corner, and every resistance is the same at all three
 corners. The views' slow and fast files therefore scale the capacitance by
-those factors and keep the resistance. The typical extraction itself must
-match as well. The routed database carries the via resistance of the layout
-flow's wire estimates, a tenth of the technology LEF's cut resistance (2 against
-20 ohm for ``Via1`` to ``Via4``), while sign-off extracts with the LEF's values.
+those factors and keep the resistance. The typical extraction itself must match
+as well. The routed database carries the via resistance of the layout flow's
+wire estimates, a tenth of the technology LEF's cut resistance (2 against 20
+ohm for ``Via1`` to ``Via4``), while sign-off extracts with the LEF's values.
 The grade's views, extracted from the database as it stood, had 0.18 times
-sign-off's resistance on the median net, so the 0.19 pF wire to the first flop of chain 5
-of the grade took 0.067 ns against sign-off's 0.098 ns. The views' extraction
-now sets every cut layer to its LEF resistance first. Against sign-off's
-typical parasitics the views then have the same resistance within 1% on nine
-nets in ten (median ratio 0.996) and 2.4% more capacitance in total (median
-ratio 1.066), which is the difference between the two extraction engines.
+sign-off's resistance on the median net, so the 0.19 pF wire to the first flop
+of chain 5 of the grade took 0.067 ns against sign-off's 0.098 ns. The views'
+extraction now sets every cut layer to its LEF resistance first. Against
+sign-off's typical parasitics the views then have the same resistance within 1%
+on nine nets in ten (median ratio 0.996) and 2.4% more capacitance in total
+(median ratio 1.066), which is the difference between the two extraction
+engines.
 
 Results
 ~~~~~~~
 
 The tables below are from run r015 (the steps of ``make handoff-integration``
-at commit 249b827, base and eco2 at the slow and fast corners). They are rewritten from
-the last comparison by ``make handoff-integration-table``. Sign-off's figures
-come from a slack run of the sign-off command that make keeps in
-``build/integration/signoff_<variant>`` and repeats when the revision's layout
-or constraints change. ``INTEGRATION_SIGNOFF_<variant>`` can name another
-folder of ``signoff run ... --only slack --out DIR`` instead, and the check
-then fails with ``no sign-off report`` when the folder has no report and with
-``timed another layout`` when its report is of another layout than the views.
+at commit 249b827, base and eco2 at the slow and fast corners). They are
+rewritten from the last comparison by ``make handoff-integration-table``.
+Sign-off's figures come from a slack run of the sign-off command that make
+keeps in ``build/integration/signoff_<variant>`` and repeats when the
+revision's layout or constraints change. ``INTEGRATION_SIGNOFF_<variant>`` can
+name another folder of ``signoff run ... --only slack --out DIR`` instead, and
+the check then fails with ``no sign-off report`` when the folder has no report
+and with ``timed another layout`` when its report is of another layout than the
+views.
 
 .. include:: integration_slacks.inc
 
@@ -349,13 +351,14 @@ spread of their clocks, and ``rst_n`` differs by at most 18 ps.
 The ``ahb_out`` difference has two parts. Sign-off's clock reference for the
 ``hclk`` outputs arrives 69 ps (base) and 70 ps (eco2) later than the
 registers' early mean arrival that the hand-off constraints count from, which
-takes nearly the whole spread of 73 ps. The views' larger capacitance then makes the slowest read
-data path 28 ps (base) and 32 ps (eco2) slower than on sign-off's parasitics,
-timed flat in the router. Run r010 passed this group by 25 ps because the
-views' low via resistance hid the larger capacitance. With an older engine of
-the router's extraction, whose capacitance is within 0.1% of sign-off's in
-total, base and eco2 pass but the grade's ``scan_in_clk`` setup reads 39 ps
-more than sign-off (run r015), so the extraction engine is left as it is.
+takes nearly the whole spread of 73 ps. The views' larger capacitance then
+makes the slowest read data path 28 ps (base) and 32 ps (eco2) slower than on
+sign-off's parasitics, timed flat in the router. Views written before that
+change passed this group by 25 ps (base) and 19 ps (eco2), because their low
+via resistance hid the larger capacitance. With an older engine of the router's
+extraction, whose capacitance is within 0.1% of sign-off's in total, base and
+eco2 pass but the grade's ``scan_in_clk`` setup reads 39 ps more than sign-off
+(run r015), so the extraction engine is left as it is.
 
 The models carry the derate of the constraints in their setup and hold checks.
 The chip's derates act on delay arcs, the clock tree and clock-to-output arcs
