@@ -9,6 +9,7 @@ GRADE_CORE := 2030.88 1564.92
 # Speed grade dalyan_dep160)
 GRADE_EAST_CHANNEL := 25.28
 GRADE_SETUP_MARGIN := 0.15
+GRADE_CTS_ARGS ?= $(CTS_ARGS)
 # layout figures against the grade's own planned size and clock tree targets, and the
 # self-test cases of that check for the grade
 GRADE_PLANNED := The planned size of the grade is
@@ -23,7 +24,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) ECO_VARIANTS="bas
   FIGURES_PLANNED="$(GRADE_PLANNED)" FIGURES_TARGETS="$(GRADE_TARGETS)" FIGURES_CASES='$(GRADE_FIGURES_CASES)' \
   SYNTH_NETLIST=$(GRADE_BUILD)/synth/synth.v SYNTH_SDC=$(GRADE_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(GRADE_BUILD)/,$(eco_design_files))" FLOW_SDC=$(GRADE_BUILD)/constraints/flow.sdc \
-  CORE_SIZE="$(GRADE_CORE)" EAST_CHANNEL="$(GRADE_EAST_CHANNEL)" SETUP_MARGIN="$(GRADE_SETUP_MARGIN)"
+  CORE_SIZE="$(GRADE_CORE)" EAST_CHANNEL="$(GRADE_EAST_CHANNEL)" SETUP_MARGIN="$(GRADE_SETUP_MARGIN)" \
+  CTS_ARGS="$(GRADE_CTS_ARGS)"
 
 # any target of the flow for the grade, such as grade-place or grade-layout
 grade-%: $(GRADE_BUILD)/synth/synth.v $(GRADE_BUILD)/design.json FORCE
