@@ -132,6 +132,24 @@ Runs
      - 0 (trial 1: 1)
      - 0
      - 1,225,680
+   * - r014 160 MHz grade, sign-off
+     - 35f74e6
+     - sign-off
+     - +0.404
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,225,680
+   * - r015 hand-off views of the 160 MHz grade at a chip-level top
+     - 09f3a12
+     - hand-off
+     - +0.404
+     - 0
+     - +0.048
+     -
+     -
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
