@@ -65,6 +65,10 @@ share assumes that the chip connects every strap. A chip grid that leaves
 straps unconnected raises the block's own drop, and that case has not been
 analysed.
 
+The grade dalyan_dep160 has the same straps. At 160 MHz it takes 89.8 mW on
+the same workload, and its own drop is 0.09% (1.13 mV, run r014), which leaves
+the chip 2.91% per rail.
+
 Keep-out and routing over the block
 -----------------------------------
 
