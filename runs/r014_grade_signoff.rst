@@ -247,6 +247,9 @@ folder of its own. In the 200 um tree the two pins left are the inputs of two
 leaf buffers below the second lane 2 SRAM, whose net comes from a buffer above
 it and runs round the SRAM's west end. None of the trials closed the target,
 and each would have needed the whole sign-off again, so the layout as built
-stands, and the miss is listed in ``tb/pending`` and the README. The check
+stands, and the miss is listed in ``tb/pending`` and the README. The same
+check on the base's and the eco2 revision's layouts, which were not built
+against it, reads 158.6 and 159.3 ps at the slow corner (11 and 17 pins over
+150 ps). The check
 reads the flow's own extraction, whose cut resistance is lower than the
 kit's (run r015), so its figures may read low.
