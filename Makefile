@@ -138,6 +138,7 @@ unit-sizes:
 	python3 scripts/unit_sizes.py $(SYNTH_NETLIST) $(UNIT_LIBERTY) \
 	  --stages $(foreach stage,$(LAYOUT_STAGES),$(stage)=$(LAYOUT_DIR)/$(stage).def)
 
+include scripts/parasitics.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/proofs.mk

@@ -90,23 +90,16 @@ SLEW_LAYOUT ?= $(LAYOUT_DIR)
 SLEW_CONSTRAINTS ?= $(dir $(FLOW_SDC))
 SLEW_DIR = $(SLEW_LAYOUT)/clock_slew
 SLEW_MODES := func capture shift
-SLEW_ENV = LAYOUT_DIR=$(SLEW_LAYOUT) SLEW_DB=$(SLEW_LAYOUT)/final.odb SLEW_SPEF_SLOW=$(SLEW_DIR)/slow.spef \
-  SLEW_SPEF_TYPICAL=$(SLEW_LAYOUT)/final.spef SLEW_SPEF_FAST=$(SLEW_DIR)/fast.spef
+SLEW_PARASITICS = $(SLEW_LAYOUT)/kit_parasitics
+SLEW_ENV = LAYOUT_DIR=$(SLEW_LAYOUT) SLEW_DB=$(SLEW_LAYOUT)/final.odb SLEW_SPEF_SLOW=$(SLEW_PARASITICS)/slow.spef \
+  SLEW_SPEF_TYPICAL=$(SLEW_PARASITICS)/typical.spef SLEW_SPEF_FAST=$(SLEW_PARASITICS)/fast.spef \
+  SLEW_CUTS=$(SLEW_PARASITICS)/typical.spef.cuts
 SLEW_RUN = $(PNR) -exit -no_splash -threads $(THREADS) scripts/clock_slew.tcl
-
-# The layout's extraction is typical. The slow and fast corners scale every capacitance by 1.12
-# and 0.88, the wire spread that sign-off's timing takes for the kit's rules.
-define slew_parasitics
-rm -f $(SLEW_DIR)/slow.spef $(SLEW_DIR)/fast.spef
-mkdir -p $(SLEW_DIR)
-python3 scripts/scale_spef.py 1.12 $(SLEW_LAYOUT)/final.spef $(SLEW_DIR)/slow.spef
-python3 scripts/scale_spef.py 0.88 $(SLEW_LAYOUT)/final.spef $(SLEW_DIR)/fast.spef
-endef
+SLEW_INPUTS = $(foreach corner,slow typical fast,$(SLEW_PARASITICS)/$(corner).spef)
 
 .PHONY: check-clock-slew check-clock-slew-selftest
-check-clock-slew:
-	$(slew_parasitics)
-	@status=0; \
+check-clock-slew: $(SLEW_INPUTS)
+	@mkdir -p $(SLEW_DIR); status=0; \
 	for mode in $(SLEW_MODES); do \
 	  SLEW_MODE=$$mode SLEW_SDC=$(SLEW_CONSTRAINTS)$$mode.sdc SLEW_REPORT=$(SLEW_DIR)/$$mode.rpt \
 	    $(SLEW_ENV) $(SLEW_RUN) > $(SLEW_DIR)/$$mode.log 2>&1 || status=1; \
@@ -119,8 +112,8 @@ check-clock-slew:
 # The limit lowered to 50 ps must fail on exactly the pins whose reported slew is over it, a
 # layout without its slow-corner parasitics must fail, and so must a typical extraction that
 # lacks one clock net.
-check-clock-slew-selftest:
-	$(slew_parasitics)
+check-clock-slew-selftest: $(SLEW_INPUTS) $(SLEW_DIR)/flow_cuts/typical.spef
+	mkdir -p $(SLEW_DIR)
 	python3 scripts/spec_variant.py doc/spec.rst $(SLEW_DIR)/selftest_spec.rst clock-slew 50
 	@status=0; log=$(SLEW_DIR)/selftest.log; \
 	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
@@ -146,9 +139,9 @@ check-clock-slew-selftest:
 	else \
 	  tail -3 $$log; echo "MISS the layout without slow-corner parasitics did not fail on them"; status=1; \
 	fi; \
-	net=$$(awk '$$2 ~ /^clknet_/ {print $$1, $$2; exit}' $(SLEW_LAYOUT)/final.spef); \
+	net=$$(awk '$$2 ~ /^clknet_/ {print $$1, $$2; exit}' $(SLEW_PARASITICS)/typical.spef); \
 	awk -v index_name="$${net%% *}" '$$1 == "*D_NET" && $$2 == index_name {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
-	  $(SLEW_LAYOUT)/final.spef > $(SLEW_DIR)/selftest_cut.spef; \
+	  $(SLEW_PARASITICS)/typical.spef > $(SLEW_DIR)/selftest_cut.spef; \
 	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
 	  SLEW_SPEF_TYPICAL=$(SLEW_DIR)/selftest_cut.spef $(SLEW_RUN) > $$log 2>&1; then \
 	  echo "MISS the typical extraction without $${net#* } passed"; status=1; \
@@ -158,4 +151,20 @@ check-clock-slew-selftest:
 	  tail -3 $$log; echo "MISS the typical extraction without a clock net ($$net) did not fail on it"; status=1; \
 	fi; \
 	rm -f $(SLEW_DIR)/selftest_cut.spef; \
+	if SLEW_MODE=func SLEW_SDC=$(SLEW_CONSTRAINTS)func.sdc SLEW_REPORT=$(SLEW_DIR)/selftest.rpt $(SLEW_ENV) \
+	  SLEW_SPEF_TYPICAL=$(SLEW_DIR)/flow_cuts/typical.spef SLEW_CUTS=$(SLEW_DIR)/flow_cuts/typical.spef.cuts \
+	  $(SLEW_RUN) > $$log 2>&1; then \
+	  echo "MISS the extraction with the layout flow's cut resistance passed"; status=1; \
+	elif grep -q '^FAIL parasitics extracted with Via1 at ' $$log; then \
+	  echo "ok   the extraction with the layout flow's cut resistance fails"; \
+	else \
+	  tail -3 $$log; echo "MISS the extraction with the layout flow's cut resistance did not fail on it"; status=1; \
+	fi; \
 	exit $$status
+
+# the same extraction on the layout flow's database with its cut resistance, a bad input for the
+# self-test (that database is read by the router's own tool)
+$(SLEW_DIR)/flow_cuts/typical.spef: $(SLEW_LAYOUT)/final.odb flow/kit_spef.tcl
+	mkdir -p $(@D)
+	KIT_CUTS=database KIT_DB=$< KIT_SPEF=$@ $(PNR) -exit -no_splash -threads 1 flow/kit_spef.tcl \
+	  >$(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; rm -f $@; exit 1; }

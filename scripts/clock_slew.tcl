@@ -48,6 +48,54 @@ if {![regexp -line {^\s*time 1ns$} $units]} {
   finish
 }
 
+# The parasitics must come with every cut layer at the technology LEF's resistance. The router's
+# database holds a tenth of it, and an extraction on that reads the clock nets' slew low.
+set lef_cuts {}
+if {[catch {open $platform/lef/sg13g2_tech.lef} lef]} {
+  miss "cannot read the technology LEF"
+  finish
+}
+set layer ""
+set type ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set type ""
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(\w+)\s*;} $line -> type]} {
+  } elseif {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set lef_cuts $layer $ohms
+  }
+}
+close $lef
+set cuts_file [expr {[info exists ::env(SLEW_CUTS)] ? $::env(SLEW_CUTS) : ""}]
+if {![dict size $lef_cuts]} {
+  miss "no cut resistance in the technology LEF"
+} elseif {$cuts_file eq "" || [catch {open $cuts_file} cuts]} {
+  miss "no record of the extraction's cut resistance (SLEW_CUTS '$cuts_file')"
+} else {
+  set extracted {}
+  while {[gets $cuts line] >= 0} {
+    if {[regexp {^(\S+) ([0-9.eE+-]+)$} $line -> layer ohms]} {
+      dict set extracted $layer $ohms
+    } elseif {[string trim $line] ne ""} {
+      miss "unparsed line in $cuts_file: $line"
+    }
+  }
+  close $cuts
+  dict for {layer ohms} $lef_cuts {
+    if {![dict exists $extracted $layer]} {
+      miss "parasitics extracted without $layer"
+    } elseif {abs([dict get $extracted $layer] - $ohms) > 1e-6 * $ohms} {
+      miss "parasitics extracted with $layer at [dict get $extracted $layer] ohm, the technology LEF's is $ohms ohm"
+    }
+  }
+}
+if {$failures} {
+  finish
+}
+puts "cut resistance as the technology LEF's: [dict keys $lef_cuts]"
+
 # routed layout, its extraction at each corner, and the mode's constraints
 read_db $::env(SLEW_DB)
 foreach corner {slow typical fast} variable {SLEW_SPEF_SLOW SLEW_SPEF_TYPICAL SLEW_SPEF_FAST} {
