@@ -16,7 +16,9 @@ PYTHON_EXE ?= python3
 THREADS ?= 8
 CTS_ARGS ?=
 PIN_ORDER ?= flow/pin_order.txt
-export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER CORE_SIZE EAST_CHANNEL SETUP_MARGIN
+ROUTED_NAME ?= final
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER CORE_SIZE EAST_CHANNEL SETUP_MARGIN ROUTED_NAME \
+  CLOCK_FIX_SLEW CLOCK_FIX_ROUNDS CLOCK_FIX_SKEW
 
 all: place
 
@@ -29,7 +31,7 @@ $(LAYOUT_DIR):
 # while the content stays the same, so make looks no further than it.
 define stage
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))"; } >$$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))$$(if $$(filter clock_fix,$(1)), clock fix $$(CLOCK_FIX_SLEW) $$(CLOCK_FIX_ROUNDS) $$(CLOCK_FIX_SKEW))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_DIR)/$(1).sum
@@ -65,7 +67,12 @@ TIMING_TCL := $(SDC_FILES) flow/timing.tcl flow/report.tcl
 $(eval $(call stage,clock_tree,$(LAYOUT_DIR)/place.odb $(CORNERS_TCL) $(TIMING_TCL) flow/clock_tree.tcl))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/clock_tree.odb $(CORNERS_TCL) $(TIMING_TCL) flow/cts.tcl))
 $(eval $(call stage,grt,$(LAYOUT_DIR)/cts.odb $(CORNERS_TCL) $(TIMING_TCL) flow/grt.tcl))
-$(eval $(call stage,drt,$(LAYOUT_DIR)/grt.odb $(CORNERS_TCL) $(TIMING_TCL) flow/drt.tcl,final))
+$(eval $(call stage,drt,$(LAYOUT_DIR)/grt.odb $(CORNERS_TCL) $(TIMING_TCL) flow/drt.tcl,$(ROUTED_NAME)))
+
+# a clock fix stage on the routed database, where ROUTED_NAME asks for one (the grade)
+ifneq ($(ROUTED_NAME),final)
+$(eval $(call stage,clock_fix,$(LAYOUT_DIR)/$(ROUTED_NAME).odb $(CORNERS_TCL) $(TIMING_TCL) flow/clock_fix.tcl scripts/scale_spef.py,final))
+endif
 
 # routed netlist and parasitics, written with the routed database
 $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb

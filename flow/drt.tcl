@@ -35,13 +35,15 @@ set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(LAYOUT_
 set antennas [check_antennas -report_file $::env(LAYOUT_DIR)/drt_antennas.rpt]
 
 # the database and DEF are written ahead of extraction, which drops the router's patches
-write_db $::env(LAYOUT_DIR)/final.odb
-write_def $::env(LAYOUT_DIR)/final.def
-write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $::env(LAYOUT_DIR)/final.v
+# (as final, or under ROUTED_NAME where a later stage finishes the layout)
+set routed $::env(LAYOUT_DIR)/[expr {[info exists ::env(ROUTED_NAME)] ? $::env(ROUTED_NAME) : "final"}]
+write_db $routed.odb
+write_def $routed.def
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $routed.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LAYOUT_DIR)/final.spef
-read_spef $::env(LAYOUT_DIR)/final.spef
+write_spef $routed.spef
+read_spef $routed.spef
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 3
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 3

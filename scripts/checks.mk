@@ -104,7 +104,7 @@ check-clock-slew: $(SLEW_INPUTS)
 	  SLEW_MODE=$$mode SLEW_SDC=$(SLEW_CONSTRAINTS)$$mode.sdc SLEW_REPORT=$(SLEW_DIR)/$$mode.rpt \
 	    $(SLEW_ENV) $(SLEW_RUN) > $(SLEW_DIR)/$$mode.log 2>&1 || status=1; \
 	  grep -E '^(clock slew limit|[a-z]+: [0-9]+ clock pins|worst)' $(SLEW_DIR)/$$mode.log; \
-	  grep -m 20 '^FAIL' $(SLEW_DIR)/$$mode.log; \
+	  grep -m 20 '^FAIL' $(SLEW_DIR)/$$mode.log || true; \
 	  grep '^clock slew [a-z]*:' $(SLEW_DIR)/$$mode.log || echo "FAIL clock slew $$mode did not finish"; \
 	done; \
 	exit $$status

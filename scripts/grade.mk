@@ -10,6 +10,12 @@ GRADE_CORE := 2030.88 1564.92
 GRADE_EAST_CHANNEL := 25.28
 GRADE_SETUP_MARGIN := 0.15
 GRADE_CTS_ARGS ?= $(CTS_ARGS)
+
+# The routed layout is finished by the clock fix stage (specification, section Speed grade
+# dalyan_dep160). It aims at 140 ps of clock slew against the 150 ps limit and at a clk register
+# skew of 0.27 ns against 0.31 ns, since it measures on the router's own extraction, whose
+# figures differ from the checks' by a few picoseconds.
+GRADE_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOCK_FIX_SKEW=0.27
 # layout figures against the grade's own planned size and clock tree targets, and the
 # self-test cases of that check for the grade
 GRADE_PLANNED := The planned size of the grade is
@@ -25,7 +31,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) ECO_VARIANTS="bas
   SYNTH_NETLIST=$(GRADE_BUILD)/synth/synth.v SYNTH_SDC=$(GRADE_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(GRADE_BUILD)/,$(eco_design_files))" FLOW_SDC=$(GRADE_BUILD)/constraints/flow.sdc \
   CORE_SIZE="$(GRADE_CORE)" EAST_CHANNEL="$(GRADE_EAST_CHANNEL)" SETUP_MARGIN="$(GRADE_SETUP_MARGIN)" \
-  CTS_ARGS="$(GRADE_CTS_ARGS)"
+  CTS_ARGS="$(GRADE_CTS_ARGS)" $(GRADE_CLOCK_FIX)
 
 # any target of the flow for the grade, such as grade-place or grade-layout
 grade-%: $(GRADE_BUILD)/synth/synth.v $(GRADE_BUILD)/design.json FORCE
