@@ -159,20 +159,30 @@ SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x ch
 # the whole sign-off of every revision and of the grade: the base to GDS, both late changes on its
 # routed database, the grade from its own synthesis (SIGNOFF_GRADE= leaves it out), the sign-off
 # command on each (SIGNOFF_FLAGS=--release for the release) and the project's own checks; each
-# runs even when an earlier one fails, and the target fails at the end
+# runs even when an earlier one fails, and the target fails at the end. The layouts are built
+# one after another; SIGNOFF_PARALLEL sign-off runs go side by side, each with its own log in
+# build/signoff_logs.
 SIGNOFF_VARIANTS ?= base eco1 eco2
 SIGNOFF_GRADE ?= $(GRADE)
 SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
 SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 2
+signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach grade,$(SIGNOFF_GRADE),$(grade):)
 .PHONY: signoff
 signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png \
   $(if $(SIGNOFF_GRADE),grade-layout grade-picture)
-	@status=0; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-	  signoff run signoff/dalyan_dep.toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; runs=; mkdir -p $(BUILD)/signoff_logs; \
+	for run in $(signoff_runs); do \
+	  config=$${run%%:*}; variant=$${run#*:}; name=$$config$${variant:+-$$variant}; \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do sleep 5; done; \
+	  echo "sign-off of $$name started $$(date +%H:%M:%S)"; \
+	  signoff run signoff/$$config.toml $${variant:+-D variant=$$variant} -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff_logs/$$name.log 2>&1 & \
+	  runs="$$runs $$!:$$name"; \
 	done; \
-	for grade in $(SIGNOFF_GRADE); do \
-	  signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for run in $$runs; do \
+	  wait $${run%%:*} || status=1; \
+	  echo "sign-off of $${run#*:}: $$(tail -1 $(BUILD)/signoff_logs/$${run#*:}.log)"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \

@@ -481,6 +481,18 @@ the late changes' registers add to existing leaves. ``hclk`` drives no SRAM, and
 its tree of 342 registers meets the builder's bound after routing (0.038 ns in
 run r004).
 
+The base and the late changes have no clock slew limit of their own beyond
+sign-off's, which holds at the register clock pins. Their trees were built
+before the speed grade's limit of 150 ps at every clock tree pin was set, and
+the late changes keep the base's tree, so their figures on that measure are
+recorded and not held to it. On sign-off's extraction, with every cut layer at
+its LEF resistance, the worst clock tree pin reads 165.1 ps at the slow corner
+in the base and 165.7 ps in the second late change, and 52 and 58 clock
+buffer inputs read more than 150 ps there. At the typical and fast corners
+every pin is within 150 ps (worst 115.0 and 88.0 ps in the base, 112.3 and
+87.8 ps in the second late change), and the register clock pins read at most
+96.6 and 97.7 ps at the slow corner (run r016).
+
 Throughput
 ----------
 
@@ -908,6 +920,22 @@ at the slow, typical and fast corners, each with its own wire spread, and in
 every mode with that mode's constraints. The greater of the rising and falling
 slew counts.
 
+On the tree builder's tree, 54 pins of 14 nets read more than 150 ps at the
+slow corner, up to 218.3 ps, and two and one of them at the typical and fast
+corners (run r016). Their causes are the root net, which drives seven buffers
+over 1,700 um of wire, tree buffers of the two smaller sizes that drive five to
+seven buffers, nets whose sinks lie on both sides of an SRAM row, so that the
+wire runs round the row's end, and two clock gates whose output drives a large
+buffer 50 um away. A clock fix stage on the routed database therefore
+finishes the grade's layout. It gives the root a level of two buffers, makes
+weak tree buffers stronger, moves a clock gate's buffer beside the gate, and
+splits a long net by a copy of its driver on the same net, or behind a clock
+gate by a repeater halfway along the wire's way round the SRAM row. Since
+these fixes speed some branches up and slow others, it then holds back each
+early branch by a buffer ahead of it until the ``clk`` registers lie within
+0.27 ns. It aims at 140 ps and 0.27 ns on its own extraction, 10 ps and
+40 ps inside the limit and the skew target.
+
 The RTL has no change of its own, so latency and cycles a pixel are those of
 the second late change: 53.81 cycles a pixel on the dense workload (run r011),
 which gives 1000 / (6.25 x 53.81) = 2.97 Mpixel/s against the 2.9 Mpixel/s
@@ -972,9 +1000,13 @@ The stages are counted as in section Size, from the grade's build of run r013.
      - 1,352 buffers, 512 hold cells
      -
      - 68,356
+   * - Clock fix
+     - 280 clock buffers
+     -
+     - 68,636
 
 As for the base, the routed count is taken as the planned size, and the
 tolerance leaves room for the buffers that a later placement and repair may
 add or remove.
 
-The planned size of the grade is 68,356 placed cells, within 5%.
+The planned size of the grade is 68,636 placed cells, within 5%.

@@ -20,10 +20,10 @@ GRADE_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOC
 # self-test cases of that check for the grade
 GRADE_PLANNED := The planned size of the grade is
 GRADE_TARGETS := Clock tree targets of the grade
-GRADE_FIGURES_CASES := "planned 60,000|placed cells 68356 are" \
+GRADE_FIGURES_CASES := "planned 60,000|placed cells 68636 are" \
   "drop-planned|states no single planned size" \
-  "skew clk 0.20|clk register skew 0.234 ns" \
-  "skew hclk 0.010|hclk register skew 0.016 ns" \
+  "skew clk 0.20|clk register skew 0.237 ns" \
+  "skew hclk 0.010|hclk register skew 0.017 ns" \
   "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers"
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) ECO_VARIANTS="base eco1 eco2" \
