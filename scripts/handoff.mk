@@ -15,11 +15,10 @@ HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff/base
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_WORK = $(HANDOFF_DIR).work
-HANDOFF_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func capture shift
 DESIGN_NAME := dalyan_dep
-export HANDOFF_LAYOUT HANDOFF_DIR HANDOFF_CONSTRAINTS HANDOFF_WORK HANDOFF_RULES
+export HANDOFF_LAYOUT HANDOFF_DIR HANDOFF_CONSTRAINTS HANDOFF_WORK
 
 handoff_base := $(HANDOFF_DIR)/$(DESIGN_NAME)
 handoff_run = $(PNR) -exit -no_splash -threads $(THREADS)
@@ -41,20 +40,16 @@ $(handoff_base).lef $(handoff_base).v $(handoff_base).pg.v $(HANDOFF_WORK)/outli
 	HANDOFF_OUTLINE=$(HANDOFF_WORK)/outline.txt $(handoff_run) flow/handoff_views.tcl >$(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 
-# Parasitics: the kit's rules give the typical wires, and the slow and fast corners scale every
-# capacitance by 1.12 and 0.88 and keep the resistance, the corner spread that the sign-off timing
-# takes for these rules (integration notes, section Tolerance).
-$(handoff_base)_typ_1p20V_25C.spef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_spef.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-  | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	HANDOFF_SPEF=$@ $(handoff_run) flow/handoff_spef.tcl >$(HANDOFF_WORK)/spef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
-	@test -s $@
+# parasitics as sign-off extracts them (scripts/parasitics.mk), copied beside the other views
+handoff_parasitics := $(HANDOFF_LAYOUT)/kit_parasitics
+$(handoff_base)_typ_1p20V_25C.spef: $(handoff_parasitics)/typical.spef | $(HANDOFF_DIR)
+	cp $< $@
 
-$(handoff_base)_slow_1p08V_125C.spef: $(handoff_base)_typ_1p20V_25C.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py 1.12 $< $@
+$(handoff_base)_slow_1p08V_125C.spef: $(handoff_parasitics)/slow.spef | $(HANDOFF_DIR)
+	cp $< $@
 
-$(handoff_base)_fast_1p32V_m40C.spef: $(handoff_base)_typ_1p20V_25C.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py 0.88 $< $@
+$(handoff_base)_fast_1p32V_m40C.spef: $(handoff_parasitics)/fast.spef | $(HANDOFF_DIR)
+	cp $< $@
 
 # constraints of each mode and corner in plain numbers, each checked in a session of its own
 define handoff_sdc
