@@ -7,11 +7,11 @@ read_spef $::env(HANDOFF_SPEF)
 set sdc $::env(HANDOFF_MODEL_SDC)
 set input [open $::env(HANDOFF_SDC)]
 set output [open $sdc w]
-set drivers 0
+set drivers {}
 set derates 0
 while {[gets $input line] >= 0} {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr drivers
+    lappend drivers $line
     continue
   }
   if {[regexp {^\s*set_timing_derate\s} $line]} {
@@ -21,8 +21,8 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-if {$drivers == 0 || $derates == 0} {
-  error "handoff lib: $::env(HANDOFF_SDC) has $drivers driving cells to leave out and $derates derates to keep"
+if {[llength $drivers] == 0 || $derates == 0} {
+  error "handoff lib: $::env(HANDOFF_SDC) has [llength $drivers] driving cells to leave out and $derates derates to keep"
 }
 
 utl::teeStringBegin
@@ -77,3 +77,43 @@ foreach line [split [exec cat $sdc] \n] {
 }
 close $endpoints
 puts "handoff lib: $bounds bounded inputs, worst endpoints in $::env(HANDOFF_BOUND_ENDPOINTS)"
+
+# driver delay of each clock port on its extracted wire, without derates
+# The wire from a clock port to the root of its tree is long and resistive, so the driver sees less
+# than its whole capacitance. A top drives the model's pin capacitance as one lumped load and would
+# delay the clock, so each clock pin takes the load at which the driver has this delay instead
+# (flow/handoff_pin_load.tcl, scripts/handoff_lib_loads.py).
+set_propagated_clock [all_clocks]
+unset_timing_derate
+foreach line $drivers {
+  eval $line
+}
+set loads [open $::env(HANDOFF_CLOCK_DRIVERS) w]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    set options {}
+    foreach line $drivers {
+      if {![regexp {^\s*set_driving_cell\s+(.*?)\s+\[(.*)\]\s*$} $line -> cell_options objects]} {
+        error "handoff lib: unparsed driving cell: $line"
+      }
+      if {[lsearch -exact [lmap object [eval $objects] {get_full_name $object}] $name] >= 0} {
+        set options $cell_options
+      }
+    }
+    if {$options eq ""} {
+      error "handoff lib: clock port $name has no driving cell in $::env(HANDOFF_SDC)"
+    }
+    with_output_to_variable text {
+      report_checks -path_delay min -format full_clock_expanded -digits 6 \
+        -to [all_registers -rise_clock $clock -edge_triggered -data_pins]
+    }
+    set pattern "^\\s+(\[0-9.\]+)\\s+\[-0-9.\]+ \\^ [string map {[ {\[} ] {\]}} $name] \\(in\\)\$"
+    if {![regexp -line $pattern $text -> delay]} {
+      error "handoff lib: no rising driver delay of clock port $name in the path to its registers"
+    }
+    puts $loads "$name $delay $options"
+  }
+}
+close $loads
+puts "handoff lib: driver delay of each clock port in $::env(HANDOFF_CLOCK_DRIVERS)"

@@ -69,17 +69,25 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # timing models, one corner loaded in each session; the inputs bounded without clock latency
-# take their checks from a second model written with ideal clocks
+# take their checks from a second model written with ideal clocks, and the clock pins the load
+# at which their drivers have the delay of the extracted wire
 define handoff_lib
 $(handoff_base)_$(1).lib: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(1).spef $(handoff_base)_func_$(1).sdc \
-  flow/handoff_lib.tcl $(handoff_corner_tcl) scripts/handoff_lib_bounds.py | $(HANDOFF_WORK)
+  flow/handoff_lib.tcl flow/handoff_pin_load.tcl $(handoff_corner_tcl) scripts/handoff_lib_bounds.py scripts/handoff_lib_loads.py \
+  | $(HANDOFF_WORK)
 	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(handoff_base)_$(1).spef HANDOFF_SDC=$(handoff_base)_func_$(1).sdc \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_MODEL_LIB=$(HANDOFF_WORK)/model_$(1).lib \
 	  HANDOFF_IDEAL_LIB=$(HANDOFF_WORK)/model_$(1)_ideal.lib HANDOFF_BOUND_ENDPOINTS=$(HANDOFF_WORK)/model_$(1)_endpoints.txt \
+	  HANDOFF_CLOCK_DRIVERS=$(HANDOFF_WORK)/model_$(1)_clock_drivers.txt \
 	  $(handoff_run) flow/handoff_lib.tcl >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
 	python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_$(1).lib --ideal $(HANDOFF_WORK)/model_$(1)_ideal.lib \
-	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --endpoints $(HANDOFF_WORK)/model_$(1)_endpoints.txt --out $$@ \
-	  | tee -a $(HANDOFF_WORK)/lib_$(1).log
+	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --endpoints $(HANDOFF_WORK)/model_$(1)_endpoints.txt \
+	  --out $(HANDOFF_WORK)/model_$(1)_bounded.lib | tee -a $(HANDOFF_WORK)/lib_$(1).log
+	HANDOFF_CORNER=$(1) HANDOFF_CLOCK_DRIVERS=$(HANDOFF_WORK)/model_$(1)_clock_drivers.txt \
+	  HANDOFF_CLOCK_LOADS=$(HANDOFF_WORK)/model_$(1)_clock_loads.txt $(PNR) -exit -no_splash -threads 1 flow/handoff_pin_load.tcl \
+	  >$(HANDOFF_WORK)/pin_load_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/pin_load_$(1).log; exit 1; }
+	python3 scripts/handoff_lib_loads.py --model $(HANDOFF_WORK)/model_$(1)_bounded.lib \
+	  --loads $(HANDOFF_WORK)/model_$(1)_clock_loads.txt --out $$@ | tee -a $(HANDOFF_WORK)/lib_$(1).log
 	@test -s $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
@@ -115,6 +123,9 @@ handoff-selftest: $(handoff_views)
 	@sed '/pin("rst_n")/,/^    }$$/s/setup_rising/hold_rising/' $(HANDOFF_WORK)/model_slow_1p08V_125C_ideal.lib \
 	  >$(handoff_selftest)/ideal_without_setup.lib
 	@grep -v '^rst_n ' $(HANDOFF_WORK)/model_slow_1p08V_125C_endpoints.txt >$(handoff_selftest)/no_endpoints.txt || true
+	@grep -v '^hclk ' $(HANDOFF_WORK)/model_slow_1p08V_125C_clock_loads.txt >$(handoff_selftest)/no_hclk_load.txt || true
+	@sed 's/^clk .*/clk 1.000000/' $(HANDOFF_WORK)/model_slow_1p08V_125C_clock_loads.txt >$(handoff_selftest)/heavy_clk_load.txt
+	@sed 's/^\(clk\) [0-9.]*/\1 5.0/' $(HANDOFF_WORK)/model_slow_1p08V_125C_clock_drivers.txt >$(handoff_selftest)/slow_clk_driver.txt
 	@status=0; \
 	$(call handoff_expect,misnamed_port,HANDOFF_CORNER=typ_1p20V_25C HANDOFF_SPEF=$(handoff_base)_typ_1p20V_25C.spef \
 	  HANDOFF_SDC=$(handoff_selftest)/misnamed.sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/func_typ_1p20V_25C.slacks \
@@ -135,4 +146,10 @@ handoff-selftest: $(handoff_views)
 	$(call handoff_expect,bound_endpoint_missing,python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C.lib \
 	  --ideal $(HANDOFF_WORK)/model_slow_1p08V_125C_ideal.lib --sdc $(HANDOFF_WORK)/model_slow_1p08V_125C.sdc \
 	  --endpoints $(handoff_selftest)/no_endpoints.txt --out $(handoff_selftest)/bound.lib,rst_n has no worst endpoint); \
+	$(call handoff_expect,clock_load_missing,python3 scripts/handoff_lib_loads.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C_bounded.lib \
+	  --loads $(handoff_selftest)/no_hclk_load.txt --out $(handoff_selftest)/loaded.lib,clock pin hclk has no effective load); \
+	$(call handoff_expect,clock_load_above_pin,python3 scripts/handoff_lib_loads.py --model $(HANDOFF_WORK)/model_slow_1p08V_125C_bounded.lib \
+	  --loads $(handoff_selftest)/heavy_clk_load.txt --out $(handoff_selftest)/loaded.lib,clock pin clk: effective load 1.000000 pF is not within); \
+	$(call handoff_expect,clock_driver_out_of_range,HANDOFF_CORNER=slow_1p08V_125C HANDOFF_CLOCK_DRIVERS=$(handoff_selftest)/slow_clk_driver.txt \
+	  HANDOFF_CLOCK_LOADS=$(handoff_selftest)/clock_loads.txt $(PNR) -exit -no_splash -threads 1 flow/handoff_pin_load.tcl,clk driver delay 5.0 ns lies outside); \
 	exit $$status
