@@ -137,15 +137,15 @@ the test modes.
      - north, Metal2, x = 1,032.00 um
      - 7.14 ns
      - 40 ns
-     - 1.688 to 1.865 / 1.077 to 1.190 / 0.734 to 0.811 ns
+     - 1.682 to 1.859 / 1.074 to 1.187 / 0.732 to 0.809 ns
    * - ``hclk``
      - west, Metal3, y = 367.50 um
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.691 to 0.764 / 0.442 to 0.489 / 0.300 to 0.332 ns
+     - 0.687 to 0.760 / 0.440 to 0.487 / 0.299 to 0.331 ns
 
-The arrivals were measured by the base's hand-off in run r015 on the routed
-layout of run r006, with the block's own extraction at each corner. They are
+The arrivals were measured by the base's hand-off in run r017 on the routed
+layout of run r006, with sign-off's extraction at each corner. They are
 also in the clock tree arcs of the timing models, and the chip's clock tree
 must allow for them. The SRAM clock pins are reached 0.4 to 0.8 ns before the
 registers' mean at the slow corner, as the specification's floorplan section
@@ -287,16 +287,18 @@ Tolerance
 Both analyses time the same netlist with the same cells and constraints. Three
 effects make them differ without a fault in the views.
 
-* Parasitics. The views carry the router's extraction with the kit's typical
-  rules, scaled to the corners, while sign-off extracts again with another
-  extraction engine. On the block's flat netlist under the project's
-  constraints, the input slacks on the views' parasitics lie within 27 ps of
-  sign-off's in both revisions at both corners (run r010), and within 25 ps in
-  every revision, the grade included, after the change of run r015.
+* Parasitics. When the views carried the router's own extraction, the input
+  slacks of the block's flat netlist on the views' parasitics lay within 27 ps
+  of sign-off's in both revisions at both corners (run r010). The views now
+  carry sign-off's extraction, whose typical file equals sign-off's in every
+  line but the date on all three layouts (run r017), so this part is held in
+  reserve.
 * Table lookup. The model's arcs are tables at fixed slews and loads. Timed
   without derates, the top and the block's flat netlist on the views'
   parasitics and constraints agree within 8 ps in every port group (base, slow
-  corner).
+  corner). With the clock pins' load of section Hand-off views, every input
+  group lies within 7 ps of sign-off at both corners of all three layouts (run
+  r017).
 * Clock reconvergence at the outputs. Sign-off counts the output delays from a
   register near the mean clock arrival and earns back the derate on the part of
   the tree that this register shares with the output register. The model counts
@@ -319,21 +321,21 @@ corners. The views' slow and fast files therefore scale the capacitance by
 those factors and keep the resistance. The typical extraction itself must match
 as well. The routed database carries the via resistance of the layout flow's
 wire estimates, a tenth of the technology LEF's cut resistance (2 against 20
-ohm for ``Via1`` to ``Via4``), while sign-off extracts with the LEF's values.
-The grade's views, extracted from the database as it stood, had 0.18 times
-sign-off's resistance on the median net, so the 0.19 pF wire to the first flop
-of chain 5 of the grade took 0.067 ns against sign-off's 0.098 ns. The views'
-extraction now sets every cut layer to its LEF resistance first. Against
-sign-off's typical parasitics the views then have the same resistance within 1%
-on nine nets in ten (median ratio 0.996) and 2.4% more capacitance in total
-(median ratio 1.066), which is the difference between the two extraction
-engines.
+ohm for ``Via1`` to ``Via4``), while sign-off extracts with the LEF's values,
+so every cut layer is set to its LEF value before extraction. The router's own
+extraction, given the same rules and cut resistance, still read 2.4% more
+capacitance than sign-off's (566.9 against 553.4 pF on the base, median ratio
+1.066 per net, run r017), because its extraction engine differs from
+sign-off's. The views therefore take the extraction that sign-off makes
+(section Hand-off views), and on base, eco2 and the grade their slow, typical
+and fast files have sign-off's capacitance and resistance on every net (ratio
+1.0000 in total and at the 5% and 95% points, run r017).
 
 Results
 ~~~~~~~
 
-The tables below are from run r015 (the steps of ``make handoff-integration``
-at commit 249b827, base and eco2 at the slow and fast corners). They are
+The tables below are from run r017 (the steps of ``make handoff-integration``
+at commit 9606d29, base and eco2 at the slow and fast corners). They are
 rewritten from the last comparison by ``make handoff-integration-table``.
 Sign-off's figures come from a slack run of the sign-off command that make
 keeps in ``build/integration/signoff_<variant>`` and repeats when the
@@ -345,24 +347,29 @@ views.
 
 .. include:: integration_slacks.inc
 
-The check fails at the slow corner of both revisions on one group,
-``ahb_out`` setup, which reads 0.108 ns (base) and 0.116 ns (eco2) lower than
-sign-off against an allowance of 0.108 ns. The fast corner passes in both. The
-input groups differ from sign-off by at most 21 ps at the slow corner and 10 ps
-at the fast corner, the other output groups read 25 to 201 ps lower, within the
-spread of their clocks, and ``rst_n`` differs by at most 18 ps.
+Every group of both revisions lies within the tolerance at both corners. The
+input groups differ from sign-off by at most 3 ps and ``rst_n`` by at most
+19 ps, and the output groups read 31 to 180 ps lower, within the spread of
+their clocks. ``ahb_out`` setup at the slow corner, the group nearest its
+bound, reads 0.074 ns (base) and 0.079 ns (eco2) lower than sign-off against
+an allowance of 0.107 and 0.108 ns. With the router's own extraction it read
+0.108 and 0.116 ns lower and failed (run r015), because the larger capacitance
+made the slowest read data path about 30 ps slower than on sign-off's
+parasitics.
 
-The ``ahb_out`` difference has two parts. Sign-off's clock reference for the
-``hclk`` outputs arrives 69 ps (base) and 70 ps (eco2) later than the
-registers' early mean arrival that the hand-off constraints count from, which
-takes nearly the whole spread of 73 ps. The views' larger capacitance then
-makes the slowest read data path 28 ps (base) and 32 ps (eco2) slower than on
-sign-off's parasitics, timed flat in the router. Views written before that
-change passed this group by 25 ps (base) and 19 ps (eco2), because their low
-via resistance hid the larger capacitance. With an older engine of the router's
-extraction, whose capacitance is within 0.1% of sign-off's in total, base and
-eco2 pass but the grade's ``scan_in_clk`` setup reads 39 ps more than sign-off
-(run r015), so the extraction engine is left as it is.
+The models' clock pins carry the load at which the hand-off constraints'
+clock driver has its delay on the extracted wire from the clock port to the
+root of the tree. That wire is long and resistive, so the driver sees less
+than its whole capacitance, while a top drives the pin's capacitance as one
+lumped load. With the whole capacitance on the pins, the top clocked the block
+later than sign-off by 9.5 ps on ``clk`` and 18 ps on ``hclk`` at the grade's
+slow corner, every input read 14 to 24 ps more setup slack and 16 to 27 ps less
+hold slack than sign-off, and ``ahb_out`` setup came within 2 ps of its bound
+(run r017). The load is found for each clock pin in the model's own session
+and corner. It is the rising one, and the falling load keeps its share of the
+pin's capacitance. The table lookup itself was exact within 0.1 ps at
+``scan_in[5]``, and the remaining difference of the arcs, which are written
+with an ideal input ramp at the clock pin, lies within the 7 ps above.
 
 The models carry the derate of the constraints in their setup and hold checks.
 The chip's derates act on delay arcs, the clock tree and clock-to-output arcs
@@ -507,13 +514,16 @@ The eco2 constraints are the patched copy that ``make eco2`` writes.
    * - ``pin_order.txt``
      - the pin order, copied
 
-The parasitics are extracted once by the router with the kit's OpenRCX rules,
-which give the typical corner, after every cut layer is set to the resistance
-of the technology LEF. The slow and fast files scale every capacitance by 1.12
-and 0.88 and keep the resistance, which is the corner spread of sign-off's own
-parasitics, as section Tolerance derives. The kit also ships minimum and
-maximum rule sets, which its own set-up leaves unused, and they are not used
-here.
+The parasitics are the extraction that sign-off makes, and the clock slew
+check reads the same files (``scripts/parasitics.mk``). The routed DEF is
+extracted once, in one thread, with the kit's OpenRCX rules, which give the
+typical corner, after every cut layer is set to the resistance of the
+technology LEF. The slow and fast files scale every capacitance by 1.12 and
+0.88 and keep the resistance, which is the corner spread of sign-off's own
+parasitics, as section Tolerance derives. The files are made beside the routed
+layout (``kit_parasitics/``) and copied into the views. The kit also ships
+minimum and maximum rule sets, which its own set-up leaves unused, and they are
+not used here.
 
 Each timing model is written in a session of its own with only that corner's
 cell and SRAM libraries loaded, from the func-mode constraints without the
@@ -524,6 +534,36 @@ written without them, so the chip derates those as it does its own cells.
 ``rst_n``, whose bound ignores clock latency, takes its arc from a second model
 written with ideal clocks, and the arc is raised to the bound's worst
 endpoint, as section Port timing at a chip-level top explains.
+
+The capacitance of each clock pin is not the whole capacitance of the clock
+port's net but the load at which the clock's driving cell of the hand-off
+constraints (``sg13g2_buf_8``) has the delay that it has on the extracted net.
+The model's session times that driver on the routed layout without derates,
+and a second session finds the lumped load that gives the same delay. The
+rising load is measured and the falling one keeps its share of the pin's
+capacitance. The loads of the base are below.
+
+.. list-table:: Clock pin loads of the base's timing models (run r017)
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 0.0519 of 0.0618 pF
+     - 0.0435 of 0.0580 pF
+     - 0.0348 of 0.0545 pF
+   * - ``hclk``
+     - 0.0477 of 0.0556 pF
+     - 0.0413 of 0.0534 pF
+     - 0.0342 of 0.0514 pF
+
+A chip that checks the load on its clock drivers must take the whole
+capacitance, which the SPEF gives, because the model's pins state only the
+effective part. With a driver other than ``sg13g2_buf_8`` the effective load
+differs, and the chip's clock arrival at the block differs from sign-off's by
+the driver's error on the resistive net.
 The model leaves out the exceptions that name an endpoint. All of them start at
 registers of the clock crossings, so no arc of the model is changed by them.
 It carries no scan or capture timing, which the chip takes from the netlist,
@@ -544,7 +584,7 @@ Checks
 
 ``make handoff`` fails unless each check below passes, and
 ``make handoff-selftest`` feeds each one a broken copy that it must reject.
-The figures are from the base's hand-off in run r015, at commit 249b827 on
+The figures are from the base's hand-off in run r017, at commit 9606d29 on
 the routed layout of run r006.
 
 .. list-table:: Checks of the views
@@ -559,18 +599,24 @@ the routed layout of run r006.
        input's setup and hold slack within 2 ps of that under the project's
        constraints, and every output's the same or lower by at most the early
        to late spread of the clock arrivals
-     - inputs within 0.1 ps, outputs up to 105 ps lower (slow), 62 ps
-       (typical) and 45 ps (fast)
+     - inputs within 0.2 ps, outputs up to 72 ps lower (slow), 59 ps
+       (typical) and 43 ps (fast)
    * - Timing models
      - every clock-to-output and clock tree arc faster at each faster corner
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
-       of 2.552 / 1.595 / 1.065 ns (slow / typical / fast)
+       of 2.548 / 1.593 / 1.066 ns (slow / typical / fast)
    * - Bounded inputs of the timing models
      - every check arc of an input bounded without clock latency is found in
        the model written with ideal clocks, which gives that arc, and the
        input's worst bounded endpoint is known
      - ``rst_n`` setup 1.84 ns at the smallest slews, slow corner, with the
        synchronizer as the worst endpoint
+   * - Clock pins of the timing models
+     - every clock pin has a load from its driver's delay on the extracted
+       net, above zero and within the pin's capacitance, and that delay lies
+       within the driver's delays into 0 to 1 pF
+     - ``clk`` 0.0519 of 0.0618 pF, ``hclk`` 0.0477 of 0.0556 pF, slow
+       corner
    * - Abstract
      - outline of the die, every pin of the pin order on its layer at its
        center, ``VDD`` and ``VSS`` on TopMetal1 only, Metal1 to TopMetal1
@@ -578,15 +624,18 @@ the routed layout of run r006.
      - 242 signal pins, 6 layers closed
 
 The eco2 revision's views passed every check in the same run. Their inputs
-were within 0.1 ps and their outputs up to 73 ps (slow), 59 ps (typical) and
-61 ps (fast) lower, and the median clock-to-output was 2.560 / 1.600 / 1.069
-ns.
+were within 0.6 ps and their outputs up to 72 ps (slow), 59 ps (typical) and
+64 ps (fast) lower, and the median clock-to-output was 2.558 / 1.598 / 1.069
+ns. Each model was written in a session with one corner loaded, and the fast
+models' clock-to-output is 0.41 times the slow one (``ret_valid`` of the base
+1.235 against 3.019 ns at the smallest slew and load), so no fast model
+carries the slow corner's delays.
 
 The outputs read lower under the hand-off constraints because the project's
 clock reference shares the clock tree with each output register and earns
 back part of the derate on it, which a number from the clock pin cannot. The
 hand-off constraints are therefore the more pessimistic at the outputs. The
-inputs differ by up to 0.1 ps, the distance between the project's clock
+inputs differ by up to 0.6 ps, the distance between the project's clock
 reference and the mean arrival itself.
 
 Not checked: the SPEF has not been read by a chip-level run, the abstract has
@@ -623,14 +672,14 @@ chip's clocking changes.
    * - ``clk``
      - 6.25 ns
      - 40 ns
-     - 1.574 to 1.740 / 1.005 to 1.111 / 0.684 to 0.756 ns
+     - 1.570 to 1.736 / 1.002 to 1.108 / 0.682 to 0.754 ns
    * - ``hclk``
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.699 to 0.773 / 0.444 to 0.491 / 0.298 to 0.329 ns
+     - 0.696 to 0.769 / 0.442 to 0.489 / 0.297 to 0.328 ns
 
-The arrivals were measured by the grade's hand-off in run r015, on its routed
-layout with the block's own extraction at each corner.
+The arrivals were measured by the grade's hand-off in run r017, on its routed
+layout with sign-off's extraction at each corner.
 
 The front end and the packer keep their port delays in ns, so the block's own
 share of each path is 0.89 ns smaller than in the base. The scan ports on
@@ -712,7 +761,7 @@ taken from them. The hand-off constraints carry the 6.25 ns clock, the
 1.5625 ns scan budgets and the bounds of 6.25 ns on ``rst_n`` and on the clock
 crossings, and the timing models carry the same 5% derate in their checks as
 the base's. The checks of section Checks passed on the grade's views in run
-r015:
+r017:
 
 .. list-table:: Checks of the grade's views
    :header-rows: 1
@@ -721,16 +770,19 @@ r015:
    * - Check
      - Result
    * - Constraints, each mode and corner
-     - inputs within 0.1 ps, outputs up to 94 ps (slow), 80 ps (typical)
-       and 55 ps (fast) lower, within the spread of 166, 106 and 72 ps
+     - inputs within 0.1 ps, outputs up to 61 ps (slow), 46 ps (typical)
+       and 50 ps (fast) lower, within the spread of 165, 106 and 72 ps
    * - Timing models
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
-       of 2.060 / 1.319 / 0.904 ns (slow / typical / fast). The minimum
-       period of ``clk`` is 5.893 ns at the slow corner
+       of 2.047 / 1.312 / 0.899 ns (slow / typical / fast). The minimum
+       period of ``clk`` is 5.847 ns at the slow corner
    * - Bounded inputs of the timing models
-     - ``rst_n`` setup 0.727 ns at the smallest slews, slow corner, of
-       which 0.225 ns is the lead of the test-mode reset multiplexer over the
+     - ``rst_n`` setup 0.730 ns at the smallest slews, slow corner, of
+       which 0.227 ns is the lead of the test-mode reset multiplexer over the
        synchronizer
+   * - Clock pins of the timing models
+     - ``clk`` 0.0837 of 0.1003 pF, ``hclk`` 0.0717 of 0.1029 pF, slow
+       corner
    * - Abstract
      - 242 signal pins, 6 layers closed, the keep-out open
 
@@ -740,39 +792,38 @@ Port timing of the grade at a chip-level top
 ``make handoff-integration`` reads the grade's views at the top of section
 Port timing at a chip-level top at 6.25 ns, with the same tolerance, and
 compares them with a slack run of the sign-off command on
-``signoff/dalyan_dep160.toml``. The table below is from run r015.
+``signoff/dalyan_dep160.toml``. The table below is from run r017.
 
 .. include:: integration_slacks_dalyan_dep160.inc
 
 Every group lies within the tolerance at both corners, the outputs by their
 clock's spread, so the check passes for the grade. The input groups differ
-from sign-off by at most 30 ps (``scan_in_clk`` hold, slow corner) and
-``rst_n`` by 5 ps.
+from sign-off by at most 7 ps (``hist_in``, ``hresetn`` and ``scan_in_hclk``
+hold, slow corner) and ``rst_n`` by 6 ps.
 
-The first reading of the grade's views, in the same run, failed on
-``scan_in_clk`` and ``rst_n`` at both corners. ``scan_in_clk`` read 67 ps
-(slow) and 45 ps (fast) more setup slack and 47 ps less hold slack (slow) than
-sign-off. The first flops of chains 4, 5 and 6 lie far from their pins, and
-``scan_in[5]`` reaches a relink register over a wire of 0.19 pF, whose delay
-was 0.067 ns on the views' slow parasitics and 0.098 ns on sign-off's because
-of the views' low via resistance (section Tolerance). With the cut layers at
-their LEF resistance the wire takes 0.099 ns, and flat in the router the
-views' parasitics give ``scan_in[5]`` 11 ps more setup slack and ``scan_in[6]``
-11 ps less hold slack than sign-off's. The rest of the group's difference is
-the model's. It reads 16 ps more setup slack and 18 ps less hold slack than
-the flat netlist on the same parasitics, more than the 8 ps of table lookup
-that the tolerance was derived with, so the group passes only because its
-parasitics part is small.
+The grade's clock ports have the longest wires to their trees, and the clock
+pin loads matter most here. For ``scan_in[5]`` at the slow corner the data side
+of the top and of the block's flat timing on sign-off's parasitics agree within
+0.2 ps, and the model's setup arc, read at the top's slews, equals the flat
+path from the pin with those slews within 0.1 ps. The difference lay in the
+clock pin. With the whole 0.1003 pF on ``clk``, the top's ``sg13g2_buf_8`` took
+0.0578 ns (early derate) against 0.0483 ns on the extracted net, and the
+model's clock path, written with an ideal ramp at the pin, took 5.2 ps longer
+than sign-off's from the pin to the register. The top then read 14.5 ps more
+setup slack and 16 ps less hold slack than sign-off (run r017). With the load
+of 0.0837 pF the driver takes sign-off's 0.0483 ns, and the top reads 2.832 and
+0.973 ns against sign-off's 2.833 and 0.973 ns.
 
-``rst_n`` read 0.233 ns (slow) and 0.096 ns (fast) more slack at the top than
-in sign-off. Sign-off's worst path from ``rst_n`` ends at the input of the
-test-mode reset multiplexer that bypasses the synchronizer. In the func mode
-``test_mode`` holds that multiplexer on the synchronizer, but the maximum delay
-still bounds the path. On the grade's layout that input lies 0.225 ns further
-from the pin than the synchronizer (slow corner, views' parasitics), and the
-model's arc ended at the synchronizer. The arc now includes that lead, and the
-top reads sign-off's 5.408 ns at the slow corner and 5.916 against 5.921 ns at
-the fast corner.
+In the first reading of the grade's views (run r015), ``rst_n`` read 0.233 ns
+(slow) and 0.096 ns (fast) more slack at the top than in sign-off. Sign-off's
+worst path from ``rst_n`` ends at the input of the test-mode reset multiplexer
+that bypasses the synchronizer. In the func mode ``test_mode`` holds that
+multiplexer on the synchronizer, but the maximum delay still bounds the path.
+On the grade's layout that input lies 0.225 ns further from the pin than the
+synchronizer (slow corner, views' parasitics), and the model's arc ended at the
+synchronizer. The arc now includes that lead, and the top reads 5.405 against
+sign-off's 5.408 ns at the slow corner and 5.915 against 5.921 ns at the fast
+corner (run r017).
 
 Not checked for the grade: the capture and shift modes and the typical corner
 at the top, the SPEF and netlist views in a chip-level run and a chip
