@@ -357,19 +357,19 @@ an allowance of 0.107 and 0.108 ns. With the router's own extraction it read
 made the slowest read data path about 30 ps slower than on sign-off's
 parasitics.
 
-The models' clock pins carry the load at which the hand-off constraints'
-clock driver has its delay on the extracted wire from the clock port to the
-root of the tree. That wire is long and resistive, so the driver sees less
-than its whole capacitance, while a top drives the pin's capacitance as one
-lumped load. With the whole capacitance on the pins, the top clocked the block
-later than sign-off by 9.5 ps on ``clk`` and 18 ps on ``hclk`` at the grade's
-slow corner, every input read 14 to 24 ps more setup slack and 16 to 27 ps less
-hold slack than sign-off, and ``ahb_out`` setup came within 2 ps of its bound
-(run r017). The load is found for each clock pin in the model's own session
-and corner. It is the rising one, and the falling load keeps its share of the
-pin's capacitance. The table lookup itself was exact within 0.1 ps at
-``scan_in[5]``, and the remaining difference of the arcs, which are written
-with an ideal input ramp at the clock pin, lies within the 7 ps above.
+The models' clock pins carry the load at which the hand-off constraints' clock
+driver has its delay on the extracted wire from the clock port to the root of
+the tree. That wire is long and resistive, so the driver sees less than its
+whole capacitance, while a top drives the pin's capacitance as one lumped load.
+With the whole capacitance on the pins, the top clocked the block later than
+sign-off by 9.5 ps on ``clk`` and 18 ps on ``hclk`` at the grade's slow corner,
+every input read 12 to 24 ps more setup slack and 17 to 27 ps less hold slack
+than sign-off, and ``ahb_out`` setup came within 2 ps of its bound (run r017).
+The load is found for each clock pin in the model's own session and corner. It
+is the rising one, and the falling load keeps its share of the pin's
+capacitance. The table lookup itself was exact within 0.1 ps at ``scan_in[5]``,
+and the remaining difference of the arcs, which are written with an ideal input
+ramp at the clock pin, lies within the 7 ps above.
 
 The models carry the derate of the constraints in their setup and hold checks.
 The chip's derates act on delay arcs, the clock tree and clock-to-output arcs
