@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Prepare the miter of an original and a mutated copy for a sequential proof.
 
-    mutant_miter.py MITER_JSON OUT_JSON
+    mutant_miter.py MITER_JSON OUT_JSON [--top MODULE --prefix PREFIX]
 
 Reads the flattened miter that Yosys wrote (cells of the two copies under gold. and
-gate.) and writes it back with these changes, each of which the proof relies on:
+gate.) and writes it back with these changes, each of which the proof relies on.
+With --top and --prefix it prepares one flattened scope instead, whose ports carry no
+in_ prefix, for a proof of the checks in it:
 
 - Clock gates become enables. A flop on a gate's clock loads at a clock edge exactly
   when the gate's latched enable is 1, which is the enable at that edge.
@@ -18,14 +20,15 @@ gate.) and writes it back with these changes, each of which the proof relies on:
   first cycle and free afterwards.
 """
 
+import argparse
 import json
 import sys
 
 MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 CLOCK_GATE = "sg13g2_slgcp_1"
 FLOPS = ("$dff", "$dffe", "$adff", "$adffe")
-FUNCTIONAL = {"in_scan_en": 0, "in_test_mode": 0}
-RESETS = ("in_rst_n",)
+FUNCTIONAL = {"scan_en": 0, "test_mode": 0}
+RESETS = ("rst_n",)
 
 
 class Netlist:
@@ -215,15 +218,15 @@ def cut_macros(netlist, checks):
     return len(pairs)
 
 
-def functional_mode(netlist):
+def functional_mode(netlist, prefix):
     mapping = {}
     keep = set()
     ports = netlist.module["ports"]
     for name, value in FUNCTIONAL.items():
-        if name in ports:
-            for bit in ports.pop(name)["bits"]:
+        if prefix + name in ports:
+            for bit in ports.pop(prefix + name)["bits"]:
                 mapping[bit] = str(value)
-    for name in RESETS:
+    for name in [prefix + reset for reset in RESETS]:
         if name in ports:
             free = ports[name]["bits"]
             later = netlist.unary("$not", netlist.initstate(), 1)
@@ -247,9 +250,14 @@ def replace_loads(netlist, mapping, keep):
 
 
 def main():
-    source, target = sys.argv[1:3]
-    design = json.load(open(source))
-    netlist = Netlist(design["modules"]["miter"])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--top", default="miter")
+    parser.add_argument("--prefix", default="in_")
+    args = parser.parse_args()
+    design = json.load(open(args.source))
+    netlist = Netlist(design["modules"][args.top])
 
     # pin directions of the cells that the miter keeps as boxes
     for cell in netlist.cells.values():
@@ -263,7 +271,7 @@ def main():
     paired, unnamed, free = pair_unreset(netlist)
     checks = []
     macros = cut_macros(netlist, checks)
-    functional_mode(netlist)
+    functional_mode(netlist, args.prefix)
 
     # macro inputs join the port compare in the assertion
     if checks:
@@ -271,7 +279,11 @@ def main():
         ok = netlist.unary("$not", differ, 1)
         netlist.cell("$assert", {}, {"A": ok, "EN": ["1"]}, {"A": "input", "EN": "input"})
 
-    json.dump(design, open(target, "w"))
+    json.dump(design, open(args.target, "w"))
+    if args.top != "miter":
+        print(f"scope: {gates} clock gates as enables of {flops} flops, {unnamed} register bits without "
+              f"reset start free, {macros} macros cut")
+        return
     print(f"miter: {gates} clock gates as enables of {flops} flops, {paired} unreset register bits paired "
           f"({unnamed} without a name start free in each copy), {macros} macros cut, "
           f"free at start in the mutant alone: {', '.join(free) if free else 'none'}")

@@ -3,12 +3,19 @@
 
     mutant_proof.py --scope MODULE [--scope-file SV] --original DIR --mutant DIR --work DIR [--seconds N]
                     [--gate-scope MODULE --gate-scope-file SV]
+                    [--check-module MODULE --check-file SV] [--property] [--trace PORT,...]
 
 DIR holds rtl/ with the files of design.json. The proof runs from reset on the miter
 that scripts/mutant_miter.py prepares: Yosys reads both copies with read_slang, and ABC's
 dprove proves the miter's assertion over every reachable state, or finds a trace to a
 difference. The last line is PROVED, DIFFERENCE or UNDECIDED, and so is the exit status
 (0, 1, 2); a tool that fails is an error (3).
+
+A check module is read in a compilation of its own with its assertions, since the RTL's
+own are left out. In a miter its assertions become assumptions on the inputs. With
+--property there is no miter: the assertions of the check modules are proved on the copy
+in --mutant, or in --original without it, and the last line is PROVED, FALSE or UNDECIDED.
+--trace writes the named inputs of each cycle of a trace to trace.txt in the work folder.
 """
 
 import argparse
@@ -37,10 +44,14 @@ def run(command, log, timeout=None, cwd=None):
             return None
 
 
-def read_copy(name, root, scope, files, extra):
+def read_copy(name, root, scope, files, extra, checks, role):
     lines = [f"read_liberty -lib {lib}" for lib in LIBERTY]
+    if checks.modules:
+        lines.append("read_slang " + " ".join(f"--top {module}" for module in checks.modules)
+                     + " " + " ".join(checks.files))
     lines.append(f"read_slang --top {scope} --ignore-assertions "
-                 + " ".join([str(root / f) for f in files] + extra))
+                 + " ".join(f"--blackboxed-module {module}" for module in checks.modules) + " "
+                 + " ".join([str(root / f) for f in files] + extra + checks.files))
     lines += [
         f"hierarchy -top {scope}",
         "proc",
@@ -51,17 +62,53 @@ def read_copy(name, root, scope, files, extra):
         "opt_clean",
         # x in the RTL is taken as 0, the same in both copies
         "setundef -zero",
+    ]
+    if checks.modules:
+        lines.append("chformal -lower")
+        if role == "assume":
+            lines.append("chformal -assert -assert2assume")
+        lines.append(f"select -assert-min 1 t:${role}")
+    lines += [
         f"rename {scope} {name}",
         f"design -stash {name}",
     ]
     return lines
 
 
+def write_trace(work, cycle, ports):
+    """Inputs of a trace to the failing cycle, one line a cycle, from ABC's bounded search."""
+    engine = f"read_aiger miter.aig; fold; strash; bmc3 -F {cycle + 1}; write_cex -a trace.aiw"
+    if run(["yosys-abc", "-c", engine], work / "trace.log", cwd=work) != 0 or not (work / "trace.aiw").exists():
+        return None
+    names = {}
+    for line in (work / "miter.aim").read_text().splitlines():
+        field = line.split()
+        if field[0] == "input":
+            names[int(field[1])] = (field[3], int(field[2]))
+    frames = [line.strip() for line in (work / "trace.aiw").read_text().splitlines()
+              if line.strip() not in ("", "0", "1", "b0", "c0", "j0") and not line.startswith("#")][1:]
+    lines = []
+    for number, frame in enumerate(frames):
+        values = {}
+        for index, value in enumerate(frame):
+            if index in names:
+                port, bit = names[index]
+                values.setdefault(port, {})[bit] = value
+        shown = []
+        for port in ports:
+            bits = values.get(port) or values.get("in_" + port) or {}
+            shown.append(f"{port}={''.join(bits[bit] for bit in sorted(bits, reverse=True)) or '?'}")
+        lines.append(f"{number:3d} " + " ".join(shown))
+    (work / "trace.txt").write_text("\n".join(lines) + "\n")
+    found = re.search(r"asserted in frame (\d+)", (work / "trace.log").read_text())
+    return f"{work / 'trace.txt'}, the bounded search's shortest trace fails in cycle {found.group(1) if found else '?'}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scope", required=True)
     parser.add_argument("--original", required=True)
-    parser.add_argument("--mutant", required=True)
+    parser.add_argument("--mutant")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seconds", type=int, default=600)
     parser.add_argument("--files", default="design.json")
@@ -69,23 +116,39 @@ def main():
                         help="a module of the proof's own that joins units as the block does")
     parser.add_argument("--gate-scope", help="another scope for the second copy, with the same ports")
     parser.add_argument("--gate-scope-file", action="append", default=[])
+    parser.add_argument("--check-module", action="append", default=[])
+    parser.add_argument("--check-file", action="append", default=[])
+    parser.add_argument("--property", action="store_true", help="prove the check modules' assertions")
+    parser.add_argument("--trace", help="inputs to list for each cycle of a trace")
     args = parser.parse_args()
+    checks = argparse.Namespace(modules=args.check_module, files=args.check_file)
+    if not args.property and not args.mutant:
+        parser.error("a miter needs --mutant")
 
     files = json.load(open(args.files))["files"]
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     start = time.time()
 
-    # miter of the two copies, flattened
-    script = read_copy("gold", pathlib.Path(args.original), args.scope, files, args.scope_file)
-    script += read_copy("gate", pathlib.Path(args.mutant), args.gate_scope or args.scope, files,
-                        args.gate_scope_file or args.scope_file)
-    script += [
-        "design -copy-from gold -as gold gold",
-        "design -copy-from gate -as gate gate",
-        "miter -equiv -flatten -make_assert gold gate miter",
-        "hierarchy -top miter",
-    ]
+    if args.property:
+        # the checked copy alone
+        top = "checked"
+        script = read_copy(top, pathlib.Path(args.mutant or args.original), args.scope, files, args.scope_file,
+                           checks, "assert")
+        script += [f"design -copy-from {top} -as {top} {top}", f"hierarchy -top {top}"]
+    else:
+        # miter of the two copies, flattened
+        top = "miter"
+        script = read_copy("gold", pathlib.Path(args.original), args.scope, files, args.scope_file,
+                           checks, "assume")
+        script += read_copy("gate", pathlib.Path(args.mutant), args.gate_scope or args.scope, files,
+                            args.gate_scope_file or args.scope_file, checks, "assume")
+        script += [
+            "design -copy-from gold -as gold gold",
+            "design -copy-from gate -as gate gate",
+            "miter -equiv -flatten -make_assert gold gate miter",
+            "hierarchy -top miter",
+        ]
     script += [f"read_liberty -lib {lib}" for lib in LIBERTY]
     script += [
         "write_json " + str(work / "miter.json"),
@@ -96,7 +159,8 @@ def main():
         sys.exit(3)
 
     prepared = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("mutant_miter.py")),
-                               str(work / "miter.json"), str(work / "prepared.json")],
+                               str(work / "miter.json"), str(work / "prepared.json"), "--top", top,
+                               "--prefix", "" if args.property else "in_"],
                               capture_output=True, text=True)
     if prepared.returncode != 0:
         print(f"ERROR {prepared.stdout}{prepared.stderr}")
@@ -106,7 +170,12 @@ def main():
     # and-inverter graph with the resets taken at the clock edge
     script = [
         "read_json " + str(work / "prepared.json"),
-        "hierarchy -top miter",
+        f"hierarchy -top {top}",
+    ]
+    if args.property:
+        # only the assertions are properties, not the scope's outputs
+        script.append("delete -port o:*")
+    script += [
         "async2sync",
         "opt_clean",
         "techmap",
@@ -147,7 +216,13 @@ def main():
     found = re.search(r"asserted in frame (\d+)", log)
     if status == 0 and ("not equivalent" in log.lower() or found):
         cycle = f" in cycle {found.group(1)}" if found else ""
-        print(f"DIFFERENCE {args.scope}: abc dprove finds the outputs apart{cycle}, {size}, {seconds:.0f} s")
+        if args.trace and found:
+            trace = write_trace(work, int(found.group(1)), args.trace.split(","))
+            print(f"trace: {trace}" if trace else "trace: not written")
+        if args.property:
+            print(f"FALSE {args.scope}: abc dprove finds a check false{cycle}, {size}, {seconds:.0f} s")
+        else:
+            print(f"DIFFERENCE {args.scope}: abc dprove finds the outputs apart{cycle}, {size}, {seconds:.0f} s")
         sys.exit(1)
     print(f"UNDECIDED {args.scope}: abc dprove ended without a result "
           f"({'time out' if status is None else 'status ' + str(status)}), {size}, {seconds:.0f} s")
