@@ -7,6 +7,8 @@ SOURCE_DIR holds rtl/ of the revision (the checkout for base, build/eco2 for eco
 OUT_DIR/rtl gets the mutated copy and OUT_DIR/mutant.patch the unified diff. With
 --report, the mutant's line in sign-off's mutants.csv must still read as below, so
 that a new draw or a moved line fails here rather than proving another change.
+Variant probe holds edits of the project's own that a self-test needs, which no
+report names.
 """
 
 import argparse
@@ -91,6 +93,22 @@ MUTANTS = {
         [("      if (lookup_act && !lookup_ready && !lookup_empty) begin\n",
           "      if (1'b1 && !lookup_empty) begin\n")],
         "the relink wait event is raised in every cycle whose pixel is not empty"),
+    ("base", 100): Mutation(
+        "rtl/dep_relink.sv:337: 'frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}' inverted, "
+        "in the logic of u_relink.first_beyond",
+        "rtl/dep_relink.sv",
+        [("                            && (frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n",
+          "                            && !(frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n")],
+        "sweep 1 takes a row past the frame's end as present and a row inside it as past the end"),
+    # An edit of the project's own, not one of sign-off's draw: it breaks the frame order
+    # that dep_frame_order_check states, so that check must be found false on it.
+    ("probe", 1): Mutation(
+        None,
+        "rtl/dep_hist_in.sv",
+        [("        frame_end_pixels <= {1'b0, row, column};\n",
+          "        frame_end_pixels <= {1'b0, row, column};\n"
+          "        frame_bit <= frame_bit;\n")],
+        "an early frame start keeps the frame bit, so the next frame starts with the bit of the one cut"),
     # The second change's mutants sit in one lane of three. The copy changes every lane, which
     # is enough to see a testbench case fail, and says nothing about the lane alone.
     ("eco2", 0): Mutation(
@@ -135,7 +153,7 @@ def main():
     mutation = MUTANTS.get((args.variant, args.number))
     if mutation is None:
         sys.exit(f"mutant_patch: no edit is written for {args.variant} mutant {args.number}")
-    if args.report:
+    if args.report and mutation.report:
         check_report(mutation, args.variant, args.number, args.report)
 
     source = pathlib.Path(args.source)

@@ -6,11 +6,14 @@ PROOF_SECONDS ?= 2400
 # sign-off's mutants.csv of the base, to hold each edit to the mutant that the report names
 MUTANT_REPORT ?=
 
-# mutant:scope, where a scope is a unit of the RTL or a module of tests/proofs
-MUTANT_PROOFS ?= 30:dep_relink_scope 101:dep_relink_scope 93:dep_hist_in_masked_scope 14:dep_core_scope
+# mutant:scope, where a scope is a unit of the RTL or a module of tests/proofs; the assertions
+# of a check module (tests/proofs/*_check.sv) that a scope instantiates are its assumptions
+MUTANT_PROOFS ?= 30:dep_relink_scope 101:dep_relink_scope 93:dep_hist_in_masked_scope 14:dep_relink_ordered_scope
 # mutants that the testbench catches, which the proof must find apart in each scope that the
-# proofs use (92 stops every frame start in the input stage, 105 raises the relink's wait event)
-MUTANT_PROOF_SELFTEST ?= 92:dep_hist_in_masked_scope 92:dep_core_scope 105:dep_relink_scope
+# proofs use (92 stops every frame start in the input stage, 105 raises the relink's wait event,
+# 100 swaps rows inside and past a frame's end in sweep 1, which needs a frame start)
+MUTANT_PROOF_SELFTEST ?= 92:dep_hist_in_masked_scope 92:dep_core_scope 105:dep_relink_scope \
+  105:dep_relink_ordered_scope 100:dep_relink_ordered_scope 100:dep_relink_claimed_scope
 
 $(PROOF_DIR)/original/rtl: $(wildcard rtl/*.sv)
 	rm -rf $@
@@ -21,8 +24,15 @@ $(PROOF_DIR)/original/rtl: $(wildcard rtl/*.sv)
 define mutant_proof_run
 number=$${item%%:*}; scope=$${item#*:}; work=$(PROOF_DIR)/base_$$number; \
 python3 scripts/mutant_patch.py base $$number . $$work $(if $(MUTANT_REPORT),--report $(MUTANT_REPORT)) > /dev/null || exit 1; \
-scope_file=; if [ -f tests/proofs/$$scope.sv ]; then scope_file="--scope-file tests/proofs/$$scope.sv"; fi; \
-result=$$(python3 scripts/mutant_proof.py --scope $$scope $$scope_file --original $(PROOF_DIR)/original \
+scope_file=; checks=; \
+if [ -f tests/proofs/$$scope.sv ]; then \
+  scope_file="--scope-file tests/proofs/$$scope.sv"; \
+  for check in tests/proofs/*_check.sv; do \
+    name=$$(basename $$check .sv); \
+    if grep -q "^ *$$name " tests/proofs/$$scope.sv; then checks="$$checks --check-module $$name --check-file $$check"; fi; \
+  done; \
+fi; \
+result=$$(python3 scripts/mutant_proof.py --scope $$scope $$scope_file $$checks --original $(PROOF_DIR)/original \
   --mutant $$work --work $$work/$$scope --seconds $(PROOF_SECONDS)) && code=0 || code=$$?; \
 echo "$$result" | sed "s/^/mutant $$number: /"
 endef
@@ -37,10 +47,44 @@ start-bit-proof: $(PROOF_DIR)/original/rtl
 	  --original $(PROOF_DIR)/original --mutant $(PROOF_DIR)/original --work $(PROOF_DIR)/start_bit \
 	  --seconds $(PROOF_SECONDS) | sed "s/^/frame-start bit read only with frame_start: /"
 
+# The input stage sends frame bounds only in the order that dep_frame_order_check states, proved
+# here on the input stage alone. The proof of mutant 14 at the relink takes that check as its
+# assumption, in dep_relink_ordered_scope.
+FRAME_ORDER_PROOF = python3 scripts/mutant_proof.py --property --scope dep_hist_in_order_scope \
+  --scope-file tests/proofs/dep_hist_in_order_scope.sv \
+  --check-module dep_frame_order_check --check-file tests/proofs/dep_frame_order_check.sv \
+  --original $(PROOF_DIR)/original --seconds $(PROOF_SECONDS)
+
+.PHONY: frame-order-proof frame-order-selftest
+frame-order-proof: $(PROOF_DIR)/original/rtl
+	@$(FRAME_ORDER_PROOF) --work $(PROOF_DIR)/frame_order | sed "s/^/frame order at the input stage: /"
+
+# probe 1 keeps the frame bit at an early frame start, which breaks the order
+frame-order-selftest: $(PROOF_DIR)/original/rtl
+	@python3 scripts/mutant_patch.py probe 1 . $(PROOF_DIR)/probe_1 > /dev/null
+	@result=$$($(FRAME_ORDER_PROOF) --mutant $(PROOF_DIR)/probe_1 --work $(PROOF_DIR)/probe_1/frame_order \
+	  --trace hist_valid,hist_sof,settings_loaded,stream_ready,frame_done,frame_done_bit) && code=0 || code=$$?; \
+	echo "$$result" | sed "s/^/probe 1: /"; \
+	if [ $$code -eq 1 ]; then echo "ok   the frame order check is found false on probe 1"; \
+	else echo "MISS the frame order check was not found false on probe 1"; exit 1; fi
+
+# The relink as it is against mutant 14, with the frame order and with slots claimed only by
+# frames in flight both taken as assumptions. Nothing proves the second at the store, so this
+# result narrows what is open for mutant 14 and proves nothing on its own.
+.PHONY: claim-conditional-proof
+claim-conditional-proof: $(PROOF_DIR)/original/rtl
+	@python3 scripts/mutant_patch.py base 14 . $(PROOF_DIR)/base_14 > /dev/null
+	@python3 scripts/mutant_proof.py --scope dep_relink_claimed_scope --scope-file tests/proofs/dep_relink_claimed_scope.sv \
+	  --check-module dep_frame_order_check --check-file tests/proofs/dep_frame_order_check.sv \
+	  --check-module dep_slot_claim_check --check-file tests/proofs/dep_slot_claim_check.sv \
+	  --original $(PROOF_DIR)/original --mutant $(PROOF_DIR)/base_14 --work $(PROOF_DIR)/base_14/dep_relink_claimed_scope \
+	  --seconds $(PROOF_SECONDS) | sed "s/^/mutant 14, conditional on slot claims: /"
+
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs: $(PROOF_DIR)/original/rtl
 	@status=0; \
 	$(MAKE) --no-print-directory start-bit-proof || status=1; \
+	$(MAKE) --no-print-directory frame-order-proof || status=1; \
 	for item in $(MUTANT_PROOFS); do \
 	  $(mutant_proof_run); \
 	  [ $$code -eq 0 ] || status=1; \
@@ -49,6 +93,7 @@ mutant-proofs: $(PROOF_DIR)/original/rtl
 
 mutant-proofs-selftest: $(PROOF_DIR)/original/rtl
 	@status=0; \
+	$(MAKE) --no-print-directory frame-order-selftest || status=1; \
 	for item in $(MUTANT_PROOF_SELFTEST); do \
 	  $(mutant_proof_run); \
 	  if [ $$code -eq 1 ]; then echo "ok   mutant $$number is found apart from the original"; \
