@@ -220,7 +220,10 @@ alone, before its layout was committed, and gave cases G1 to G6.
        RTL with the RTL at the ports of the units that read the change
        (``make mutant-proofs``).
      - run r009: the two registers without reset and the frame-start bit
-       proved invisible; the phantom frame-active bit unproved
+       proved invisible; the phantom frame-active bit unproved. Run r018:
+       the input stage's frame order proved, and the phantom bit still
+       unproved, since the relink under that order is found apart from it
+       through a slot claim that the candidate store never shows
 
    * - G1
      - The grade's plan left the relink's compare stage about 0.11 ns at 6.25
