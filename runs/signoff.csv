@@ -44,17 +44,17 @@ dalyan_dep-eco2,synth_cells,55285
 dalyan_dep-eco2,timed_endpoints,96099
 dalyan_dep-eco2,wire_length_um,3.97672e+06
 dalyan_dep160,bench_cycles_per_pixel,53.81
-dalyan_dep160,cell_area_um2,1.22568e+06
+dalyan_dep160,cell_area_um2,1.23046e+06
 dalyan_dep160,core_area_um2,3.17816e+06
 dalyan_dep160,die_area_um2,3.25623e+06
 dalyan_dep160,excepted_endpoints,13430
 dalyan_dep160,exceptions,51
-dalyan_dep160,hold_slack_ns,0.048115
+dalyan_dep160,hold_slack_ns,0.030875
 dalyan_dep160,max_delays_ns,6.25
 dalyan_dep160,period_ns,6.25
 dalyan_dep160,pixel_rate_mpixel_s,2.97343
-dalyan_dep160,power_mw,89.8224
-dalyan_dep160,setup_slack_ns,0.403614
+dalyan_dep160,power_mw,91.3502
+dalyan_dep160,setup_slack_ns,0.368548
 dalyan_dep160,synth_cells,56380
 dalyan_dep160,timed_endpoints,96099
-dalyan_dep160,wire_length_um,3.95588e+06
+dalyan_dep160,wire_length_um,3.95811e+06
