@@ -792,14 +792,18 @@ Port timing of the grade at a chip-level top
 ``make handoff-integration`` reads the grade's views at the top of section
 Port timing at a chip-level top at 6.25 ns, with the same tolerance, and
 compares them with a slack run of the sign-off command on
-``signoff/dalyan_dep160.toml``. The table below is from run r017.
+``signoff/dalyan_dep160.toml``. The table below is from run r020, on the
+layout that the clock fix stage finishes (DEF 8fc10643). The checks of the
+views above and the terms of ``scan_in[5]`` and ``rst_n`` below are from run
+r017, on the layout before that stage (DEF 7726b10d).
 
 .. include:: integration_slacks_dalyan_dep160.inc
 
 Every group lies within the tolerance at both corners, the outputs by their
 clock's spread, so the check passes for the grade. The input groups differ
-from sign-off by at most 7 ps (``hist_in``, ``hresetn`` and ``scan_in_hclk``
-hold, slow corner) and ``rst_n`` by 6 ps.
+from sign-off by at most 7 ps (``hresetn`` and ``scan_in_hclk`` hold, slow
+corner) and ``rst_n`` by 6 ps. The outputs lie at least 29 ps inside their
+bounds.
 
 The grade's clock ports have the longest wires to their trees, and the clock
 pin loads matter most here. For ``scan_in[5]`` at the slow corner the data side

@@ -150,6 +150,43 @@ Runs
      -
      -
      -
+   * - r016 the grade's clock slew on sign-off's extraction, clock fix stage
+     - 60e1030
+     - sign-off
+     - +0.369
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,230,463
+   * - r017 hand-off views on sign-off's extraction, clock pin loads of the
+       timing models
+     - 9606d29
+     - hand-off
+     - +0.745 (base), +0.730 (eco2), +0.404 (grade before r016)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.048 (grade before r016)
+     -
+     -
+     -
+   * - r018 proof of base mutant 14 at the input stage and the relink
+     - 880acf3
+     - proofs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r020 whole make signoff from an empty clone, hand-off reading
+     - c7823d3
+     - sign-off of every level
+     - +0.745 (base), +0.730 (eco2), +0.369 (grade)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.031 (grade)
+     - 0
+     - 0
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
