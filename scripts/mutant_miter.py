@@ -15,7 +15,7 @@ in_ prefix, for a proof of the checks in it:
   a reset in one copy and none in the other starts free in the copy without one.
 - SRAM macros are cut out. Each macro's outputs become one free input shared by both
   copies, and its inputs are compared like the ports, so that the two memories see the
-  same accesses and hold the same words.
+  same accesses and hold the same words. In a single scope the outputs are free inputs.
 - Functional mode: scan_en and test_mode are 0. The reset input is asserted in the
   first cycle and free afterwards.
 """
@@ -193,12 +193,27 @@ def pair_unreset(netlist):
     return paired, unnamed, sorted(free)
 
 
-def cut_macros(netlist, checks):
+def cut_macros(netlist, checks, single=False):
     pairs = {}
     for name, cell in netlist.cells.items():
         if cell["type"] in MACROS:
-            pairs.setdefault(name[5:], {})[name[:4]] = name
+            if single:
+                pairs[name] = {"gold": name}
+            else:
+                pairs.setdefault(name[5:], {})[name[:4]] = name
     mapping = {}
+    if single:
+        # one copy: the read data is free, which covers every word the macro can hold
+        for path, copies in sorted(pairs.items()):
+            cell = netlist.cells.pop(copies["gold"])
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    free = netlist.port("macro_" + path.replace(".", "_") + "_" + pin, len(cell["connections"][pin]))
+                    for bit, new in zip(cell["connections"][pin], free):
+                        if isinstance(bit, int):
+                            mapping[bit] = new
+        replace_bits(netlist, mapping)
+        return len(pairs)
     for path, copies in sorted(pairs.items()):
         if set(copies) != {"gold", "gate"}:
             sys.exit(f"mutant_miter: macro {path} is not in both copies")
@@ -249,12 +264,74 @@ def replace_loads(netlist, mapping, keep):
                 cell["connections"][pin] = [mapping.get(bit, bit) for bit in conn]
 
 
+def equal_registers(netlist, names, skipped):
+    """Every register bit of the original equals the mutant's bit of the same name."""
+    bits = {}
+    for cell in netlist.cells.values():
+        if cell["type"] in FLOPS + ("$dffe", "$adffe"):
+            for bit in cell["connections"]["Q"]:
+                if bit in names:
+                    bits[names[bit]] = bit
+    gold = []
+    gate = []
+    for (copy, net, index), bit in sorted(bits.items()):
+        partner = bits.get(("gate", net, index))
+        if copy == "gold" and partner is not None and net not in skipped:
+            gold.append(bit)
+            gate.append(partner)
+    same = netlist.binary("$eq", gold, gate, 1)
+    netlist.cell("$assert", {}, {"A": same, "EN": ["1"]}, {"A": "input", "EN": "input"})
+    return len(gold)
+
+
+def merge_invariant(netlist, invariant, prefix="", assume=False):
+    """Cells of a flattened invariant module whose inputs read nets of the miter by name.
+
+    An input port gold__u_relink__oldest reads the miter's net gold.u_relink.oldest, or with
+    prefix gold. the port u_relink__oldest does. With assume the assertions become assumptions.
+    """
+    offset = netlist.next_bit
+    def moved(bit):
+        return bit + offset if isinstance(bit, int) else bit
+    mapping = {}
+    for port, entry in invariant["ports"].items():
+        if entry["direction"] != "input":
+            sys.exit(f"mutant_miter: invariant port {port} is not an input")
+        net = prefix + port.replace("__", ".")
+        found = netlist.module["netnames"].get(net)
+        if found is None or len(found["bits"]) != len(entry["bits"]):
+            sys.exit(f"mutant_miter: the miter has no net {net} of {len(entry['bits'])} bits")
+        for bit, own in zip(entry["bits"], found["bits"]):
+            mapping[moved(bit)] = own
+    count = 0
+    for name, cell in invariant["cells"].items():
+        connections = {pin: [mapping.get(moved(bit), moved(bit)) for bit in conn]
+                       for pin, conn in cell["connections"].items()}
+        count += cell["type"] == "$assert"
+        if assume and cell["type"] == "$assert":
+            cell = dict(cell, type="$assume")
+        netlist.cells[("lemma." if assume else "invariant.") + name] = dict(cell, connections=connections)
+    for name, net in invariant["netnames"].items():
+        if not net["hide_name"] and name not in invariant["ports"]:
+            netlist.module["netnames"][("lemma." if assume else "invariant.") + name] = dict(
+                net, bits=[mapping.get(moved(bit), moved(bit)) for bit in net["bits"]])
+    netlist.next_bit = offset + 1 + max([bit for cell in invariant["cells"].values()
+                                         for conn in cell["connections"].values()
+                                         for bit in conn if isinstance(bit, int)] + [0])
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", default="miter")
     parser.add_argument("--prefix", default="in_")
+    parser.add_argument("--equal-registers", metavar="NETS",
+                        help="assert that the copies' registers are equal, but for these nets (comma list)")
+    parser.add_argument("--invariant", metavar="JSON", help="flattened module of assertions across the copies")
+    parser.add_argument("--lemmas", metavar="JSON",
+                        help="flattened module of assertions proved on the original, assumed for its copy")
     args = parser.parse_args()
     design = json.load(open(args.source))
     netlist = Netlist(design["modules"][args.top])
@@ -268,9 +345,10 @@ def main():
             cell["port_directions"] = {pin: port["direction"] for pin, port in box["ports"].items()}
 
     gates, flops = gates_to_enables(netlist)
+    names = bit_names(netlist)
     paired, unnamed, free = pair_unreset(netlist)
     checks = []
-    macros = cut_macros(netlist, checks)
+    macros = cut_macros(netlist, checks, single=args.top != "miter")
     functional_mode(netlist, args.prefix)
 
     # macro inputs join the port compare in the assertion
@@ -279,6 +357,17 @@ def main():
         ok = netlist.unary("$not", differ, 1)
         netlist.cell("$assert", {}, {"A": ok, "EN": ["1"]}, {"A": "input", "EN": "input"})
 
+    strengthened = ""
+    if args.equal_registers is not None:
+        count = equal_registers(netlist, names, set(filter(None, args.equal_registers.split(","))))
+        strengthened += f", {count} register bits asserted equal"
+    if args.invariant:
+        count = merge_invariant(netlist, json.load(open(args.invariant))["modules"]["invariant"])
+        strengthened += f", {count} invariant assertions"
+    if args.lemmas:
+        count = merge_invariant(netlist, json.load(open(args.lemmas))["modules"]["invariant"], "gold.", True)
+        strengthened += f", {count} proved assertions of the original assumed"
+
     json.dump(design, open(args.target, "w"))
     if args.top != "miter":
         print(f"scope: {gates} clock gates as enables of {flops} flops, {unnamed} register bits without "
@@ -286,7 +375,7 @@ def main():
         return
     print(f"miter: {gates} clock gates as enables of {flops} flops, {paired} unreset register bits paired "
           f"({unnamed} without a name start free in each copy), {macros} macros cut, "
-          f"free at start in the mutant alone: {', '.join(free) if free else 'none'}")
+          f"free at start in the mutant alone: {', '.join(free) if free else 'none'}{strengthened}")
 
 
 if __name__ == "__main__":

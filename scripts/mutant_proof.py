@@ -104,6 +104,61 @@ def write_trace(work, cycle, ports):
     return f"{work / 'trace.txt'}, the bounded search's shortest trace fails in cycle {found.group(1) if found else '?'}"
 
 
+def failed_assertion(work, log):
+    """Source line of the assertion that a solver run names."""
+    found = re.search(r"Assert failed in \S+: (\S+)", log)
+    if not found:
+        return "an assertion that was not read"
+    name = found.group(1)
+    for kind in ("invariant", "lemmas"):
+        if name.startswith(kind + ".") or (kind == "lemmas" and name.startswith("lemma.")):
+            cells = json.load(open(work / f"{kind}.json"))["modules"]["invariant"]["cells"]
+            cell = cells.get(name.split(".", 1)[1])
+            if cell:
+                return f"invariant assertion {cell['attributes'].get('src', name)}"
+    return "the compare of the outputs" if "trigger" in name or "$assert" in name else name
+
+
+def induction(args, work, top, start):
+    """k-induction with an SMT solver: a bounded run from reset, then the induction step."""
+    script = [
+        "read_json " + str(work / "prepared.json"),
+        f"hierarchy -top {top}",
+        "async2sync",
+        "opt_clean",
+        "dffunmap",
+        "write_smt2 -wires " + str(work / "miter.smt2"),
+    ]
+    (work / "smt2.ys").write_text("\n".join(script) + "\n")
+    if run(["yosys", "-q", "-l", str(work / "smt2.log"), str(work / "smt2.ys")], work / "smt2.out") != 0:
+        print(f"ERROR the SMT model was not written, see {work / 'smt2.log'}")
+        sys.exit(3)
+    depth = args.depth
+    for step, options in (("base", []), ("step", ["-i"])):
+        status = run(["yosys-smtbmc", "-s", "yices", *options, "-t", str(depth), "--dump-vcd",
+                      str(work / f"{step}.vcd"), str(work / "miter.smt2")], work / f"{step}.log",
+                     timeout=max(1, args.seconds - int(time.time() - start)))
+        log = (work / f"{step}.log").read_text()
+        seconds = time.time() - start
+        if status is None or ("Status: PASSED" not in log and "Status: FAILED" not in log):
+            print(f"UNDECIDED {args.scope}: the solver ended without a result in the {step} case "
+                  f"({'time out' if status is None else 'status ' + str(status)}), {seconds:.0f} s")
+            sys.exit(2)
+        if "Status: FAILED" in log and step == "base":
+            what = failed_assertion(work, log)
+            steps = re.findall(r"Checking assertions in step (\d+)", log)
+            verdict = "DIFFERENCE" if what == "the compare of the outputs" else "FALSE"
+            print(f"{verdict} {args.scope}: {what} fails from reset in cycle {steps[-1] if steps else '?'}, "
+                  f"{depth}-step run, {seconds:.0f} s")
+            sys.exit(1)
+        if "Status: FAILED" in log:
+            print(f"UNDECIDED {args.scope}: {depth}-step induction fails on {failed_assertion(work, log)}, "
+                  f"see {work / 'step.vcd'}, {seconds:.0f} s")
+            sys.exit(2)
+    print(f"PROVED {args.scope}: {depth}-step induction (SMT, yices), every assertion, {seconds:.0f} s")
+    sys.exit(0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scope", required=True)
@@ -120,6 +175,14 @@ def main():
     parser.add_argument("--check-file", action="append", default=[])
     parser.add_argument("--property", action="store_true", help="prove the check modules' assertions")
     parser.add_argument("--trace", help="inputs to list for each cycle of a trace")
+    parser.add_argument("--equal-registers", metavar="NETS",
+                        help="assert the copies' registers equal, but for these nets (comma list)")
+    parser.add_argument("--invariant-module", help="assertions across the two copies, proved with the miter")
+    parser.add_argument("--invariant-file")
+    parser.add_argument("--lemma-module", help="assertions proved on the original alone, assumed for its copy")
+    parser.add_argument("--lemma-file")
+    parser.add_argument("--engine", choices=("dprove", "pdr", "induction"), default="dprove")
+    parser.add_argument("--depth", type=int, default=1, help="steps of the induction engine")
     args = parser.parse_args()
     checks = argparse.Namespace(modules=args.check_module, files=args.check_file)
     if not args.property and not args.mutant:
@@ -133,8 +196,9 @@ def main():
     if args.property:
         # the checked copy alone
         top = "checked"
+        # with an invariant module, the checks are the assumptions and the invariant is proved
         script = read_copy(top, pathlib.Path(args.mutant or args.original), args.scope, files, args.scope_file,
-                           checks, "assert")
+                           checks, "assume" if args.invariant_module else "assert")
         script += [f"design -copy-from {top} -as {top} {top}", f"hierarchy -top {top}"]
     else:
         # miter of the two copies, flattened
@@ -158,9 +222,34 @@ def main():
         print(f"ERROR the miter did not build, see {work / 'miter.log'}")
         sys.exit(3)
 
+    strengthen = []
+    if args.equal_registers is not None:
+        strengthen += ["--equal-registers", args.equal_registers]
+    for kind, module, file in (("invariant", args.invariant_module, args.invariant_file),
+                               ("lemmas", args.lemma_module, args.lemma_file)):
+        if not module:
+            continue
+        script = [
+            f"read_slang --top {module} {file}",
+            f"hierarchy -top {module}",
+            "proc",
+            "flatten",
+            "chformal -lower",
+            "setundef -zero",
+            "opt_clean",
+            f"rename {module} invariant",
+            "write_json " + str(work / f"{kind}.json"),
+        ]
+        (work / f"{kind}.ys").write_text("\n".join(script) + "\n")
+        if run(["yosys", "-q", "-l", str(work / f"{kind}.log"), str(work / f"{kind}.ys")],
+               work / f"{kind}.out") != 0:
+            print(f"ERROR the {kind} module did not build, see {work / (kind + '.log')}")
+            sys.exit(3)
+        strengthen += [f"--{kind}", str(work / f"{kind}.json")]
+
     prepared = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("mutant_miter.py")),
                                str(work / "miter.json"), str(work / "prepared.json"), "--top", top,
-                               "--prefix", "" if args.property else "in_"],
+                               "--prefix", "" if args.property else "in_"] + strengthen,
                               capture_output=True, text=True)
     if prepared.returncode != 0:
         print(f"ERROR {prepared.stdout}{prepared.stderr}")
@@ -191,9 +280,15 @@ def main():
         print(f"ERROR the and-inverter graph was not written, see {work / 'aiger.log'}")
         sys.exit(3)
 
+    if args.engine == "induction":
+        induction(args, work, top, start)
+
     # constraints folded into the property, then latch and signal correspondence by induction
     # (run in the work folder, where dprove leaves the reduced miter of an undecided proof)
     engine = "read_aiger miter.aig; print_stats; fold; strash; dprove -v"
+    if args.engine == "pdr":
+        # property directed reachability on every output, with no signal correspondence first
+        engine = f"read_aiger miter.aig; print_stats; fold; strash; pdr -v -T {args.seconds}"
     status = run(["yosys-abc", "-c", engine], work / "abc.log", timeout=args.seconds, cwd=work)
     log = (work / "abc.log").read_text()
     seconds = time.time() - start
