@@ -280,7 +280,9 @@ def equal_registers(netlist, names, skipped):
             gold.append(bit)
             gate.append(partner)
     same = netlist.binary("$eq", gold, gate, 1)
-    netlist.cell("$assert", {}, {"A": same, "EN": ["1"]}, {"A": "input", "EN": "input"})
+    netlist.cells["$proof$equal_registers"] = {"hide_name": 1, "type": "$assert", "parameters": {}, "attributes": {},
+                                               "port_directions": {"A": "input", "EN": "input"},
+                                               "connections": {"A": same, "EN": ["1"]}}
     return len(gold)
 
 

@@ -116,6 +116,8 @@ def failed_assertion(work, log):
             cell = cells.get(name.split(".", 1)[1])
             if cell:
                 return f"invariant assertion {cell['attributes'].get('src', name)}"
+    if "equal_registers" in name:
+        return "the register compare"
     return "the compare of the outputs" if "trigger" in name or "$assert" in name else name
 
 

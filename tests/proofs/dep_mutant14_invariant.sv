@@ -1,7 +1,8 @@
 // Invariant of the relink compared with base mutant 14 under the frame order and the slot
 // claim check. Port gold__u_relink__oldest reads net u_relink.oldest of the original, and
-// gate__ the mutant's. Every register that this module does not name is asserted equal in
-// the two copies beside it, so only the mutant's frame-active bit 0 may differ.
+// gate__ the mutant's. Every other register is asserted equal in the two copies beside it, so
+// only the mutant's frame-active bit 0 may differ. The frame table invariant of the original
+// is proved on its own and assumed here.
 module dep_mutant14_invariant (
   input  logic [1:0] gold__u_relink__frame_active,
   input  logic [1:0] gate__u_relink__frame_active,
@@ -15,13 +16,11 @@ module dep_mutant14_invariant (
   input  logic       gold__u_relink__second_ready_held,
   input  logic       gold__u_relink__sweep_busy,
   input  logic       gold__u_relink__sweep_second,
-  input  logic       gold__u_relink__column_active,
   input  logic [7:0] gold__u_relink__second_loaded,
   input  logic       gold__u_relink__frame_done,
   input  logic       gold__u_relink__frame_done_bit,
   input  logic       gold__u_frame_order__started,
   input  logic       gold__u_frame_order__last_bit,
-  input  logic [1:0] gold__u_frame_order__in_flight,
   input  logic [1:0] gold__u_slot_claim__in_flight
 );
 
@@ -43,21 +42,6 @@ module dep_mutant14_invariant (
     // the copies differ in that bit alone
     assert (gate__u_relink__frame_active[1] == active[1]);
     assert (!active[0] || gate__u_relink__frame_active[0]);
-
-    // frames in flight against the frame table of the original
-    assert (gold__u_frame_order__in_flight == in_flight);
-    for (int b = 0; b < 2; b++) begin
-      assert (!active[b] || in_flight[b]);
-      assert (!active[b] || !gold__u_relink__frame_done || (gold__u_relink__frame_done_bit != 1'(b)));
-      assert (active[b] || !in_flight[b]
-              || (gold__u_relink__frame_done && (gold__u_relink__frame_done_bit == 1'(b))));
-    end
-
-    // oldest frame and sweep state of the original
-    assert (active != 2'b10 || oldest);
-    assert (active != 2'b01 || !oldest);
-    assert (active != 2'b00 || !gold__u_relink__first_in_newer);
-    assert (!gold__u_relink__column_active || gold__u_relink__sweep_busy);
 
     // The spare frame 0 has not ended, frame 1 started last, and its own frame 0 is done or
     // its done is on the way while sweep 1 works on frame 1.

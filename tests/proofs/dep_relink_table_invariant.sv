@@ -1,7 +1,9 @@
-// Frame table and step machine of the relink under the frame order and the slot claim check.
+// Frame table and step machine of the relink under the frame order, the slot claim check and
+// the frame end check.
 // Port u_relink__oldest reads net u_relink.oldest of the scope.
 module dep_relink_table_invariant (
   input  logic [1:0] u_relink__frame_active,
+  input  logic [1:0] u_relink__frame_ended,
   input  logic       u_relink__oldest,
   input  logic       u_relink__first_in_newer,
   input  logic       u_relink__first_frame,
@@ -46,6 +48,7 @@ module dep_relink_table_invariant (
   input  logic [2:0] u_relink__queue_count,
   input  logic [2:0] u_relink__words_in_flight,
   input  logic [1:0] u_frame_order__in_flight,
+  input  logic [1:0] u_frame_end__in_flight,
   input  logic [1:0] u_slot_claim__in_flight
 );
 
@@ -123,12 +126,14 @@ module dep_relink_table_invariant (
   always_comb begin
     // frames in flight against the frame table
     assert (u_frame_order__in_flight == in_flight);
+    assert (u_frame_end__in_flight == in_flight);
     for (int b = 0; b < 2; b++) begin
       assert (!active[b] || in_flight[b]);
       assert (!active[b] || !u_relink__frame_done || (u_relink__frame_done_bit != 1'(b)));
       assert (active[b] || !in_flight[b] || (u_relink__frame_done && (u_relink__frame_done_bit == 1'(b))));
     end
     assert (!u_relink__frame_done || in_flight[u_relink__frame_done_bit]);
+    assert ((u_relink__frame_ended & ~active) == 2'b00);
 
     // a retired frame is the oldest active one
     assert (!u_relink__retire || active[u_relink__oldest]);
