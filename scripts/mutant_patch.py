@@ -109,6 +109,21 @@ MUTANTS = {
           "        frame_end_pixels <= {1'b0, row, column};\n"
           "        frame_bit <= frame_bit;\n")],
         "an early frame start keeps the frame bit, so the next frame starts with the bit of the one cut"),
+    # It records the other frame as a slot's owner, so a slot is shown claimed by a frame that
+    # has not started, which dep_slot_claim_check must find at the store.
+    ("probe", 2): Mutation(
+        None,
+        "rtl/dep_store.sv",
+        [("        slot_owner_frame[pick_tag.slot] <= pick_tag.frame;\n",
+          "        slot_owner_frame[pick_tag.slot] <= !pick_tag.frame;\n")],
+        "the store records the other frame as the owner of a slot that a pixel claims"),
+    # It leaves slot 0 claimed by frame 0 out of reset, before any frame starts.
+    ("probe", 3): Mutation(
+        None,
+        "rtl/dep_store.sv",
+        [("      slot_owned <= '0;\n",
+          "      slot_owned <= 8'h01;\n")],
+        "slot 0 is shown claimed by frame 0 from reset"),
     # The second change's mutants sit in one lane of three. The copy changes every lane, which
     # is enough to see a testbench case fail, and says nothing about the lane alone.
     ("eco2", 0): Mutation(

@@ -183,7 +183,7 @@ def main():
     parser.add_argument("--invariant-file")
     parser.add_argument("--lemma-module", help="assertions proved on the original alone, assumed for its copy")
     parser.add_argument("--lemma-file")
-    parser.add_argument("--engine", choices=("dprove", "pdr", "induction"), default="dprove")
+    parser.add_argument("--engine", choices=("dprove", "pdr", "induction", "bmc"), default="dprove")
     parser.add_argument("--depth", type=int, default=1, help="steps of the induction engine")
     args = parser.parse_args()
     checks = argparse.Namespace(modules=args.check_module, files=args.check_file)
@@ -288,6 +288,21 @@ def main():
     # constraints folded into the property, then latch and signal correspondence by induction
     # (run in the work folder, where dprove leaves the reduced miter of an undecided proof)
     engine = "read_aiger miter.aig; print_stats; fold; strash; dprove -v"
+    if args.engine == "bmc":
+        # bounded search alone: a failure is a result, a clean run is never a proof
+        engine = f"read_aiger miter.aig; print_stats; fold; strash; bmc3 -v -T {args.seconds}"
+        status = run(["yosys-abc", "-c", engine], work / "abc.log", timeout=args.seconds + 60, cwd=work)
+        log = (work / "abc.log").read_text()
+        seconds = time.time() - start
+        found = re.search(r"asserted in frame (\d+)", log)
+        if found:
+            print(f"{'FALSE' if args.property else 'DIFFERENCE'} {args.scope}: abc bmc3 finds "
+                  f"{'a check false' if args.property else 'the outputs apart'} in cycle {found.group(1)}, {seconds:.0f} s")
+            sys.exit(1)
+        depth = re.findall(r"No output asserted in (\d+) frames", log) or re.findall(r"^\s*(\d+) \+ :", log, re.M)
+        print(f"UNDECIDED {args.scope}: abc bmc3 finds no failure through cycle "
+              f"{int(depth[-1]) - 1 if depth else '?'} (bounded search, not a proof), {seconds:.0f} s")
+        sys.exit(2)
     if args.engine == "pdr":
         # property directed reachability on every output, with no signal correspondence first
         engine = f"read_aiger miter.aig; print_stats; fold; strash; pdr -v -T {args.seconds}"

@@ -1,6 +1,6 @@
 // every unit of the core clock behind the block's reset synchronizer, with the slot claim check
-// on the store's claims and the relink's frame ports; the settings banks, settings_loaded and
-// ret_ready are free inputs
+// on the store's claims and the frame end check on the relink's frame ports; the settings banks,
+// settings_loaded and ret_ready are free inputs
 module dep_core_claim_scope
   import dep_pkg::*;
 #(
@@ -251,6 +251,17 @@ module dep_core_claim_scope
     .frame_done_bit   (frame_done_bit),
     .slot_owned       (slot_owned),
     .slot_owner_frame (slot_owner_frame)
+  );
+
+  dep_frame_end_check u_frame_end (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .frame_start     (frame_start),
+    .frame_start_bit (frame_start_bit),
+    .frame_end       (frame_end),
+    .frame_end_bit   (frame_end_bit),
+    .frame_done      (frame_done),
+    .frame_done_bit  (frame_done_bit)
   );
 
 endmodule

@@ -1,5 +1,5 @@
-// Invariant of the relink compared with base mutant 14 under the frame order and the slot
-// claim check. Port gold__u_relink__oldest reads net u_relink.oldest of the original, and
+// Invariant of the relink compared with base mutant 14 under the frame order, the slot claim
+// check and the frame end check. Port gold__u_relink__oldest reads net u_relink.oldest of the original, and
 // gate__ the mutant's. Every other register is asserted equal in the two copies beside it, so
 // only the mutant's frame-active bit 0 may differ. The frame table invariant of the original
 // is proved on its own and assumed here.
