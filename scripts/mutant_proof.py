@@ -16,6 +16,14 @@ own are left out. In a miter its assertions become assumptions on the inputs. Wi
 --property there is no miter: the assertions of the check modules are proved on the copy
 in --mutant, or in --original without it, and the last line is PROVED, FALSE or UNDECIDED.
 --trace writes the named inputs of each cycle of a trace to trace.txt in the work folder.
+
+An invariant module states assertions over named nets of the scope, or of both copies of a
+miter (gold__ and gate__ ports), and is proved with it; with --property the checks are then
+its assumptions. A lemma module holds assertions proved on the original alone, which the
+miter assumes for the original's copy. --equal-registers asserts every register of the two
+copies equal but for the nets listed. --engine induction runs a bounded run from reset and
+then k-step induction (--depth) with an SMT solver; --engine bmc is a bounded search only,
+whose clean run is UNDECIDED.
 """
 
 import argparse
