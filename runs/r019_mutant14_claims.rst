@@ -107,6 +107,9 @@ The whole is then proved by 1-step induction::
    make mutant14-invariant-proof
    mutant 14, conditional on the claim and frame end checks: PROVED dep_relink_settled_scope: 1-step induction (SMT, yices), every assertion, 1097 s
 
+The same proof within ``make mutant-proofs`` took 1,204 s, beside another
+proof run.
+
 Under the claim check the store shows no claim of the spare frame, which the
 mutant alone could take into sweep 1. The mutant's extra bit is then read
 only where the invariant keeps it harmless, and it clears when the next frame
@@ -165,14 +168,18 @@ Self-tests
 ----------
 
 Each new scope was seen to fail on a bad input (``make
-mutant-proofs-selftest``). The frame table invariant is false on mutant 14
+mutant-proofs-selftest``, 4 min 16 s in all, every case ok). The frame table invariant is false on mutant 14
 itself, whose spare bit marks a frame active that is no longer in flight.
 The strengthened miter fails on mutant 100, which the testbench catches
 (``early_sof``). The claim scope at the core finds probe 3, an edit of the
 store that shows slot 0 claimed by frame 0 out of reset. ::
 
-   mutant 14: FALSE dep_relink_settled_scope: invariant assertion tests/proofs/dep_relink_table_invariant.sv:132.7-132.91 fails from reset in cycle 10, 14-step run, 7 s
-   mutant 100: FALSE dep_relink_settled_scope: the register compare fails from reset in cycle 6, 10-step run, 26 s
+   mutant 14: FALSE dep_relink_settled_scope: invariant assertion tests/proofs/dep_relink_table_invariant.sv:132.7-132.91 fails from reset in cycle 10, 14-step run, 10 s
+   mutant 100: FALSE dep_relink_settled_scope: the register compare fails from reset in cycle 6, 10-step run, 37 s
+   probe 3: FALSE dep_core_claim_scope: abc bmc3 finds a check false in cycle 3, 36 s
+
+The failing assertion on mutant 14 is that an active frame has no done on its
+way. The self-tests of runs r009 and r018 pass as before.
 
 Probe 2, an edit of the store that records the other frame as a slot's
 owner, was tried first at the core. The bounded search found no failure
@@ -211,7 +218,7 @@ Results
      - undecided, 2,431 s
    * - Claim check and frame end check at the core, ABC ``bmc3``
      -
-     - see below
+     - no failure through cycle 84, 1,256 s (bounded search, not a proof)
 
 What failed or stayed open
 --------------------------
@@ -220,7 +227,9 @@ What failed or stayed open
   order (proved), the claim check and the frame end check (neither proved),
   so what is open is exactly those two checks at the core.
 - The claim check at the core was undecided after 2,431 s (ABC ``dprove``).
-  The frame end check was not tried there by an unbounded engine.
+  The frame end check was not tried there by an unbounded engine. The bounded
+  search of both found no failure through cycle 84, which is not deep enough
+  to see a frame retire, so it says little about either check.
 - Run r018's conditional proof (``make claim-conditional-proof``) is kept as
   it was. By the reasoning above its scope admits the difference, so it
   cannot pass; the trace was not run.
