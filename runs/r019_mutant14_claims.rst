@@ -220,6 +220,14 @@ Results
      -
      - no failure through cycle 84, 1,256 s (bounded search, not a proof)
 
+``make mutant-proofs`` now runs the frame table proof and the invariant
+proof of mutant 14 beside the earlier ones. It took 35 min 35 s and fails on
+mutant 14 alone, whose proof under the frame order is kept and finds the
+outputs apart in cycle 23 (639 s). The other proofs give the results of runs
+r009 and r018 (frame-start bit 95 s, frame order 1 s, mutants 30 in 98 s, 101
+in 81 s and 93 in 2 s). ``make claim-proof`` is not part of it, since it runs
+into its time limit.
+
 What failed or stayed open
 --------------------------
 
