@@ -178,6 +178,16 @@ Runs
      -
      -
      -
+   * - r019 base mutant 14: claims at the core, the relink's frame table and
+       an invariant across the copies
+     - fff7581
+     - proofs
+     -
+     -
+     -
+     -
+     -
+     -
    * - r020 whole make signoff from an empty clone, hand-off reading
      - c7823d3
      - sign-off of every level

@@ -1,5 +1,5 @@
 r016: the grade's clock slew on sign-off's extraction, and the clock fix stage
-============================================================================
+==============================================================================
 
 Run r014 left the grade's own clock slew check at 175.7 ps at the slow corner,
 on the router's extraction, whose vias have a tenth of the technology LEF's
