@@ -150,6 +150,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 include scripts/proofs.mk
 include scripts/grade.mk
+include scripts/dalyan_dep4.mk
 
 # the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
 # project's own checks; each runs even when an earlier one fails, and the target fails at the end

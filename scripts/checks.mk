@@ -30,15 +30,16 @@ check-scan-selftest: $(SCAN_NETLIST)
 # four-state run of the RTL from reset
 RESET_X_DIR := $(BUILD)/reset_x
 FOUR_STATE_SIM ?= tools/four_state_sim.sh
+RESET_X_DESIGN ?= design.json
 
 check-reset-x:
-	python3 scripts/reset_x_files.py $(RESET_X_DIR)/check
+	python3 scripts/reset_x_files.py $(RESET_X_DIR)/check --design $(RESET_X_DESIGN)
 	$(FOUR_STATE_SIM) $(RESET_X_DIR)/check/files.f reset_x_tb 2>&1 | tee $(RESET_X_DIR)/check.log
 	@grep -q '^PASS reset' $(RESET_X_DIR)/check.log
 
 # a copy of the top with the output stage's reset tied high must fail on ret_last
 check-reset-x-selftest:
-	python3 scripts/reset_x_files.py $(RESET_X_DIR)/selftest --break-reset u_ret_out
+	python3 scripts/reset_x_files.py $(RESET_X_DIR)/selftest --design $(RESET_X_DESIGN) --break-reset u_ret_out
 	@if $(FOUR_STATE_SIM) $(RESET_X_DIR)/selftest/files.f reset_x_tb >$(RESET_X_DIR)/selftest.log 2>&1; then \
 	  echo "MISS the RTL without the output stage's reset passed"; exit 1; \
 	elif grep -qE "^FAIL .*: ret_last is x" $(RESET_X_DIR)/selftest.log; then \

@@ -4,7 +4,7 @@
 TOOLS_MK ?= tools/tools.mk
 ECO_BUILD ?= build
 ECO_SOURCES := rtl model tb constraints
-ECO_VARIANTS := base eco1 eco2 dalyan_dep160
+ECO_VARIANTS := base eco1 eco2 dalyan_dep160 dalyan_dep4
 ECO_RUNS ?= all
 
 eco_patches_base :=
@@ -14,6 +14,9 @@ eco_patches_eco2 := $(eco_patches_eco1) eco/eco2/rtl.patch eco/eco2/model.patch 
 # the 160 MHz grade: the second change's sources with the grade's own patches
 eco_patches_dalyan_dep160 := $(eco_patches_eco2) $(wildcard grade/rtl.patch) grade/constraints.patch
 eco_clocks_dalyan_dep160 := clk=6.25
+
+# the four-lane derivative: the second change's sources with four lanes and its own bench patch
+eco_patches_dalyan_dep4 := $(eco_patches_eco2) dalyan_dep4/rtl.patch $(wildcard dalyan_dep4/bench.patch)
 
 eco_design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 eco_sources := $(shell find $(ECO_SOURCES) -type f)

@@ -1,0 +1,71 @@
+# the four-lane derivative, dalyan_dep4: the second change's sources with four lanes, laid out
+# from synthesis on in a build folder of its own, on an outline derived from its own synthesis
+DEP4 := dalyan_dep4
+DEP4_BUILD := $(ECO_BUILD)/$(DEP4)
+DEP4_PIN_ORDER := dalyan_dep4/pin_order.txt
+DEP4_CTS_ARGS ?= $(CTS_ARGS)
+
+# layout figures against the derivative's own planned size and clock tree targets, and the
+# self-test cases of that check for the derivative
+DEP4_PLANNED := The planned size of the four-lane derivative is
+DEP4_TARGETS := Clock tree targets of the four-lane derivative
+DEP4_FIGURES_CASES :=
+
+DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base eco1 eco2" \
+  FIGURES_PLANNED="$(DEP4_PLANNED)" FIGURES_TARGETS="$(DEP4_TARGETS)" FIGURES_CASES='$(DEP4_FIGURES_CASES)' \
+  SYNTH_NETLIST=$(DEP4_BUILD)/synth/synth.v SYNTH_SDC=$(DEP4_BUILD)/constraints/func.sdc \
+  RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
+  RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)"
+
+# any target of the flow for the derivative, such as dep4-place or dep4-layout
+dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
+	$(DEP4_MAKE) $*
+
+# the derivative's flow through placement with its floorplan check, for CI
+.PHONY: dep4-ci-flow dep4-checks dep4-selftests
+dep4-ci-flow: dep4-place dep4-check-floorplan
+
+# the project's own checks on the derivative's routed layout: floorplan and pins, scan shift
+# through every chain, the four-state run of its RTL, the layout figures against its own targets
+# and the clock slew; each runs even when an earlier one fails
+dep4-checks: dep4-layout
+	@status=0; dir=$(DEP4_BUILD); \
+	CHECK_STAGE=placed CHECK_DEF=$$dir/layout/final.def $(OPENROAD) -exit -no_splash \
+	  -threads $(THREADS) scripts/check_floorplan.tcl > $$dir/check_floorplan.log 2>&1 || { echo "FAIL $(DEP4) floorplan check"; status=1; }; \
+	tail -3 $$dir/check_floorplan.log; \
+	THREADS=$(THREADS) scripts/scan_shift.sh $$dir/layout/final.v $$dir/scan/check > $$dir/check_scan.log 2>&1 \
+	  || { echo "FAIL $(DEP4) scan shift"; status=1; }; \
+	grep -E '^(PASS|FAIL|chain)' $$dir/check_scan.log | tail -12; \
+	python3 scripts/reset_x_files.py $$dir/reset_x --design $$dir/design.json && \
+	  $(FOUR_STATE_SIM) $$dir/reset_x/files.f reset_x_tb > $$dir/check_reset_x.log 2>&1 && \
+	  grep -q '^PASS reset' $$dir/check_reset_x.log || { echo "FAIL $(DEP4) four-state reset run"; status=1; }; \
+	grep -E '^(PASS|FAIL)' $$dir/check_reset_x.log | tail -3; \
+	LAYOUT_DIR=$$dir/layout FLOW_SDC=$$dir/constraints/flow.sdc FIGURES_DB=$$dir/layout/final.odb \
+	  FIGURES_SPEF=$$dir/layout/final.spef FIGURES_CLOCKS=$$dir/layout/figures_clock.rpt \
+	  FIGURES_PLANNED="$(DEP4_PLANNED)" FIGURES_TARGETS="$(DEP4_TARGETS)" \
+	  $(PNR) -exit -no_splash -threads $(THREADS) scripts/layout_figures.tcl > $$dir/check_figures.log 2>&1 \
+	  || { echo "FAIL $(DEP4) layout figures"; status=1; }; \
+	grep -E '^(figure|FAIL|layout figures)' $$dir/check_figures.log; \
+	$(MAKE) --no-print-directory check-clock-slew SLEW_LAYOUT=$$dir/layout SLEW_CONSTRAINTS=$$dir/constraints/ \
+	  || { echo "FAIL $(DEP4) clock slew"; status=1; }; \
+	exit $$status
+
+# each of those checks must fail on a bad input of this level: the routed DEF with an SRAM turned
+# over, a chain broken in the routed netlist, the RTL without the output stage's reset, copies of
+# the specification with one target changed, and the clock slew cases
+dep4-selftests: dep4-layout
+	@status=0; dir=$(DEP4_BUILD); \
+	python3 scripts/floorplan_break.py $$dir/layout/final.def $$dir/layout/floorplan_broken.def && \
+	if CHECK_STAGE=placed CHECK_DEF=$$dir/layout/floorplan_broken.def $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	  scripts/check_floorplan.tcl > $$dir/floorplan_selftest.log 2>&1; then \
+	  echo "MISS the turned SRAM passed the floorplan check"; status=1; \
+	elif grep -q '^FAIL column at x' $$dir/floorplan_selftest.log; then \
+	  grep '^FAIL' $$dir/floorplan_selftest.log; echo "ok   the turned SRAM fails the floorplan check"; \
+	else \
+	  tail -5 $$dir/floorplan_selftest.log; echo "MISS the turned SRAM did not fail on its column"; status=1; \
+	fi; \
+	rm -f $$dir/layout/floorplan_broken.def; \
+	for check in check-scan-selftest check-reset-x-selftest check-layout-figures-selftest check-clock-slew-selftest; do \
+	  $(DEP4_MAKE) $$check SCAN_STAGE=final || { echo "FAIL $(DEP4) $$check"; status=1; }; \
+	done; \
+	exit $$status
