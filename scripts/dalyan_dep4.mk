@@ -3,13 +3,23 @@
 DEP4 := dalyan_dep4
 DEP4_BUILD := $(ECO_BUILD)/$(DEP4)
 DEP4_PIN_ORDER := dalyan_dep4/pin_order.txt
-DEP4_CTS_ARGS ?= $(CTS_ARGS)
+
+# Tree cells at most 300 um apart. On the first tree the nets over the clock slew limit at the
+# slow corner were tree buffers whose wire ran past the length that their size drives within
+# 150 ps (about 1,450 um for sg13g2_buf_16, 750 um for sg13g2_buf_8 and 400 um for sg13g2_buf_4),
+# most of it round the end of an SRAM row. 400 um, half a row, left two sg13g2_buf_8 nets of 833
+# and 977 um of wire (specification, section Four-lane derivative dalyan_dep4).
+DEP4_CTS_ARGS ?= $(CTS_ARGS) -distance_between_buffers 300
 
 # layout figures against the derivative's own planned size and clock tree targets, and the
 # self-test cases of that check for the derivative
 DEP4_PLANNED := The planned size of the four-lane derivative is
 DEP4_TARGETS := Clock tree targets of the four-lane derivative
-DEP4_FIGURES_CASES :=
+DEP4_FIGURES_CASES := "planned 70,000|placed cells 80827 are" \
+  "drop-planned|states no single planned size" \
+  "skew clk 0.20|clk register skew 0.280 ns" \
+  "skew hclk 0.030|hclk register skew 0.040 ns" \
+  "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers"
 
 DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base eco1 eco2" \
   FIGURES_PLANNED="$(DEP4_PLANNED)" FIGURES_TARGETS="$(DEP4_TARGETS)" FIGURES_CASES='$(DEP4_FIGURES_CASES)' \

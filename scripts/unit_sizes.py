@@ -35,6 +35,7 @@ UNITS = [
     ("lane 0", ["g_lane[0].u_lane"]),
     ("lane 1", ["g_lane[1].u_lane"]),
     ("lane 2", ["g_lane[2].u_lane"]),
+    ("lane 3", ["g_lane[3].u_lane"]),
     ("relink", ["u_relink"]),
     ("candidate store", ["u_store"]),
     ("input stage and dispatcher", ["u_hist_in", "u_dispatch"]),
