@@ -1010,3 +1010,227 @@ tolerance leaves room for the buffers that a later placement and repair may
 add or remove.
 
 The planned size of the grade is 68,636 placed cells, within 5%.
+
+Four-lane derivative dalyan_dep4
+--------------------------------
+
+The derivative dalyan_dep4 runs the second stepping's function (the revision
+with both late changes) with four lanes and ten SRAMs at 140 MHz, the front
+end's own readout clock. With four lanes the lanes peel five passes in about
+40 cycles a pixel, so the relink binds the rate at 48 cycles a pixel, which
+gives 1000 / (7.14 x 48) = 2.92 Mpixel/s. Clocks, modes, resets, ports, port
+budgets and clock tree targets are the base's, and at the ports it behaves
+exactly as the second late change does. It is a full implementation from
+synthesis on, with an outline, floorplan, pin placement and clock tree of its
+own.
+
+Its sources are a copy of the second late change's with two patches of its
+own. ``dalyan_dep4/rtl.patch`` sets ``LANES`` to 4 in the top level and
+changes nothing else. ``dalyan_dep4/bench.patch`` changes two expectations of
+the second change's testbench that follow from three lanes: the relink wait
+counter must read zero in steady state, as in the base, because the relink
+binds the rate again, and the bound on a dense frame's first word is counted
+for four lanes' turns. The spine and the lane-to-store links keep the RTL's one
+register hop each. No placed path at the slow corner needs another.
+
+.. list-table:: Synthesized units of the derivative
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - SRAMs
+   * - Lane 0
+     - 12,439
+     - 1,466
+     - 176,068
+     - 2
+   * - Lane 1
+     - 12,648
+     - 1,466
+     - 177,397
+     - 2
+   * - Lane 2
+     - 12,476
+     - 1,466
+     - 176,292
+     - 2
+   * - Lane 3
+     - 12,511
+     - 1,466
+     - 176,598
+     - 2
+   * - Relink
+     - 10,761
+     - 3,734
+     - 247,688
+     -
+   * - Candidate store
+     - 3,344
+     - 1,388
+     - 85,854
+     - 2
+   * - Input stage and dispatcher
+     - 1,152
+     - 547
+     - 32,084
+     -
+   * - Register bank and crossings
+     - 1,747
+     - 797
+     - 48,335
+     -
+   * - Output stage
+     - 732
+     - 133
+     - 11,645
+     -
+   * - Core reset synchronizer and top level
+     - 48
+     - 2
+     - 503
+     -
+   * - Total
+     - 67,858
+     - 12,465
+     - 1,132,464
+     - 10
+
+The figures are those of the derivative's synthesis at 7.14 ns with the second
+late change's settings, counted by ``make dep4-unit-sizes`` as in section
+Size (run r021). Against the second late change's synthesis (55,285 cells,
+943,678 um2) the derivative adds 12,573 cells and 188,786 um2: the fourth lane,
+334 cells and 185 registers for the store's fourth link, and 106 cells for the
+dispatcher's fourth fill port.
+
+The outline follows the base's rule on the derivative's own synthesis, with the
+standard-cell area of the floorplan's LEF count::
+
+   core area = (1,132,835 + 590,274) / 0.46 + 250 x 250 = 3,808,389 um2
+   width     = sqrt(1.3 x core area), rounded up to whole sites  = 2,225.28 um
+   height    = sqrt(core area / 1.3), rounded up to whole rows   = 1,712.34 um
+
+With the base's margins the die is 2,245.44 x 1,735.02 um, 3,895,883 um2. The
+utilization without the keep-out is 45.97% at the floorplan.
+
+.. list-table:: SRAM columns of the derivative, north to south
+   :header-rows: 1
+
+   * - Column
+     - Band
+     - SRAMs
+   * - West
+     - lanes 0, 1 and 2, with the register bank at the west end of lane 1's
+       band
+     - for each lane SRAM A (R0, pins south), the lane's logic, SRAM B (MX,
+       pins north)
+   * - East
+     - the store and relink band, then lane 3 just above the keep-out
+     - store SRAM 0 (R0), the relink, store SRAM 1 (MX); lane 3 as in the west
+
+The macro script finds the lanes and their SRAMs by instance name, so the same
+script places three or four lanes. Band heights are sized as in section
+Floorplan. The three west bands need 1,445 um at 60% density and have 1,286
+um, and the relink and lane 3 need 1,102 um and have 1,056 um.
+
+.. list-table:: Bands of the derivative at the floorplan (run r022)
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Cells at scan-flop size
+     - To the center channel
+   * - Lane 0
+     - 391.87 um
+     - 197,795 um2
+     - 22,761 um2
+   * - Lane 1 with the register bank
+     - 502.68 um
+     - 256,387 um2
+     - 29,197 um2
+   * - Lane 2
+     - 391.63 um
+     - 197,672 um2
+     - 22,748 um2
+   * - Relink
+     - 634.18 um
+     - 302,103 um2
+     - 13,014 um2
+   * - Lane 3
+     - 421.88 um
+     - 197,815 um2
+     - 8,657 um2
+
+Each band is filled to 60%, and 96,377 um2 spill into the center channel,
+656.32 um wide, which is then at 21.1% density. The input stage and dispatcher
+sit under the histogram pins, and the link merge and the store arbiter beside
+the relink band. Lane 2's link to the store runs from the south-west band to
+the north-east, about 2,000 um, the longest of the block.
+
+The pins keep the base's sides and order and are placed anew on the larger
+edges by the base's pin script from the derivative's floorplan regions: the
+histogram pins north over the center channel, the return pins at the north end
+of the east edge within the relink band, the AHB-Lite pins west at lane 1's
+band and the test pins south under the channel. The derivative's pin order is
+``dalyan_dep4/pin_order.txt``, written by ``make dep4-pin-order``. The supply
+plan is the base's, with the same strap pitches across the larger core.
+
+.. list-table:: Clock tree targets of the four-lane derivative at the slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Register skew
+     - SRAM clock branches
+   * - ``clk``
+     - at most 0.35 ns
+     - 0.4 to 0.8 ns before the registers' mean
+   * - ``hclk``
+     - at most 0.15 ns
+     - none
+
+The base's clock slew limit of 150 ps holds at every pin of the derivative's
+clock trees at every corner and in every mode, judged as for the grade. The
+tree builder keeps its cells at most 300 um apart. With no such bound the
+first tree had 31 pins over the limit at the slow corner, up to 180.7 ps, all
+on tree buffers whose wire ran past the length that their size drives within
+150 ps (about 1,450 um for the largest buffer, 750 um for the middle one and
+400 um for the smallest), most of it round the end of an SRAM row. Half an SRAM
+row, 400 um, left two nets of the middle buffer with 833 and 977 um of wire, up
+to 164.6 ps. At 300 um the tree meets the limit with no fix stage (run r023).
+
+.. list-table:: Cells added by the derivative's layout (run r023)
+   :header-rows: 1
+
+   * - Stage
+     - Added
+     - Removed
+     - Placed cells after it
+   * - Synthesis
+     -
+     -
+     - 67,858
+   * - Timing-driven global placement, rebuffering
+     - 6,608 buffers, 3,743 inverters
+     - 3,259 buffers and inverters
+     - 74,950
+   * - Placement, port buffers and design repair
+     - 230 port buffers, 1,920 tie cells, 1,046 buffers
+     - 493
+     - 77,653
+   * - Clock tree
+     - 2,406 clock buffers, 40 buffers
+     -
+     - 80,099
+   * - Repair after the clock tree
+     - 624 buffers, 639 inverters, 211 hold cells, 581 other logic cells
+     - 1,922
+     - 80,232
+   * - Repair after global routing
+     - 444 buffers, 151 hold cells
+     -
+     - 80,827
+
+As for the base, the routed count is taken as the planned size.
+
+The planned size of the four-lane derivative is 80,827 placed cells, within 5%.
