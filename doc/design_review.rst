@@ -7,7 +7,10 @@ S1 to S5. Each finding below is shown by a failing case, and each has the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg. The
 plan of the 160 MHz grade (specification, section Speed grade dalyan_dep160)
 was reviewed the same way against the requirements and the specification
-alone, before its layout was committed, and gave cases G1 to G6.
+alone, before its layout was committed, and gave cases G1 to G6. The plan of
+the four-lane derivative (specification, section Four-lane derivative
+dalyan_dep4) was reviewed against the requirements, the plan and the built
+project's figures before its synthesis, and gave cases D1 to D5.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -280,3 +283,57 @@ alone, before its layout was committed, and gave cases G1 to G6.
      - The grade's section states 46.35% without the keep-out, from its own
        synthesis, against the base's 46%.
      - run r013 (floorplan log), layout figures of run r014
+   * - D1
+     - The second change's bench fails on four lanes. Its relink wait check
+       fails when the count is 0, because with three lanes the lanes bind the
+       rate; with four lanes they peel five passes in about 40 cycles a
+       pixel, the relink never waits, the workload and counters runs stop in
+       their check and ``FIGURE cycles_per_pixel`` is never printed. Its
+       first-word bound also counts turns of three lanes.
+     - serious
+     - The derivative's own bench patch, on top of the second change's,
+       expects zero relink waits in steady state, as the base's check does,
+       and counts the first-word bound for four lanes (7,110 cycles). It
+       changes nothing else.
+     - run r021: every bench run at four lanes before and after the patch,
+       both changed checks failing on the three-lane RTL, and the sign-off
+       command's bench and mutants on the derivative
+   * - D2
+     - A die-area bound of 3,950,000 um2 lay inside the range of the plan's
+       own estimate: the second change's cell area plus a lane gives a die of
+       3,958,397 um2, and the first four-lane synthesis one of 4,104,559 um2,
+       with the 46% start and the 1.3:1 shape fixed.
+     - serious
+     - The bound is 4,110,000 um2 until the derivative's first full pass,
+       after which its outline as built replaces it. The outline is derived
+       from the derivative's own synthesis with site and row rounding.
+     - specification, section Four-lane derivative dalyan_dep4 (die
+       3,895,883 um2); floorplan check at 45.97% without the keep-out; run
+       r024, goal ``die_area_um2``
+   * - D3
+     - At scan-flop size, 60% density and the 10 um halos, the west bands
+       need about 1,450 um of height against 1,280 um left by the SRAMs and
+       gaps, and the relink band about 860 um, not 740 um.
+     - minor
+     - The band heights are sized by the macro script from the synthesis,
+       and the expected spill into the center channel is stated.
+     - run r022: density by region at the floorplan and after placement,
+       zero overflow in global routing
+   * - D4
+     - A register every 700 um of channel cannot hold with the second
+       change's RTL at four lanes: the spine and the lane-to-store links have
+       one hop each, up to about 2,000 um for lane 2.
+     - minor
+     - The rule is dropped. The RTL's hops stay, and a stage would go into
+       the derivative's patch only if a placed path at the slow corner needed
+       it. None does.
+     - run r022: placed slack of the spine, link, credit and release paths
+       of each lane at the slow corner (lane 2's link +5.64 ns)
+   * - D5
+     - A rate bound of 48.0 cycles a pixel sits at the relink's exact floor,
+       and eleven extra cycles in the 98,304-cycle window read 48.01.
+     - minor
+     - The bound is 48.3 cycles a pixel, the first plan's for four lanes, and
+       the goal of 2.9 Mpixel/s stays.
+     - run r021, ``workload`` run's ``FIGURE cycles_per_pixel``; run r024,
+       goals ``bench_cycles_per_pixel`` and ``pixel_rate_mpixel_s``

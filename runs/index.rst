@@ -197,6 +197,42 @@ Runs
      - 0
      - 0
      -
+   * - r021 testbench and synthesis of the four-lane derivative
+     - 48adecb
+     - synthesis, bench
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 1,132,464 (four lanes)
+   * - r022 the four-lane derivative's floorplan and placement
+     - f964aac
+     - placement, global route
+     - +0.179 (ideal clocks)
+     - 0
+     - -0.698 (before the tree)
+     - 0
+     -
+     - 1,385,856
+   * - r023 the four-lane derivative's clock tree
+     - cd892f8
+     - routed
+     - +0.567
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,443,593
+   * - r024 the four-lane derivative's first sign-off
+     - cd892f8
+     - sign-off
+     - +0.440
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,443,593
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
