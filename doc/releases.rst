@@ -1,0 +1,224 @@
+Releases
+========
+
+Dalyan-DEP is released at four levels: the base at 140 MHz for the first
+stepping, the eco1 revision with the first late change, the eco2 revision with
+both late changes for the next stepping, and the speed grade dalyan_dep160,
+which is the eco2 revision's function laid out anew at 160 MHz on the same
+outline and pins. The late changes are applied to the routed base layout as
+engineering changes (Late changes). Each release below names its commit and
+the runs whose sign-off stands behind each level, with the verdict that the
+sign-off command gave with the release bars (``--release``). Every run named
+here has its record in Runs. The four-lane derivative dalyan_dep4 is not yet
+part of a release.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit eeabb79. Its sources of ``make signoff`` are those of
+commit c7823d3, the first at which one ``make signoff`` from an empty build
+folder exits 0 on all four layouts (run r020). The commits between them change
+the hand-off views, the proofs and the documents, which ``make signoff`` does
+not read, and empty ``tb/pending``, whose two rows were the project's own
+checks, which the sign-off command does not judge.
+
+Changes since release 1.1:
+
+- The clock slew check reads sign-off's extraction, with every cut layer at
+  its LEF resistance, and fails on an extraction without it.
+- A clock fix stage finishes the grade's routed layout, whose routed DEF now
+  begins 8fc10643. The table below gives the grade before and after the stage
+  (run r016).
+- The hand-off views take sign-off's extraction. The timing models' clock
+  pins carry the load at which the hand-off driver, ``sg13g2_buf_8``, has the
+  delay of the extracted wire, so a chip that checks the load on its clock
+  drivers must take the whole capacitance from the SPEF (run r017,
+  Dalyan-DEP integration notes). The chip-level reading passes on all three
+  views at the slow and fast corners, in the func mode (runs r017 and r020).
+- Base mutant 14 (bit 0 of the relink's frame-active mask set at every frame
+  start) has a proof of the frame order at the input stage and a proof that
+  the relink equals mutant 14 under that order and two properties of the
+  store side.
+  These are that a slot is claimed only by a frame in flight and that a frame
+  ends at the relink before its done. They are not proved at the core, where
+  the proof of the claims was undecided after 2,431 s (runs r018 and r019), so
+  mutant 14 survives, unproved, and stays listed as open.
+
+.. list-table:: The grade's clock fix stage (run r016)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst clock tree pin, slow corner, sign-off's extraction
+     - 218.3 ps
+     - 138.3 ps
+   * - Worst setup slack
+     - +0.404 ns
+     - +0.369 ns
+   * - Hold slack
+     - +0.048 ns
+     - +0.031 ns
+
+The base, eco1 and eco2 layouts are byte for byte those of release 1.1 (routed
+DEF SHA-256 beginning 5c3bd45b, 311453b1 and efa9c501), as run r020 rebuilt
+them. On eco2 and the grade, 29 of 30 and 18 of 20 mutants are caught (runs
+r012 and r014), and the survivors 14, 93 and 102 are the base's (run r009).
+
+The lock check is not applicable in a clone outside the project folder, so
+the verdicts of run r020 list it as not applicable. CI compares the limits
+with the lock on every landing, and the grade's run with the release bars in
+the project folder passed it.
+
+.. list-table:: Release 1.1.1
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r020
+     - SIGNOFF PASS dalyan_dep-base: 29 passed; not applicable: lock, frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r020
+     - SIGNOFF PASS dalyan_dep-eco1: 30 passed; not applicable: lock,
+       rebuilt, levels, faults
+   * - eco2
+     - r020
+     - SIGNOFF PASS dalyan_dep-eco2: 30 passed; not applicable: lock,
+       rebuilt, levels, faults
+   * - dalyan_dep160
+     - r016, r020
+     - SIGNOFF PASS dalyan_dep160: 29 passed; not applicable: lock, frozen,
+       rebuilt, levels, faults (r020); SIGNOFF PASS dalyan_dep160: 30 passed;
+       not applicable: frozen, rebuilt, levels, faults (project folder, commit
+       90580eb)
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 89d4c60. It adds the speed grade dalyan_dep160 at
+160 MHz (Dalyan-DEP specification, section Speed grade dalyan_dep160), built
+from synthesis on with ``make grade-layout`` and checked by ``make
+grade-checks``. Its plan was reviewed before its layout was committed (Design
+review, cases G1 to G6). The trials of run r013 led to a routing channel east
+of the east column's SRAMs and a setup margin of 0.15 ns in repair, both set
+for the grade alone. The grade's routed DEF begins 7726b10d. Its hand-off views
+carry the kit's cut resistance, and ``make handoff-integration`` reads them at
+6.25 ns (run r015).
+
+The base, eco1 and eco2 layouts are unchanged by this release. A rebuild after
+its changes gave their routed DEFs byte for byte (SHA-256 beginning 5c3bd45b,
+311453b1 and efa9c501).
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Verdict with ``--release``
+   * - dalyan_dep160
+     - r013, r014, r015
+     - SIGNOFF PASS dalyan_dep160: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults (run in the project folder at commit 9d3577c)
+
+Release 1.0.2
+-------------
+
+Release 1.0.2 is commit 359c390. Since release 1.0.1, the second change picks
+each new flop's clock net by its slow-corner arrival on the routed first
+change, and a flop takes only a net whose arrival keeps the clk register
+window within the specification's 0.35 ns. The register skew went from 0.373
+to 0.305 ns and the worst setup slack from +0.595 to +0.730 ns (run r012).
+The first change's patch and layout and the base's layout are byte for byte
+those of release 1.0.
+
+.. list-table:: Release 1.0.2
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Verdict with ``--release``
+   * - eco2
+     - r012, run in the project folder at commit 359c390
+     - SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt,
+       levels, faults
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit a0e6fe3. Since release 1.0:
+
+- The second change places its new flops by their drivers and loads and takes
+  their clock net and scan neighbor from there, which took its worst path
+  from +0.317 to +0.595 ns (run r011). The first change's patch is byte for
+  byte that of release 1.0.
+- The second change's testbench has cases in which the fifth peak depends on
+  the fourth return's whole amplitude and on each tap of its window (run
+  r009).
+- Survivors 30, 101 and 93 of the base are proved invisible at the ports of
+  their scopes by sequential proofs from reset, with the terms that run r009
+  states (functional mode only).
+- The timing models of the hand-off carry the derate in their checks and
+  rst_n's bound, and ``make handoff-integration`` reads the views at a
+  chip-level top (run r010).
+- Every stage runs with eight threads by default.
+
+The base's sources of RTL, constraints and layout stages are those of run
+r006, and a clean build gives its routed DEF byte for byte at four and at eight
+threads (SHA-256 beginning 5c3bd45b). The base therefore stands on r006 and
+eco1 on r007. The eco2 revision was signed off again.
+
+.. list-table:: Release 1.0.1
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r006
+     - SIGNOFF PASS dalyan_dep-base: 29 passed; not applicable: lock, frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r007
+     - SIGNOFF PASS dalyan_dep-eco1: 30 passed; not applicable: lock,
+       rebuilt, levels, faults
+   * - eco2
+     - r011
+     - SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt,
+       levels, faults
+
+The eco2 run with the release bars read the sources of commit 29d45e0. The
+later commits add documents, the proofs of run r009 and one more fourth-slot
+case of the second change's testbench, whose bench, coverage and mutants
+checks were run again at commit d9f3d88 (run r011).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 72f6bd8. Its sources are those of commit 6252d1e, from
+which runs r007 and r008 built and signed off both late changes. The commits
+between them add records and documents only. The base's sources are unchanged
+from commit 34d7265, from which run r006 built and signed it off. Each
+revision ended in SIGNOFF PASS with the release bars from an empty clone, with
+``tb/pending`` empty and every project check passing.
+
+.. list-table:: Release 1.0
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r006
+     - SIGNOFF PASS dalyan_dep-base: 29 passed; not applicable: lock, frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r007
+     - SIGNOFF PASS dalyan_dep-eco1: 30 passed; not applicable: lock,
+       rebuilt, levels, faults
+   * - eco2
+     - r008
+     - SIGNOFF PASS dalyan_dep-eco2: 30 passed; not applicable: lock,
+       rebuilt, levels, faults
