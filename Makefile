@@ -157,21 +157,24 @@ include scripts/dalyan_dep4.mk
 SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-layout-figures \
   check-layout-figures-selftest check-supply-shapes-selftest eco1-checks eco2-checks
 
-# the whole sign-off of every revision and of the grade: the base to GDS, both late changes on its
-# routed database, the grade from its own synthesis (SIGNOFF_GRADE= leaves it out), the sign-off
-# command on each (SIGNOFF_FLAGS=--release for the release) and the project's own checks; each
+# the whole sign-off of every revision and level: the base to GDS, both late changes on its
+# routed database, the grade and the four-lane derivative from their own synthesis
+# (SIGNOFF_GRADE= and SIGNOFF_DEP4= leave them out), the sign-off command on each
+# (SIGNOFF_FLAGS=--release for the release) and the project's own checks; each
 # runs even when an earlier one fails, and the target fails at the end. The layouts are built
 # one after another; SIGNOFF_PARALLEL sign-off runs go side by side, each with its own log in
 # build/signoff_logs.
 SIGNOFF_VARIANTS ?= base eco1 eco2
 SIGNOFF_GRADE ?= $(GRADE)
 SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
+SIGNOFF_DEP4 ?= $(DEP4)
+SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
-signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach grade,$(SIGNOFF_GRADE),$(grade):)
+signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach level,$(SIGNOFF_GRADE) $(SIGNOFF_DEP4),$(level):)
 .PHONY: signoff
 signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png \
-  $(if $(SIGNOFF_GRADE),grade-layout grade-picture)
+  $(if $(SIGNOFF_GRADE),grade-layout grade-picture) $(if $(SIGNOFF_DEP4),dep4-layout dep4-picture)
 	@status=0; runs=; mkdir -p $(BUILD)/signoff_logs; \
 	for run in $(signoff_runs); do \
 	  config=$${run%%:*}; variant=$${run#*:}; name=$$config$${variant:+-$$variant}; \
@@ -185,7 +188,7 @@ signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.p
 	  wait $${run%%:*} || status=1; \
 	  echo "sign-off of $${run#*:}: $$(tail -1 $(BUILD)/signoff_logs/$${run#*:}.log)"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)); do \
+	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)) $(if $(SIGNOFF_DEP4),$(SIGNOFF_DEP4_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
