@@ -1234,3 +1234,12 @@ to 164.6 ps. At 300 um the tree meets the limit with no fix stage (run r023).
 As for the base, the routed count is taken as the planned size.
 
 The planned size of the four-lane derivative is 80,827 placed cells, within 5%.
+
+The dense workload measures 48.00 cycles a pixel on the derivative with no
+relink wait in steady state (run r021), 1000 / (7.14 x 48.00) = 2.92
+Mpixel/s. Its first sign-off passed on the layout described here (run r024).
+
+The derivative's RTL froze at commit f964aac, which added
+``dalyan_dep4/rtl.patch``. Its testbench patch for design review case D1 came
+with commit 48adecb. A later change to the derivative's RTL patch needs a
+reason from a report of this level and a row in the design review.
