@@ -10,7 +10,8 @@ was reviewed the same way against the requirements and the specification
 alone, before its layout was committed, and gave cases G1 to G6. The plan of
 the four-lane derivative (specification, section Four-lane derivative
 dalyan_dep4) was reviewed against the requirements, the plan and the built
-project's figures before its synthesis, and gave cases D1 to D5.
+project's figures before its synthesis, and gave cases D1 to D5. Case D6 was
+found by the sign-off command's mutant check on the derivative.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -337,3 +338,18 @@ project's figures before its synthesis, and gave cases D1 to D5.
        the goal of 2.9 Mpixel/s stays.
      - run r021, ``workload`` run's ``FIGURE cycles_per_pixel``; run r024,
        goals ``bench_cycles_per_pixel`` and ``pixel_rate_mpixel_s``
+   * - D6
+     - The second change's fourth-slot frames check the fourth return's
+       weight-2 term only at the bins of a word that each lane's columns
+       reach, and never under a weight-3 tap. With four lanes a lane's pixels
+       fall on some columns modulo 8 only, so mutant 0 of the derivative's
+       draw (the top bit of the fourth amplitude at one bin of lane 0's
+       weight-2 term) passed every run.
+     - minor
+     - A second bench patch of the derivative sends the fourth-slot frame
+       with weight 2 at every other tap and with weight 3 at each tap in turn
+       (R written as 316, so that each pulse rounds to 128), and changes
+       nothing else.
+     - run r021: mutant 0 caught by ``peeling``, all 32 lane and bin cases of
+       the weight-2 term and the weight-3 term of each lane failing on
+       copies of the RTL

@@ -1024,13 +1024,16 @@ exactly as the second late change does. It is a full implementation from
 synthesis on, with an outline, floorplan, pin placement and clock tree of its
 own.
 
-Its sources are a copy of the second late change's with two patches of its
+Its sources are a copy of the second late change's with three patches of its
 own. ``dalyan_dep4/rtl.patch`` sets ``LANES`` to 4 in the top level and
 changes nothing else. ``dalyan_dep4/bench.patch`` changes two expectations of
 the second change's testbench that follow from three lanes: the relink wait
 counter must read zero in steady state, as in the base, because the relink
 binds the rate again, and the bound on a dense frame's first word is counted
-for four lanes' turns. The spine and the lane-to-store links keep the RTL's one
+for four lanes' turns. ``dalyan_dep4/bench_fourth_slot.patch`` adds
+fourth-slot frames with a weight-2 or weight-3 tap at each position, because
+with four lanes a lane's pixels reach only some bins of a word under the
+second change's frames (design review, case D6). The spine and the lane-to-store links keep the RTL's one
 register hop each. No placed path at the slow corner needs another.
 
 .. list-table:: Synthesized units of the derivative

@@ -79,3 +79,22 @@ dep4-selftests: dep4-layout
 	  $(DEP4_MAKE) $$check SCAN_STAGE=final || { echo "FAIL $(DEP4) $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Surviving mutant 104 of the derivative's draw, lane 3's sum_close without a reset, is proved
+# invisible at the ports of lane 3 with the dispatcher and the reset synchronizer, from reset and
+# with scan off. The self-test keeps sum_close through the reset, which those ports show, so the
+# proof must find it apart.
+DEP4_PROOF_DIR = $(BUILD)/proofs/$(DEP4)
+DEP4_PROOF = python3 scripts/mutant_proof.py --scope dep_lane3_scope --scope-file tests/proofs/dep_lane3_scope.sv \
+  --original $(DEP4_BUILD) --seconds $(PROOF_SECONDS)
+.PHONY: dep4-mutant-proofs dep4-mutant-proofs-selftest
+dep4-mutant-proofs: $(DEP4_BUILD)/applied
+	python3 scripts/mutant_patch.py $(DEP4) 104 $(DEP4_BUILD) $(DEP4_PROOF_DIR)/mutant_104
+	$(DEP4_PROOF) --mutant $(DEP4_PROOF_DIR)/mutant_104 --work $(DEP4_PROOF_DIR)/mutant_104/work | sed 's/^/mutant 104: /'
+
+dep4-mutant-proofs-selftest: $(DEP4_BUILD)/applied
+	python3 scripts/mutant_patch.py probe 4 $(DEP4_BUILD) $(DEP4_PROOF_DIR)/probe_4
+	@result=$$($(DEP4_PROOF) --mutant $(DEP4_PROOF_DIR)/probe_4 --work $(DEP4_PROOF_DIR)/probe_4/work) && code=0 || code=$$?; \
+	echo "$$result" | sed 's/^/probe 4: /'; \
+	if [ $$code -eq 1 ]; then echo "ok   probe 4 is found apart from the original"; \
+	else echo "MISS probe 4 was not found apart from the original"; exit 1; fi

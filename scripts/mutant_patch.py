@@ -100,6 +100,28 @@ MUTANTS = {
         [("                            && (frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n",
           "                            && !(frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n")],
         "sweep 1 takes a row past the frame's end as present and a row inside it as past the end"),
+    ("dalyan_dep4", 104): Mutation(
+        "rtl/dep_lane.sv:113: g_lane[3].u_lane.sum_close is never reset",
+        "rtl/dep_lane.sv",
+        [("      sum_close <= 1'b0;\n", ""),
+         ("      sum_close <= fill_close;\n", ""),
+         ("    sum_half <= fill_half;\n",
+          "    sum_close <= fill_close;\n"
+          "    sum_half <= fill_half;\n")],
+        "sum_close has no reset and loads in every cycle, the reset cycles too"),
+    # An edit of the project's own, not one of sign-off's draw: sum_close keeps its value through the
+    # reset, which the outputs of dep_lane3_scope show, so the derivative's proof must find it apart.
+    ("probe", 4): Mutation(
+        None,
+        "rtl/dep_lane.sv",
+        [("      sum_close <= 1'b0;\n", ""),
+         ("      sum_close <= fill_close;\n", ""),
+         ("    sum_half <= fill_half;\n",
+          "    if (rst_n) begin\n"
+          "      sum_close <= fill_close;\n"
+          "    end\n"
+          "    sum_half <= fill_half;\n")],
+        "sum_close has no reset and keeps its value while the reset is asserted"),
     # An edit of the project's own, not one of sign-off's draw: it breaks the frame order
     # that dep_frame_order_check states, so that check must be found false on it.
     ("probe", 1): Mutation(
