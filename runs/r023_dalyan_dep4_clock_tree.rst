@@ -197,6 +197,14 @@ chain 2 fed from the middle of chain 5, the RTL without the output stage's
 reset, five copies of the specification with one target changed, and the four
 clock slew cases.
 
+The tree is the tree builder's, with the spacing as its only setting from
+the floorplan. Its root buffer, an sg13g2_buf_8, stands under the ``clk`` pin
+at (1,144.3, 1,466.6) um, and the six sg13g2_buf_16 of the three levels below
+it lie between x = 1,069 and 1,540 um, in the center channel and at the west
+end of the east column. Whether each band has a branch of its
+own and each SRAM row has buffers on both sides, as the plan describes the
+tree, was not checked.
+
 Not tried: a bound on the sink clusters' span, since the leaves were never
 over the limit; the two unkept trees without sg13g2_buf_4 were not read for
 skew.
