@@ -233,6 +233,15 @@ Runs
      - 0
      - 0
      - 1,443,593
+   * - r025 whole make signoff of every level from an empty clone
+     - b8c55dd
+     - sign-off of every level
+     - +0.745 (base), +0.730 (eco2), +0.369 (grade), +0.440 (dalyan_dep4)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.031 (grade), +0.055 (dalyan_dep4)
+     - 0
+     - 0
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
