@@ -80,21 +80,72 @@ dep4-selftests: dep4-layout
 	done; \
 	exit $$status
 
-# Surviving mutant 104 of the derivative's draw, lane 3's sum_close without a reset, is proved
-# invisible at the ports of lane 3 with the dispatcher and the reset synchronizer, from reset and
-# with scan off. The self-test keeps sum_close through the reset, which those ports show, so the
-# proof must find it apart.
+# Surviving mutants of the derivative's draw, each proved invisible at the ports of a scope of the
+# derivative's own copy, from reset and with scan off. 104, lane 3's sum_close without a reset, is
+# proved at lane 3 with the dispatcher and the reset synchronizer. 103 and 94 are the base's 101 and
+# 93 and take the base's scopes. 94 holds only with the start-bit proof, which shows that the relink
+# reads the frame-start bit only with frame_start. 14 stays unproved, as on the base.
 DEP4_PROOF_DIR = $(BUILD)/proofs/$(DEP4)
-DEP4_PROOF = python3 scripts/mutant_proof.py --scope dep_lane3_scope --scope-file tests/proofs/dep_lane3_scope.sv \
-  --original $(DEP4_BUILD) --seconds $(PROOF_SECONDS)
+# a proof that runs out of this time is undecided and fails; the longest took 74 s in run r026
+DEP4_PROOF_SECONDS ?= 600
+# sign-off's mutants.csv of the derivative, to hold each edit to the change that the report names
+DEP4_MUTANT_REPORT ?=
+DEP4_MUTANT_PROOFS ?= dalyan_dep4:104:dep_lane3_scope dalyan_dep4:103:dep_relink_scope \
+  dalyan_dep4:94:dep_hist_in_masked_scope
+# each scope must find apart a mutant that the testbench catches or a probe that its ports show:
+# probe 4 keeps lane 3's sum_close through the reset, 109 (the base's 105) raises the relink's wait
+# event, 92 stops every frame start in the input stage
+DEP4_MUTANT_PROOF_SELFTEST ?= probe:4:dep_lane3_scope dalyan_dep4:109:dep_relink_scope \
+  dalyan_dep4:92:dep_hist_in_masked_scope
+
+# PROVED, DIFFERENCE or UNDECIDED for one item, with the exit status of the proof in code
+define dep4_proof_run
+variant=$${item%%:*}; rest=$${item#*:}; number=$${rest%%:*}; scope=$${rest#*:}; \
+name=mutant; [ $$variant = probe ] && name=probe; work=$(DEP4_PROOF_DIR)/$${name}_$$number; \
+python3 scripts/mutant_patch.py $$variant $$number $(DEP4_BUILD) $$work \
+  $(if $(DEP4_MUTANT_REPORT),--report $(DEP4_MUTANT_REPORT)) > /dev/null || exit 1; \
+result=$$(python3 scripts/mutant_proof.py --scope $$scope --scope-file tests/proofs/$$scope.sv \
+  --original $(DEP4_BUILD) --mutant $$work --work $$work/$$scope --seconds $(DEP4_PROOF_SECONDS)) \
+  && code=0 || code=$$?; \
+echo "$$result" | sed "s/^/$$name $$number: /"
+endef
+
+# the relink as it is against the relink with the frame-start bit forced to 0 outside frame starts
+DEP4_START_BIT_PROOF = python3 scripts/mutant_proof.py --scope dep_relink_scope \
+  --scope-file tests/proofs/dep_relink_scope.sv --gate-scope dep_relink_masked_scope \
+  --gate-scope-file tests/proofs/dep_relink_masked_scope.sv --seconds $(DEP4_PROOF_SECONDS)
+
+.PHONY: dep4-start-bit-proof dep4-start-bit-selftest
+dep4-start-bit-proof: $(DEP4_BUILD)/applied
+	@result=$$($(DEP4_START_BIT_PROOF) --original $(DEP4_BUILD) --mutant $(DEP4_BUILD) \
+	  --work $(DEP4_PROOF_DIR)/start_bit) && code=0 || code=$$?; \
+	echo "$$result" | sed "s/^/frame-start bit read only with frame_start: /"; exit $$code
+
+# probe 5 reads the frame-start bit at a retire, so the two scopes differ on it
+dep4-start-bit-selftest: $(DEP4_BUILD)/applied
+	@python3 scripts/mutant_patch.py probe 5 $(DEP4_BUILD) $(DEP4_PROOF_DIR)/probe_5 > /dev/null
+	@result=$$($(DEP4_START_BIT_PROOF) --original $(DEP4_PROOF_DIR)/probe_5 --mutant $(DEP4_PROOF_DIR)/probe_5 \
+	  --work $(DEP4_PROOF_DIR)/probe_5/start_bit) && code=0 || code=$$?; \
+	echo "$$result" | sed "s/^/probe 5: /"; \
+	if [ $$code -eq 1 ]; then echo "ok   probe 5 is found apart with the frame-start bit masked"; \
+	else echo "MISS probe 5 was not found apart with the frame-start bit masked"; exit 1; fi
+
 .PHONY: dep4-mutant-proofs dep4-mutant-proofs-selftest
 dep4-mutant-proofs: $(DEP4_BUILD)/applied
-	python3 scripts/mutant_patch.py $(DEP4) 104 $(DEP4_BUILD) $(DEP4_PROOF_DIR)/mutant_104
-	$(DEP4_PROOF) --mutant $(DEP4_PROOF_DIR)/mutant_104 --work $(DEP4_PROOF_DIR)/mutant_104/work | sed 's/^/mutant 104: /'
+	@status=0; \
+	$(MAKE) --no-print-directory dep4-start-bit-proof || status=1; \
+	for item in $(DEP4_MUTANT_PROOFS); do \
+	  $(dep4_proof_run); \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 dep4-mutant-proofs-selftest: $(DEP4_BUILD)/applied
-	python3 scripts/mutant_patch.py probe 4 $(DEP4_BUILD) $(DEP4_PROOF_DIR)/probe_4
-	@result=$$($(DEP4_PROOF) --mutant $(DEP4_PROOF_DIR)/probe_4 --work $(DEP4_PROOF_DIR)/probe_4/work) && code=0 || code=$$?; \
-	echo "$$result" | sed 's/^/probe 4: /'; \
-	if [ $$code -eq 1 ]; then echo "ok   probe 4 is found apart from the original"; \
-	else echo "MISS probe 4 was not found apart from the original"; exit 1; fi
+	@status=0; \
+	$(MAKE) --no-print-directory dep4-start-bit-selftest || status=1; \
+	for item in $(DEP4_MUTANT_PROOF_SELFTEST); do \
+	  $(dep4_proof_run); \
+	  if [ $$code -eq 1 ]; then echo "ok   $$name $$number is found apart from the original"; \
+	  else echo "MISS $$name $$number was not found apart from the original"; status=1; fi; \
+	done; \
+	exit $$status

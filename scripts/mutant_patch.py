@@ -122,6 +122,14 @@ MUTANTS = {
           "    end\n"
           "    sum_half <= fill_half;\n")],
         "sum_close has no reset and keeps its value while the reset is asserted"),
+    # An edit of the project's own, not one of sign-off's draw: the relink reads the frame-start bit
+    # at a retire, outside frame starts, so the start-bit proof's two scopes must be found apart on it.
+    ("probe", 5): Mutation(
+        None,
+        "rtl/dep_relink.sv",
+        [("        frame_done_bit <= oldest;\n",
+          "        frame_done_bit <= frame_start_bit;\n")],
+        "the relink takes the done bit from the frame-start bit instead of the oldest frame"),
     # An edit of the project's own, not one of sign-off's draw: it breaks the frame order
     # that dep_frame_order_check states, so that check must be found false on it.
     ("probe", 1): Mutation(
@@ -164,6 +172,19 @@ MUTANTS = {
           "            || (stage1_high[i] && 3'(m) < stage1_offset[i])) begin\n")],
         "bin 5 of a word drops the first tap of the fourth return's window when that window starts there, in every lane"),
 }
+
+# base changes that the derivative's draw holds under numbers and lines of its own
+DERIVATIVE_SAME = {
+    92: (92, "rtl/dep_hist_in.sv:116: u_hist_in.bank_loaded stuck at 0"),
+    94: (93, "rtl/dep_hist_in.sv:163: u_hist_in.start_now inverted as the condition of 'if (start_now) begin', "
+             "in the logic of u_hist_in.frame_start_bit"),
+    103: (101, "rtl/dep_relink.sv:792: u_relink.operand_first is never reset"),
+    109: (105, "rtl/dep_relink.sv:504: 'lookup_act && !lookup_ready' stuck at 1 in "
+               "'lookup_act && !lookup_ready && !lookup_empty', in the logic of u_relink.event_relink_wait"),
+}
+for number, (base, report) in DERIVATIVE_SAME.items():
+    same = MUTANTS[("base", base)]
+    MUTANTS[("dalyan_dep4", number)] = Mutation(report, same.file, same.edits, same.note)
 
 
 def check_report(mutation, variant, number, report):
