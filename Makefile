@@ -160,7 +160,7 @@ SIGNOFF_CHECKS = check-floorplan check-scan check-scan-selftest check-reset-x ch
 # the whole sign-off of every revision and level: the base to GDS, both late changes on its
 # routed database, the grade and the four-lane derivative from their own synthesis
 # (SIGNOFF_GRADE= and SIGNOFF_DEP4= leave them out), the sign-off command on each
-# (SIGNOFF_FLAGS=--release for the release) and the project's own checks; each
+# (SIGNOFF_FLAGS=--release for the release), the project's own checks and the hand-off views'; each
 # runs even when an earlier one fails, and the target fails at the end. The layouts are built
 # one after another; SIGNOFF_PARALLEL sign-off runs go side by side, each with its own log in
 # build/signoff_logs.
@@ -168,9 +168,14 @@ SIGNOFF_VARIANTS ?= base eco1 eco2
 SIGNOFF_GRADE ?= $(GRADE)
 SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
 SIGNOFF_DEP4 ?= $(DEP4)
-SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests
+SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-mutant-proofs dep4-mutant-proofs-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
+# the hand-off views of every level read at a chip-level top against the sign-off runs above, with
+# the self-tests of the views' checks and of that reading; only when every level is signed off
+SIGNOFF_HANDOFF ?= $(if $(and $(filter base,$(SIGNOFF_VARIANTS)),$(filter eco2,$(SIGNOFF_VARIANTS)),$(SIGNOFF_GRADE),$(SIGNOFF_DEP4)),handoff-checks)
+signoff_integration = INTEGRATION_SIGNOFF_base=$(BUILD)/signoff/dalyan_dep-base INTEGRATION_SIGNOFF_eco2=$(BUILD)/signoff/dalyan_dep-eco2 \
+  INTEGRATION_SIGNOFF_$(GRADE)=$(BUILD)/signoff/$(GRADE) INTEGRATION_SIGNOFF_$(DEP4)=$(BUILD)/signoff/$(DEP4)
 signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach level,$(SIGNOFF_GRADE) $(SIGNOFF_DEP4),$(level):)
 .PHONY: signoff
 signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png \
@@ -188,8 +193,9 @@ signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.p
 	  wait $${run%%:*} || status=1; \
 	  echo "sign-off of $${run#*:}: $$(tail -1 $(BUILD)/signoff_logs/$${run#*:}.log)"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)) $(if $(SIGNOFF_DEP4),$(SIGNOFF_DEP4_CHECKS)); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final || { echo "FAIL $$check"; status=1; }; \
+	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)) $(if $(SIGNOFF_DEP4),$(SIGNOFF_DEP4_CHECKS)) \
+	  $(SIGNOFF_HANDOFF); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final $(signoff_integration) || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 

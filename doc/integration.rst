@@ -42,7 +42,9 @@ The base revision is taken for the first stepping. The eco2 revision carries
 both changes and is taken for the next stepping. The eco1 revision is never
 handed off for a stepping of its own. The speed grade dalyan_dep160 has the
 eco2 revision's function on a layout of its own, and section Speed grade
-dalyan_dep160 gives what differs for it.
+dalyan_dep160 gives what differs for it. The four-lane derivative dalyan_dep4
+has that function with four lanes on a larger outline of its own, and section
+Four-lane derivative dalyan_dep4 gives it.
 
 Power
 -----
@@ -251,16 +253,19 @@ Port timing at a chip-level top
 -------------------------------
 
 The hand-off views are read together as a chip would read them by ``make
-handoff-integration``. A flop-free top, ``dalyan_dep_top``, instantiates the
-block once as ``u_block`` and wires each of its ports straight to the block
-pin of the same name. The block is given by its abstract and the timing model
-of one corner, the port drivers by the cells' Liberty of that corner, and the
-constraints are the plain func hand-off constraints of that corner, read at the
-top unchanged except for the 14 crossing exceptions that name the block's own
-registers. Those match nothing at the top, and the model has no path that they
-would cut. The router's timer then gives every port its worst setup and hold
-slack, and the worst of each port group is compared with sign-off's port slack
-of the same revision and corner.
+handoff-integration``, in each of the three modes at the slow and fast
+corners. A flop-free top, ``dalyan_dep_top``, instantiates the block once as
+``u_block`` and wires each of its ports straight to the block pin of the same
+name. The block is given by its abstract and the timing model of one mode and
+corner, the port drivers by the cells' Liberty of that corner, and the
+constraints are the plain hand-off constraints of that mode and corner, read
+at the top unchanged except for the 14 crossing exceptions that name the
+block's own registers. Those match nothing at the top, and the model has no
+path that they would cut. The two hold exceptions of ``scan_en`` between the
+clocks in the capture and shift modes name only clocks and the port, and are
+kept. The router's timer then gives every port its worst setup and hold slack,
+and the worst of each port group is compared with sign-off's port slack of the
+same revision, mode and corner.
 
 Sign-off's figure for a group is the least slack among the paths of its timing
 table that start at an input of the group or end at an output of it. The table
@@ -274,10 +279,11 @@ time but the model gives no arc, on a pin that the top leaves unconstrained, on
 a line of any input that it cannot read, on a timer warning other than the one
 for the two tied outputs, on a missing sign-off report or one of another layout
 than the views', and on a group slack outside the tolerance below.
-``make handoff-integration-selftest`` gives it eight broken inputs (a model
-without the arcs of ``ret_last``, an abstract with ``hist_sof`` renamed,
-constraints with an unknown command, a model with the return output of least
-slack 0.5 ns late,
+``make handoff-integration-selftest`` gives it ten broken inputs (a model
+without the arcs of ``ret_last``, a capture-mode model without the arcs of
+``scan_en``, an abstract with ``hist_sof`` renamed, constraints with an
+unknown command, capture-mode constraints whose ``scan_en`` exception names an
+unknown clock, a model with the return output of least slack 0.5 ns late,
 constraints without the port delays of ``ret_ready``, a cut timer output, a
 missing and a stale sign-off report), and each must fail on its own fault.
 
@@ -334,9 +340,10 @@ and fast files have sign-off's capacitance and resistance on every net (ratio
 Results
 ~~~~~~~
 
-The tables below are from run r017 (the steps of ``make handoff-integration``
-at commit 9606d29, base and eco2 at the slow and fast corners). They are
-rewritten from the last comparison by ``make handoff-integration-table``.
+The tables below are from run r029 (``make handoff-integration`` in every mode
+at the slow and fast corners, on the released layouts). They are rewritten
+from the last comparison by ``make handoff-integration-table``. ``make
+signoff`` runs the same reading against its own sign-off runs of each level.
 Sign-off's figures come from a slack run of the sign-off command that make
 keeps in ``build/integration/signoff_<variant>`` and repeats when the
 revision's layout or constraints change. ``INTEGRATION_SIGNOFF_<variant>`` can
@@ -347,10 +354,14 @@ views.
 
 .. include:: integration_slacks.inc
 
-Every group of both revisions lies within the tolerance at both corners. The
-input groups differ from sign-off by at most 3 ps and ``rst_n`` by at most
-19 ps, and the output groups read 31 to 180 ps lower, within the spread of
-their clocks. ``ahb_out`` setup at the slow corner, the group nearest its
+Every group of both revisions lies within the tolerance in every mode at both
+corners. The input groups differ from sign-off by at most 3 ps and ``rst_n`` by
+at most 19 ps, and the output groups read 31 to 180 ps lower, within the spread
+of their clocks. The capture and shift modes read differences of the same size
+as the func mode, because their paths through the ports are largely the func
+mode's with a 40 ns clock. ``scan_en`` in the capture mode, the one group that
+only those modes time, agrees with sign-off within 5 ps, and ``rst_n``, which
+those modes time against ``clk``, within 4 ps. ``ahb_out`` setup at the slow corner, the group nearest its
 bound, reads 0.074 ns (base) and 0.079 ns (eco2) lower than sign-off against
 an allowance of 0.107 and 0.108 ns. With the router's own extraction it read
 0.108 and 0.116 ns lower and failed (run r015), because the larger capacitance
@@ -403,10 +414,10 @@ added. In the grade the input of the test-mode reset multiplexer
 (``_048204_/A1``) lies beyond it, and 0.225 ns is added at the slow corner.
 The difference is taken at one input slew and applied to the whole table.
 
-Not checked here: the capture and shift modes and the typical corner (the
-models are of the func mode, and the check runs the slow and fast corners
+Not checked here: the typical corner (the check runs the slow and fast corners
 only), the SPEF and netlist views, and the abstract's shapes, which the
-abstract's own check covers. The check is not part of ``make signoff``.
+abstract's own check covers. ``make signoff`` runs the check on every level
+with its self-tests (``make handoff-checks``).
 
 Scan and test mode
 ------------------
@@ -479,10 +490,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision into
-``build/handoff/base``, those of the eco2 revision into ``build/handoff/eco2``
-and those of the speed grade into ``build/handoff/dalyan_dep160``. ``make
-handoff-one`` writes one revision's views from
-its routed layout and its constraints::
+``build/handoff/base``, those of the eco2 revision into ``build/handoff/eco2``,
+those of the speed grade into ``build/handoff/dalyan_dep160`` and those of the
+four-lane derivative into ``build/handoff/dalyan_dep4``. ``make handoff-one``
+writes one revision's views from its routed layout and its constraints::
 
    make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 \
      HANDOFF_CONSTRAINTS=build/eco2/constraints
@@ -508,6 +519,8 @@ The eco2 constraints are the patched copy that ``make eco2`` writes.
        ``fast_1p32V_m40C``
    * - ``dalyan_dep_<corner>.lib``
      - timing model of the block at each corner, func mode
+   * - ``dalyan_dep_capture_<corner>.lib``, ``dalyan_dep_shift_<corner>.lib``
+     - timing models of the capture and shift modes at each corner
    * - ``dalyan_dep_<mode>_<corner>.sdc``
      - constraints of ``func``, ``capture`` and ``shift`` at each corner, in
        plain SDC
@@ -526,8 +539,8 @@ minimum and maximum rule sets, which its own set-up leaves unused, and they are
 not used here.
 
 Each timing model is written in a session of its own with only that corner's
-cell and SRAM libraries loaded, from the func-mode constraints without the
-driving cells, because a driving cell on the clock pins would be counted into
+cell and SRAM libraries loaded, from its mode's hand-off constraints without
+the driving cells, because a driving cell on the clock pins would be counted into
 every arc. The derates stay, and the writer applies them to the setup, hold,
 period and pulse width checks only. The clock tree and clock-to-output arcs are
 written without them, so the chip derates those as it does its own cells.
@@ -566,8 +579,11 @@ differs, and the chip's clock arrival at the block differs from sign-off's by
 the driver's error on the resistive net.
 The model leaves out the exceptions that name an endpoint. All of them start at
 registers of the clock crossings, so no arc of the model is changed by them.
-It carries no scan or capture timing, which the chip takes from the netlist,
-the SPEF and the test-mode constraints. At the fast corner the SRAMs' views are
+The func model carries no scan or capture timing. The capture and shift
+models carry their modes' paths, with ``test_mode`` held at 1 and, in the shift
+mode, ``scan_en`` as well, and the chip times its test modes with them and the
+test-mode constraints. Those modes bound no input without clock latency, so
+their models take no arc from an ideal-clock model. At the fast corner the SRAMs' views are
 those characterized at -55 C, the nearest that the kit provides to the cells'
 -40 C, as in the layout flow.
 
@@ -601,7 +617,7 @@ the routed layout of run r006.
        to late spread of the clock arrivals
      - inputs within 0.2 ps, outputs up to 72 ps lower (slow), 59 ps
        (typical) and 43 ps (fast)
-   * - Timing models
+   * - Timing models, each mode
      - every clock-to-output and clock tree arc faster at each faster corner
      - 436 arcs. Clock-to-output at the smallest slew and load has a median
        of 2.548 / 1.593 / 1.066 ns (slow / typical / fast)
@@ -792,8 +808,8 @@ Port timing of the grade at a chip-level top
 ``make handoff-integration`` reads the grade's views at the top of section
 Port timing at a chip-level top at 6.25 ns, with the same tolerance, and
 compares them with a slack run of the sign-off command on
-``signoff/dalyan_dep160.toml``. The table below is from run r020, on the
-layout that the clock fix stage finishes (DEF 8fc10643). The checks of the
+``signoff/dalyan_dep160.toml``. The tables below are from run r029, in every
+mode, on the layout that the clock fix stage finishes (DEF 8fc10643). The checks of the
 views above and the terms of ``scan_in[5]`` and ``rst_n`` below are from run
 r017, on the layout before that stage (DEF 7726b10d).
 
@@ -829,7 +845,160 @@ synchronizer. The arc now includes that lead, and the top reads 5.405 against
 sign-off's 5.408 ns at the slow corner and 5.915 against 5.921 ns at the fast
 corner (run r017).
 
-Not checked for the grade: the capture and shift modes and the typical corner
-at the top, the SPEF and netlist views in a chip-level run and a chip
-floorplan with the abstract. The GDS is not checked again here. Its DRC and
+Not checked for the grade: the typical corner at the top, the SPEF and
+netlist views in a chip-level run and a chip floorplan with the abstract. The GDS is not checked again here. Its DRC and
 LVS are those of the grade's own sign-off.
+
+Four-lane derivative dalyan_dep4
+--------------------------------
+
+The derivative dalyan_dep4 runs the eco2 revision's function with four lanes
+and ten SRAMs at 140 MHz. It is a hard block of its own, 2,245.44 x 1,735.02
+um, with eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` in the lanes and the two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` of the candidate store. Its synthesis,
+floorplan, pins, clock tree and routing are its own. Its ports, their
+behaviour, the modes, the resets, the port budgets, the drivers and loads and
+the tolerance of the chip-level reading are the base's, and the Dalyan-DEP
+specification, section Four-lane derivative dalyan_dep4, gives its floorplan.
+The cell is ``dalyan_dep``, as in every revision, and the chip takes one of
+them.
+
+The derivative runs at 48 cycles a pixel on the dense workload, 2.92
+Mpixel/s, against the base's three lanes, which the relink binds at the same
+48 cycles. Its gain is the margin over the eco2 revision's 53.81 cycles, whose
+lanes bind the rate.
+
+Power and keep-out
+~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps north to south, 2.2 um wide, ``VDD`` and
+``VSS`` alternating with a strap of each net every 75.6 um, 29 of ``VDD`` and
+30 of ``VSS``. They span the core from about y = 11 um to y = 1,724 um, and
+the seven straps east of x = 1,985.36 um start at y = 264.62 um, above the
+keep-out. The block takes 95.5 mW on the sustained workload at the typical
+corner, and its own static IR drop is 0.080% on ``VDD`` and 0.134% on ``VSS``
+with every strap held at the supply (run r024), which leaves the chip 2.86% per
+rail.
+
+The keep-out is the box from (1,985.36, 0) to (2,245.44, 261.34) um in block
+coordinates, the 250 x 250 um corner of the core extended to the die edges,
+with the rules of section Keep-out and routing over the block.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the base's edges, layers and order, placed anew on the larger
+edges. The pin order is ``dalyan_dep4/pin_order.txt``, copied with the views.
+
+.. list-table:: Pin edges of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, from the low coordinate
+     - Span
+   * - North, over the center channel
+     - Metal2
+     - ``hist_data[31:0]``, ``hist_ready``, ``hist_sof``, ``hist_valid``,
+       ``clk``, ``rst_n``, ``hist_data[63:32]``
+     - x = 809.28 to 1,436.16 um, ``clk`` at x = 1,131.84 um
+   * - East, within the relink band
+     - Metal3
+     - ``ret_data[31:0]``, ``ret_last``, ``ret_ready``, ``ret_valid``,
+       ``ret_data[63:32]``
+     - y = 985.32 to 1,590.12 um
+   * - West, at lane 1's band
+     - Metal3
+     - ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_haddr``, ``ahb_hwdata``
+     - y = 628.74 to 1,105.86 um, ``hclk`` at y = 820.68 um
+   * - South, below the center channel
+     - Metal2
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - x = 822.24 to 1,423.20 um
+
+Clocks and scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock arrivals of the derivative
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Clock
+     - Mean arrival at the registers, early to late (slow / typical / fast)
+   * - ``clk``
+     - 1.902 to 2.102 / 1.205 to 1.332 / 0.824 to 0.911 ns
+   * - ``hclk``
+     - 1.031 to 1.140 / 0.657 to 0.726 / 0.451 to 0.498 ns
+
+The arrivals are those of the derivative's hand-off in run r029, with
+sign-off's extraction at each corner. ``clk`` arrives 0.22 to 0.24 ns later
+than in the base at the slow corner and ``hclk`` 0.34 to 0.38 ns later, because the
+trees span a larger core, and the chip's clock tree must allow for that. The
+SRAM clock pins are reached 0.51 to 0.66 ns before the registers' mean at the
+slow corner (run r023).
+
+The eight scan chains hold 1,731 flops each in chains 0 to 6 and 351 in chain
+7 (run r024), in the modes of section Scan and test mode.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views into ``build/handoff/dalyan_dep4``
+with the base's file names. The rule is that of the other revisions, with the
+derivative's pin order::
+
+   make handoff-one HANDOFF_LAYOUT=build/dalyan_dep4/layout \
+     HANDOFF_DIR=build/handoff/dalyan_dep4 HANDOFF_CONSTRAINTS=build/dalyan_dep4/constraints \
+     PIN_ORDER=dalyan_dep4/pin_order.txt
+
+The checks of section Checks passed on the derivative's views in run r029.
+
+.. list-table:: Checks of the derivative's views
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Check
+     - Result
+   * - Constraints, each mode and corner
+     - inputs within 0.1 ps, outputs up to 108 ps (slow), 68 ps (typical)
+       and 42 ps (fast) lower, within the spread of 200, 127 and 87 ps
+   * - Timing models, each mode
+     - 436 arcs in each. Clock-to-output at the smallest slew and load has a
+       median of 3.028 / 1.877 / 1.250 ns (slow / typical / fast) in the func
+       mode
+   * - Bounded inputs of the timing models
+     - ``rst_n`` setup 1.731 ns at the smallest slews, slow corner, with the
+       synchronizer as the worst endpoint
+   * - Clock pins of the timing models
+     - ``clk`` 0.0346 of 0.0369 pF, ``hclk`` 0.0383 of 0.0414 pF, slow
+       corner
+   * - Abstract
+     - 242 signal pins as in the derivative's pin order, ``VDD`` and ``VSS``
+       on TopMetal1, 6 layers closed, the keep-out open
+
+``make handoff-selftest`` and ``make handoff-integration-selftest`` ran on the
+derivative's views, and each broken copy failed on its own fault (run r029).
+
+Port timing of the derivative at a chip-level top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-integration`` reads the derivative's views at the top of
+section Port timing at a chip-level top in every mode at the slow and fast
+corners, with the same tolerance, and compares them with a slack run of the
+sign-off command on ``signoff/dalyan_dep4.toml``. The tables are from run
+r029, on the routed layout whose DEF begins bdec87a4.
+
+.. include:: integration_slacks_dalyan_dep4.inc
+
+Every group lies within the tolerance in every mode at both corners. The
+input groups differ from sign-off by at most 9 ps (``hist_in`` hold, slow
+corner) and ``rst_n`` by at most 13 ps. The outputs read up to 204 ps lower
+and lie at least 31 ps inside their bounds, ``hist_ready`` setup at the slow
+corner being the nearest.
+
+Not checked for the derivative: the typical corner at the top, the SPEF and
+netlist views in a chip-level run and a chip floorplan with the abstract. The
+GDS is not checked again here. Its DRC and LVS are those of the derivative's
+own sign-off.

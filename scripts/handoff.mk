@@ -1,15 +1,16 @@
-# hand-off views of the base, the eco2 revision and the 160 MHz grade; handoff-one makes those of
-# one routed layout, the base unless told otherwise, e.g.
+# hand-off views of the base, the eco2 revision, the 160 MHz grade and the four-lane derivative;
+# handoff-one makes those of one routed layout, the base unless told otherwise, e.g.
 # make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
 
 .PHONY: handoff handoff-one handoff-selftest
-handoff: layout eco2-layout grade-layout
-	$(MAKE) --no-print-directory handoff-one
-	$(MAKE) --no-print-directory handoff-one HANDOFF_LAYOUT=$(ECO_BUILD)/eco2/layout HANDOFF_DIR=$(BUILD)/handoff/eco2 \
-	  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/eco2/constraints
-	$(MAKE) --no-print-directory handoff-one HANDOFF_LAYOUT=$(GRADE_BUILD)/layout HANDOFF_DIR=$(BUILD)/handoff/$(GRADE) \
-	  HANDOFF_CONSTRAINTS=$(GRADE_BUILD)/constraints
+HANDOFF_VIEWS := base eco2 $(GRADE) $(DEP4)
 
+# the layout, folder and constraints of each view; the base's are the defaults
+handoff_args = $(if $(filter-out base,$(1)),HANDOFF_LAYOUT=$(ECO_BUILD)/$(1)/layout HANDOFF_DIR=$(BUILD)/handoff/$(1) \
+  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/$(1)/constraints)$(if $(filter $(DEP4),$(1)), PIN_ORDER=$(DEP4_PIN_ORDER))
+
+handoff: layout eco2-layout grade-layout dep4-layout
+	$(foreach view,$(HANDOFF_VIEWS),$(MAKE) --no-print-directory handoff-one $(call handoff_args,$(view)) && ) true
 
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff/base
@@ -68,34 +69,43 @@ $(HANDOFF_WORK)/$(1)_$(2).checked: $(handoff_base)_$(1)_$(2).sdc $(HANDOFF_WORK)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# timing models, one corner loaded in each session; the inputs bounded without clock latency
-# take their checks from a second model written with ideal clocks, and the clock pins the load
-# at which their drivers have the delay of the extracted wire
+# timing models, one mode and one corner loaded in each session; the inputs bounded without clock
+# latency take their checks from a second model written with ideal clocks, and the clock pins the
+# load at which their drivers have the delay of the extracted wire. The func model keeps the name
+# without a mode.
+handoff_lib_name = $(handoff_base)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+handoff_model = $(HANDOFF_WORK)/model_$(if $(filter func,$(1)),,$(1)_)$(2)
 define handoff_lib
-$(handoff_base)_$(1).lib: $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(1).spef $(handoff_base)_func_$(1).sdc \
+$(call handoff_lib_name,$(1),$(2)): $(HANDOFF_LAYOUT)/final.odb $(handoff_base)_$(2).spef $(handoff_base)_$(1)_$(2).sdc \
   flow/handoff_lib.tcl flow/handoff_pin_load.tcl $(handoff_corner_tcl) scripts/handoff_lib_bounds.py scripts/handoff_lib_loads.py \
   | $(HANDOFF_WORK)
-	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(handoff_base)_$(1).spef HANDOFF_SDC=$(handoff_base)_func_$(1).sdc \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc HANDOFF_MODEL_LIB=$(HANDOFF_WORK)/model_$(1).lib \
-	  HANDOFF_IDEAL_LIB=$(HANDOFF_WORK)/model_$(1)_ideal.lib HANDOFF_BOUND_ENDPOINTS=$(HANDOFF_WORK)/model_$(1)_endpoints.txt \
-	  HANDOFF_CLOCK_DRIVERS=$(HANDOFF_WORK)/model_$(1)_clock_drivers.txt \
-	  $(handoff_run) flow/handoff_lib.tcl >$(HANDOFF_WORK)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1).log; exit 1; }
-	python3 scripts/handoff_lib_bounds.py --model $(HANDOFF_WORK)/model_$(1).lib --ideal $(HANDOFF_WORK)/model_$(1)_ideal.lib \
-	  --sdc $(HANDOFF_WORK)/model_$(1).sdc --endpoints $(HANDOFF_WORK)/model_$(1)_endpoints.txt \
-	  --out $(HANDOFF_WORK)/model_$(1)_bounded.lib | tee -a $(HANDOFF_WORK)/lib_$(1).log
-	HANDOFF_CORNER=$(1) HANDOFF_CLOCK_DRIVERS=$(HANDOFF_WORK)/model_$(1)_clock_drivers.txt \
-	  HANDOFF_CLOCK_LOADS=$(HANDOFF_WORK)/model_$(1)_clock_loads.txt $(PNR) -exit -no_splash -threads 1 flow/handoff_pin_load.tcl \
-	  >$(HANDOFF_WORK)/pin_load_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/pin_load_$(1).log; exit 1; }
-	python3 scripts/handoff_lib_loads.py --model $(HANDOFF_WORK)/model_$(1)_bounded.lib \
-	  --loads $(HANDOFF_WORK)/model_$(1)_clock_loads.txt --out $$@ | tee -a $(HANDOFF_WORK)/lib_$(1).log
+	HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(handoff_base)_$(2).spef HANDOFF_SDC=$(handoff_base)_$(1)_$(2).sdc \
+	  HANDOFF_MODEL_SDC=$(call handoff_model,$(1),$(2)).sdc HANDOFF_MODEL_LIB=$(call handoff_model,$(1),$(2)).lib \
+	  HANDOFF_IDEAL_LIB=$(call handoff_model,$(1),$(2))_ideal.lib HANDOFF_BOUND_ENDPOINTS=$(call handoff_model,$(1),$(2))_endpoints.txt \
+	  HANDOFF_CLOCK_DRIVERS=$(call handoff_model,$(1),$(2))_clock_drivers.txt \
+	  $(handoff_run) flow/handoff_lib.tcl >$(HANDOFF_WORK)/lib_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$(1)_$(2).log; exit 1; }
+	python3 scripts/handoff_lib_bounds.py --model $(call handoff_model,$(1),$(2)).lib --ideal $(call handoff_model,$(1),$(2))_ideal.lib \
+	  --sdc $(call handoff_model,$(1),$(2)).sdc --endpoints $(call handoff_model,$(1),$(2))_endpoints.txt \
+	  --out $(call handoff_model,$(1),$(2))_bounded.lib | tee -a $(HANDOFF_WORK)/lib_$(1)_$(2).log
+	HANDOFF_CORNER=$(2) HANDOFF_CLOCK_DRIVERS=$(call handoff_model,$(1),$(2))_clock_drivers.txt \
+	  HANDOFF_CLOCK_LOADS=$(call handoff_model,$(1),$(2))_clock_loads.txt $(PNR) -exit -no_splash -threads 1 flow/handoff_pin_load.tcl \
+	  >$(HANDOFF_WORK)/pin_load_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/pin_load_$(1)_$(2).log; exit 1; }
+	python3 scripts/handoff_lib_loads.py --model $(call handoff_model,$(1),$(2))_bounded.lib \
+	  --loads $(call handoff_model,$(1),$(2))_clock_loads.txt --out $$@ | tee -a $(HANDOFF_WORK)/lib_$(1)_$(2).log
 	@test -s $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(mode),$(corner)))))
 
-handoff_libs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(corner).lib)
+handoff_mode_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib_name,$(1),$(corner)))
+handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_libs,$(mode)))
 
-$(HANDOFF_WORK)/lib.checked: $(handoff_libs) scripts/check_lib_corners.py
-	python3 scripts/check_lib_corners.py $(handoff_libs) | tee $@
+# each mode's models slower at each slower corner
+define handoff_lib_check
+$(HANDOFF_WORK)/lib_$(1).checked: $(call handoff_mode_libs,$(1)) scripts/check_lib_corners.py
+	python3 scripts/check_lib_corners.py $(call handoff_mode_libs,$(1)) | tee $$@.log
+	mv $$@.log $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_lib_check,$(mode))))
 
 $(HANDOFF_WORK)/lef.checked: $(handoff_base).lef $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt scripts/check_lef.py
 	python3 scripts/check_lef.py $(handoff_base).lef $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_WORK)/outline.txt | tee $@
@@ -103,7 +113,7 @@ $(HANDOFF_WORK)/lef.checked: $(handoff_base).lef $(HANDOFF_DIR)/pin_order.txt $(
 handoff_views := $(handoff_base).gds $(handoff_base).lef $(handoff_base).v $(handoff_base).pg.v $(HANDOFF_DIR)/pin_order.txt \
   $(handoff_libs) $(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(mode)_$(corner).sdc))
-handoff_checks := $(HANDOFF_WORK)/lib.checked $(HANDOFF_WORK)/lef.checked \
+handoff_checks := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/lib_$(mode).checked) $(HANDOFF_WORK)/lef.checked \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).checked))
 
 handoff-one: $(handoff_views) $(handoff_checks)

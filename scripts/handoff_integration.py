@@ -266,6 +266,8 @@ def object_ports(text, ports, inputs, clocks, faults, where):
         return names
     if text.strip() == "[all_inputs -no_clocks]":
         return [port for port in inputs if port not in clocks]
+    if text.strip() == "[all_outputs]":
+        return [port for port in ports if port not in inputs]
     faults.add(f"{where}: unparsed object list: {text.strip()}")
     return []
 
@@ -313,10 +315,20 @@ def read_sdc(path, ports, inputs, faults):
                 constraints[kind].setdefault(port, {}).setdefault(match.group(1), set()).add(match.group(2))
         elif command == "set_false_path":
             match = re.fullmatch(r"set_false_path -hold -from (\[get_ports \w+\])", line)
-            if not match:
+            crossing = re.fullmatch(r"set_false_path -hold -from \[get_clocks (\w+)\] -through (\[get_ports \w+\]) "
+                                    r"-to \[get_clocks (\w+)\]", line)
+            if match:
+                constraints["no_hold"].update(object_ports(match.group(1), ports, inputs, constraints["clocks"], faults, where))
+            elif crossing:
+                # a port budgeted on both clocks keeps the hold check of each budget at its own clock
+                known = set(constraints["clocks"].values())
+                for clock in (crossing.group(1), crossing.group(3)):
+                    if clock not in known:
+                        faults.add(f"{where}: unknown clock {clock}: {line}")
+                object_ports(crossing.group(2), ports, inputs, constraints["clocks"], faults, where)
+            else:
                 faults.add(f"{where}: unparsed line: {line}")
                 continue
-            constraints["no_hold"].update(object_ports(match.group(1), ports, inputs, constraints["clocks"], faults, where))
         elif command == "set_max_delay":
             match = re.fullmatch(r"set_max_delay [\d.]+ -ignore_clock_latency -from (\[get_ports \w+\])", line)
             if not match:
@@ -324,7 +336,7 @@ def read_sdc(path, ports, inputs, faults):
                 continue
             constraints["bounded"].update(object_ports(match.group(1), ports, inputs, constraints["clocks"], faults, where))
         elif command in ("set_clock_uncertainty", "set_timing_derate", "set_driving_cell", "set_load", "set_propagated_clock"):
-            start = min([line.find(word) for word in ("[get_ports", "[all_inputs") if word in line], default=-1)
+            start = min([line.find(word) for word in ("[get_ports", "[all_inputs", "[all_outputs") if word in line], default=-1)
             if command in ("set_driving_cell", "set_load"):
                 if start < 0:
                     faults.add(f"{where}: unparsed line: {line}")
@@ -458,7 +470,7 @@ def command_top(arguments):
     return 1 if faults else 0
 
 
-def read_signoff(folder, corner, layout_def, faults):
+def read_signoff(folder, mode, corner, layout_def, faults):
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
         faults.add(f"no sign-off report {report_path}: build it with 'make handoff-integration-signoff' "
@@ -475,7 +487,7 @@ def read_signoff(folder, corner, layout_def, faults):
         return None
     if list(layouts.values())[0] != sha256(layout_def):
         faults.add(f"{report_path}: the sign-off run timed another layout than {layout_def}")
-    table = os.path.join(folder, "timing", "func", corner, "sta.tsv")
+    table = os.path.join(folder, "timing", mode, corner, "sta.tsv")
     if not os.path.isfile(table):
         faults.add(f"no sign-off timing table {table}")
         return None
@@ -544,7 +556,7 @@ def command_compare(arguments):
     ports = expect["ports"]
     tolerance = arguments.tolerance
     slacks, setup_lines, messages = read_timing(arguments.timing, arguments.log, faults)
-    signoff = read_signoff(arguments.signoff, arguments.corner, arguments.layout_def, faults)
+    signoff = read_signoff(arguments.signoff, arguments.mode, arguments.corner, arguments.layout_def, faults)
 
     # the timer's messages: only the tied outputs may lack timing groups
     tied = [port for port, entry in ports.items() if entry["exempt"] == "tied or unread inside the block" and entry["direction"] == "output"]
@@ -623,48 +635,50 @@ def command_compare(arguments):
     return 1 if faults else 0
 
 
-# figures of every revision and corner as a table of the integration notes
+# figures of every revision, mode and corner as tables of the integration notes
 def command_table(arguments):
     row = re.compile(r"(\w+)\s+(setup|hold)\s+(-?[\d.]+)\s+(-|-?[\d.]+)\s+(-|[-+][\d.]+)\s+([-+][\d.]+) to ([-+][\d.]+)\s+(ok|outside|no figure)")
     figures = {}
     faults = Faults()
     for variant in arguments.variants:
-        for corner in arguments.corners:
-            path = os.path.join(arguments.folder, variant, corner, "compare.txt")
-            if not os.path.isfile(path):
-                faults.add(f"no comparison {path}")
-                continue
-            for number, line in enumerate(open(path), 1):
-                match = row.fullmatch(line.rstrip("\n"))
-                if match:
-                    figures[(variant, corner, match.group(1), match.group(2))] = match.groups()[2:]
-                elif not re.match(r"(group\s|FAIL |integration )", line):
-                    faults.add(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                path = os.path.join(arguments.folder, variant, mode, corner, "compare.txt")
+                if not os.path.isfile(path):
+                    faults.add(f"no comparison {path}")
+                    continue
+                for number, line in enumerate(open(path), 1):
+                    match = row.fullmatch(line.rstrip("\n"))
+                    if match:
+                        figures[(variant, mode, corner, match.group(1), match.group(2))] = match.groups()[2:]
+                    elif not re.match(r"(group\s|FAIL |integration )", line):
+                        faults.add(f"{path}:{number}: unparsed line: {line.rstrip()}")
     if faults:
         for line in faults.lines:
             print(f"FAIL {line}")
         return 1
     lines = [f".. written by scripts/handoff_integration.py table (make handoff-integration-table) from {arguments.folder}; do not edit", ""]
     for variant in arguments.variants:
-        lines += [f".. list-table:: Port slack at the top against sign-off, {variant} (ns)", "   :header-rows: 1", "",
-                  "   * - Port group", "     - Check"]
-        for corner in arguments.corners:
-            label = corner.split("_")[0]
-            lines += [f"     - Top, {label}", f"     - Sign-off, {label}", f"     - Difference, {label}", f"     - Tolerance, {label}"]
-        for group, _ in PORT_GROUPS:
-            for check in ("setup", "hold"):
-                cells = [figures.get((variant, corner, group, check)) for corner in arguments.corners]
-                if not any(cells):
-                    continue
-                lines += [f"   * - ``{group}``", f"     - {check}"]
-                for cell in cells:
-                    if cell is None:
-                        lines += ["     -"] * 4
+        for mode in arguments.modes:
+            lines += [f".. list-table:: Port slack at the top against sign-off, {variant}, {mode} mode (ns)", "   :header-rows: 1", "",
+                      "   * - Port group", "     - Check"]
+            for corner in arguments.corners:
+                label = corner.split("_")[0]
+                lines += [f"     - Top, {label}", f"     - Sign-off, {label}", f"     - Difference, {label}", f"     - Tolerance, {label}"]
+            for group, _ in PORT_GROUPS:
+                for check in ("setup", "hold"):
+                    cells = [figures.get((variant, mode, corner, group, check)) for corner in arguments.corners]
+                    if not any(cells):
                         continue
-                    top, reference, difference, low, high, verdict = cell
-                    mark = "" if verdict == "ok" else f" ({verdict})"
-                    lines += [f"     - {top}", f"     - {reference}", f"     - {difference}{mark}", f"     - {low} to {high}"]
-        lines.append("")
+                    lines += [f"   * - ``{group}``", f"     - {check}"]
+                    for cell in cells:
+                        if cell is None:
+                            lines += ["     -"] * 4
+                            continue
+                        top, reference, difference, low, high, verdict = cell
+                        mark = "" if verdict == "ok" else f" ({verdict})"
+                        lines += [f"     - {top}", f"     - {reference}", f"     - {difference}{mark}", f"     - {low} to {high}"]
+            lines.append("")
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines))
     print(f"table: {arguments.out} from {len(figures)} group checks")
@@ -686,6 +700,7 @@ def main():
     compare.add_argument("--timing", required=True)
     compare.add_argument("--log", required=True)
     compare.add_argument("--signoff", required=True)
+    compare.add_argument("--mode", required=True)
     compare.add_argument("--corner", required=True)
     compare.add_argument("--layout-def", required=True)
     compare.add_argument("--messages", required=True)
@@ -695,6 +710,7 @@ def main():
     table = commands.add_parser("table")
     table.add_argument("--folder", required=True)
     table.add_argument("--variants", nargs="+", required=True)
+    table.add_argument("--modes", nargs="+", required=True)
     table.add_argument("--corners", nargs="+", required=True)
     table.add_argument("--out", required=True)
     arguments = parser.parse_args()
