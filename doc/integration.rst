@@ -279,13 +279,14 @@ time but the model gives no arc, on a pin that the top leaves unconstrained, on
 a line of any input that it cannot read, on a timer warning other than the one
 for the two tied outputs, on a missing sign-off report or one of another layout
 than the views', and on a group slack outside the tolerance below.
-``make handoff-integration-selftest`` gives it ten broken inputs (a model
+``make handoff-integration-selftest`` gives it eleven broken inputs (a model
 without the arcs of ``ret_last``, a capture-mode model without the arcs of
 ``scan_en``, an abstract with ``hist_sof`` renamed, constraints with an
 unknown command, capture-mode constraints whose ``scan_en`` exception names an
 unknown clock, a model with the return output of least slack 0.5 ns late,
 constraints without the port delays of ``ret_ready``, a cut timer output, a
-missing and a stale sign-off report), and each must fail on its own fault.
+missing and a stale sign-off report and one that names the layout under
+another path), and each must fail on its own fault.
 
 Tolerance
 ~~~~~~~~~
@@ -342,15 +343,16 @@ Results
 
 The tables below are from run r029 (``make handoff-integration`` in every mode
 at the slow and fast corners, on the released layouts). They are rewritten
-from the last comparison by ``make handoff-integration-table``. ``make
-signoff`` runs the same reading against its own sign-off runs of each level.
+from the last comparison by ``make handoff-integration-table``.
 Sign-off's figures come from a slack run of the sign-off command that make
 keeps in ``build/integration/signoff_<variant>`` and repeats when the
 revision's layout or constraints change. ``INTEGRATION_SIGNOFF_<variant>`` can
-name another folder of ``signoff run ... --only slack --out DIR`` instead, and
-the check then fails with ``no sign-off report`` when the folder has no report
-and with ``timed another layout`` when its report is of another layout than the
-views.
+name another folder of the sign-off command instead, and ``make signoff`` names
+its own run of each level. The check fails with ``no sign-off report`` when the
+folder has no report, with ``read no layout`` when the run did not read the
+views' layout at its path, and with ``timed another layout`` when that layout
+differs from the views'. A late change's run also reads the layout that it
+changes, for its frozen checks, which is why the layout is found by its path.
 
 .. include:: integration_slacks.inc
 

@@ -481,11 +481,13 @@ def read_signoff(folder, mode, corner, layout_def, faults):
     if "slack" not in checks:
         faults.add(f"{report_path}: the sign-off run has no slack check")
         return None
-    layouts = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".def")}
-    if len(layouts) != 1:
-        faults.add(f"{report_path}: the run names {len(layouts)} layouts, not one")
+    # A late change's run also reads the layout that it changes, for its frozen checks, so the
+    # views' layout is found by its path among the run's inputs.
+    layouts = {os.path.normpath(path): digest for path, digest in report.get("inputs", {}).items() if path.endswith(".def")}
+    if os.path.normpath(layout_def) not in layouts:
+        faults.add(f"{report_path}: the sign-off run read no layout {layout_def}, only {' '.join(sorted(layouts)) or 'none'}")
         return None
-    if list(layouts.values())[0] != sha256(layout_def):
+    if layouts[os.path.normpath(layout_def)] != sha256(layout_def):
         faults.add(f"{report_path}: the sign-off run timed another layout than {layout_def}")
     table = os.path.join(folder, "timing", mode, corner, "sta.tsv")
     if not os.path.isfile(table):

@@ -124,7 +124,7 @@ handoff-integration-selftest: $(integration_here)/timing.txt $(integration_here)
   $(integration_capture_lib) $(integration_capture_sdc) \
   scripts/integration_break.py
 	@rm -rf $(integration_selftest)
-	@mkdir -p $(addprefix $(integration_selftest)/,arc pin sdc slow open cut missing stale stale_signoff capture_arc capture_clock)
+	@mkdir -p $(addprefix $(integration_selftest)/,arc pin sdc slow open cut missing stale stale_signoff other_signoff capture_arc capture_clock)
 	@python3 scripts/integration_break.py drop-arcs $(integration_lib) $(integration_selftest)/arc.lib ret_last
 	@python3 scripts/integration_break.py drop-arcs $(integration_capture_lib) $(integration_selftest)/capture_arc.lib scan_en
 	@sed '/^set_false_path -hold -from \[get_clocks clk\]/s/-to \[get_clocks hclk\]/-to [get_clocks hclk2]/' \
@@ -141,6 +141,8 @@ handoff-integration-selftest: $(integration_here)/timing.txt $(integration_here)
 	@sed -i '$$d' $(integration_selftest)/cut/timing.txt
 	@sed -E 's/("[^"]*\/final\.def": ")[0-9a-f]+"/\10"/' $(integration_report) \
 	  >$(integration_selftest)/stale_signoff/report.json
+	@sed -E 's/("[^"]*)\/final\.def": "/\1\/other.def": "/' $(integration_report) \
+	  >$(integration_selftest)/other_signoff/report.json
 	@status=0; \
 	$(call integration_expect,arc_dropped,$(call integration_top,$(integration_lef),$(integration_selftest)/arc.lib,\
 	  $(integration_sdc),$(integration_selftest)/arc),missing arc: ret_last has no clock-to-output arc from clk); \
@@ -164,6 +166,8 @@ handoff-integration-selftest: $(integration_here)/timing.txt $(integration_here)
 	  $(integration_selftest)/missing_signoff),no sign-off report $(integration_selftest)/missing_signoff/report.json); \
 	$(call integration_expect,signoff_stale,$(call integration_compare,$(integration_selftest)/stale,\
 	  $(integration_selftest)/stale_signoff),the sign-off run timed another layout); \
+	$(call integration_expect,signoff_other_layout,$(call integration_compare,$(integration_selftest)/stale,\
+	  $(integration_selftest)/other_signoff),the sign-off run read no layout $(call integration_def,$(INTEGRATION_VARIANT))); \
 	exit $$status
 
 # the chip-level reading of every view in each mode and at both corners, with the self-tests of
