@@ -168,7 +168,8 @@ SIGNOFF_VARIANTS ?= base eco1 eco2
 SIGNOFF_GRADE ?= $(GRADE)
 SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
 SIGNOFF_DEP4 ?= $(DEP4)
-SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-mutant-proofs dep4-mutant-proofs-selftest
+SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-dispatch-check dep4-dispatch-check-selftest dep4-mutant-proofs \
+  dep4-mutant-proofs-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 # the hand-off views of every level read at a chip-level top against the sign-off runs above, with

@@ -117,6 +117,37 @@ keeps them for all its pixels and both relink sweeps, however the registers are
 written later. After a reset of the core alone, the next frame again asks for
 its settings, so it uses the values that software has programmed.
 
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher deals the pixels of a frame to the lanes in pairs. A pair is
+two consecutive pixels of one row, columns ``2k`` and ``2k+1``, and both are
+written into the fill buffer of one lane. A lane is free while its fill buffer
+can take a pair. Every lane is free after the core reset. A lane stops being
+free when the first beat of a pair is dealt to it, and is free again in the
+cycle after it releases its fill buffer, which it does once its two buffers
+have swapped roles.
+
+The first beat of every pair goes to the lowest-numbered free lane, and the
+pair's other beats follow it to that lane. The lanes are not taken in
+turn. A lane that is freed again is chosen ahead of every higher-numbered free
+lane, whichever lane took the pair before. When no lane is free at a pair's
+first beat, the beat waits until one is, and ``hist_ready`` falls once the
+input stage's buffer is full. Each beat reaches its lane one cycle after the
+dispatcher takes it, through the register at the entry of the lane's band.
+
+A frame cut short closes a pair that holds one whole pixel, and the lane peels
+that pixel alone. A pair whose first pixel is dropped keeps its lane, and the
+first pixel of the next frame starts the pair anew in that lane.
+
+Neither late change nor the grade changes the dispatcher, and the four-lane
+derivative changes only ``LANES``, so the order is the same at every level. It
+decides which lane peels a pixel and when the pixel reaches the store, but not
+the return words. The testbench's bound on the first word of a dense frame is
+counted from this order (section Four-lane derivative dalyan_dep4). A checker
+bound to the dispatcher holds every run of the testbench to it, at four lanes
+and at three (run r027).
+
 Peeling
 -------
 

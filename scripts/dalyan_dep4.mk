@@ -80,6 +80,41 @@ dep4-selftests: dep4-layout
 	done; \
 	exit $$status
 
+# Lane order of the dispatcher, by a checker bound to it in every run of the derivative's
+# testbench. The check needs pairs dealt to every lane, a pair dealt while two or more lanes are
+# free and a beat that waits with every lane busy. DEP4_DISPATCH_SOURCES and DEP4_DISPATCH_LANES run
+# it on another copy, such as build/eco2 with 3.
+DEP4_DISPATCH_DIR = $(DEP4_BUILD)/dispatch_check
+DEP4_DISPATCH_SOURCES ?= $(DEP4_BUILD)
+DEP4_DISPATCH_LANES ?= 4
+DEP4_DISPATCH_BIND = tests/assertions/dep_dispatch_order_bind.sv
+.PHONY: dep4-dispatch-check dep4-dispatch-check-selftest
+dep4-dispatch-check: $(DEP4_DISPATCH_SOURCES)/applied
+	scripts/dispatch_order_check.sh $(DEP4_DISPATCH_SOURCES) $(DEP4_DISPATCH_DIR)/$(notdir $(DEP4_DISPATCH_SOURCES)) $(DEP4_DISPATCH_LANES)
+
+# the check must fail on a round-robin dispatcher, on the second change's copy with its three
+# lanes, and with the checker left unbound; the workload run alone for each
+dep4-dispatch-check-selftest: $(DEP4_BUILD)/applied $(ECO_BUILD)/eco2/applied
+	@status=0; dir=$(DEP4_DISPATCH_DIR); \
+	rm -rf $$dir/round_robin; mkdir -p $$dir/round_robin; \
+	cp -r $(addprefix $(DEP4_BUILD)/,rtl model tb) $$dir/round_robin/; \
+	patch -d $$dir/round_robin -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+	  < tests/cases/dispatch_round_robin.patch > /dev/null || exit 1; \
+	for case in "round_robin|$$dir/round_robin|$(DEP4_DISPATCH_BIND)|DISPATCH FAIL pair |the round-robin dispatcher" \
+	  "three_lanes|$(ECO_BUILD)/eco2|$(DEP4_DISPATCH_BIND)|FAIL no pair was dealt to lane 3|the three-lane copy" \
+	  "unbound|$(DEP4_BUILD)||no report from the lane order checker|the unbound checker"; do \
+	  IFS='|' read -r name sources bind expect what <<< "$$case"; \
+	  log=$$dir/selftest_$$name.log; \
+	  if DISPATCH_BIND=$$bind scripts/dispatch_order_check.sh $$sources $$dir/$$name 4 +test=workload > $$log 2>&1; then \
+	    echo "MISS $$what passed the dispatch order check"; status=1; \
+	  elif grep -q "$$expect" $$log; then \
+	    grep -m1 "$$expect" $$log; echo "ok   $$what fails the dispatch order check"; \
+	  else \
+	    tail -3 $$log; echo "MISS $$what did not fail on: $$expect"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Surviving mutants of the derivative's draw, each proved invisible at the ports of a scope of the
 # derivative's own copy, from reset and with scan off. 104, lane 3's sum_close without a reset, is
 # proved at lane 3 with the dispatcher and the reset synchronizer. 103 and 94 are the base's 101 and
