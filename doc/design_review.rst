@@ -310,7 +310,8 @@ found by the sign-off command's mutant check on the derivative.
        from the derivative's own synthesis with site and row rounding.
      - specification, section Four-lane derivative dalyan_dep4 (die
        3,895,883 um2); floorplan check at 45.97% without the keep-out; run
-       r024, goal ``die_area_um2``
+       r024, goal ``die_area_um2``; the limit is now 3,896,000 um2, the
+       outline as built (run r030)
    * - D3
      - At scan-flop size, 60% density and the 10 um halos, the west bands
        need about 1,450 um of height against 1,280 um left by the SRAMs and

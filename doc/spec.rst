@@ -1146,7 +1146,10 @@ standard-cell area of the floorplan's LEF count::
    height    = sqrt(core area / 1.3), rounded up to whole rows   = 1,712.34 um
 
 With the base's margins the die is 2,245.44 x 1,735.02 um, 3,895,883 um2. The
-utilization without the keep-out is 45.97% at the floorplan.
+utilization without the keep-out is 45.97% at the floorplan. The derivative's
+die area is bounded at 3,896,000 um2, its outline as built at the RTL freeze.
+The first four-lane synthesis's bound of 4,110,000 um2 held until the first
+full pass.
 
 .. list-table:: SRAM columns of the derivative, north to south
    :header-rows: 1

@@ -178,9 +178,11 @@ Latency of a frame's first word
 
 A frame's first word leaves after sweep 2 of row 0, which waits until sweep 1
 has passed rows 0 to 2, and sweep 1 of row 2 reads rows 0 to 4. The first
-160 pixels must thus be peeled and written. Lanes take pixel pairs in turn, so
-pair 79 (pixels 158 and 159) is the 27th pair of lane 1, and each pair takes
-ten passes of 32 cycles. A dense frame that starts with the lanes and the
+160 pixels must thus be peeled and written. Each pair goes to the
+lowest-numbered free lane (Dalyan-DEP specification, section Dispatcher), and
+with every pair taking ten passes of 32 cycles the lanes free in the order in
+which they were filled, so they take the pairs in turn. Pair 79 (pixels 158
+and 159) is then the 27th pair of lane 1. A dense frame that starts with the lanes and the
 relink idle, with no stall at either stream, sends its first word at most
 
 ``19 + 128 + 27 x 320 + 300 = 9,087``
