@@ -11,7 +11,9 @@ alone, before its layout was committed, and gave cases G1 to G6. The plan of
 the four-lane derivative (specification, section Four-lane derivative
 dalyan_dep4) was reviewed against the requirements, the plan and the built
 project's figures before its synthesis, and gave cases D1 to D5. Case D6 was
-found by the sign-off command's mutant check on the derivative.
+found by the sign-off command's mutant check on the derivative, case D7 by the
+count of its first-word bound and case D8 by the chip-level reading of its
+views.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -227,7 +229,9 @@ found by the sign-off command's mutant check on the derivative.
        proved invisible; the phantom frame-active bit unproved. Run r018:
        the input stage's frame order proved, and the phantom bit still
        unproved, since the relink under that order is found apart from it
-       through a slot claim that the candidate store never shows
+       through a slot claim that the candidate store never shows. Run r026:
+       the four-lane derivative's 94 and 103, the same changes as 93 and
+       101, proved on its own RTL
 
    * - G1
      - The grade's plan left the relink's compare stage about 0.11 ns at 6.25
@@ -354,3 +358,31 @@ found by the sign-off command's mutant check on the derivative.
      - run r021: mutant 0 caught by ``peeling``, all 32 lane and bin cases of
        the weight-2 term and the weight-3 term of each lane failing on
        copies of the RTL
+   * - D7
+     - The derivative's bound on a dense frame's first word (7,110 cycles)
+       is counted from the order in which the dispatcher deals pairs to
+       lanes, which the specification did not state. A dispatcher that deals
+       pairs in turn meets the specification as it was and passes every run
+       of the testbench (first word at 6,865 cycles), so a change of the
+       order would go unseen and the count would lose its basis.
+     - minor
+     - The specification states the order (section Dispatcher): each pair
+       to the lowest-numbered free lane with its beats following, a wait
+       when no lane is free, and the rules at a cut. A checker bound to the
+       dispatcher holds every testbench run to it.
+     - run r027: ``make dep4-dispatch-check`` (12 runs, no violation, pairs
+       on every lane) and its self-test (round-robin dispatcher, three-lane
+       copy and unbound checker each fail); base and second change at three
+       lanes pass
+   * - D8
+     - The hand-off timing models were written from the func-mode
+       constraints alone, so a chip could not time the block's capture and
+       shift modes from the views, and the chip-level reading of the views
+       covered the func mode only.
+     - minor
+     - Each mode has its own timing model at each corner, written in a
+       session of its own from that mode's hand-off constraints, and the
+       reading runs in every mode at the slow and fast corners on every
+       level's views.
+     - run r029: 24 readings pass; ``make handoff-checks`` in ``make
+       signoff`` (run r030)
