@@ -184,3 +184,25 @@ dep4-mutant-proofs-selftest: $(DEP4_BUILD)/applied
 	  else echo "MISS $$name $$number was not found apart from the original"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The derivative's clock trees as built: levels, the branch that feeds each band and SRAM row,
+# insertion delay at the slow corner and power at the typical corner, on the extraction and
+# activity of the derivative's sign-off run. A record, not a check: it fails only on a missing
+# input, a level or band without tree cells, or a line it cannot read.
+DEP4_SIGNOFF_RUN ?= $(BUILD)/signoff/$(DEP4)
+DEP4_TREE_DIR = $(DEP4_BUILD)/clock_tree_record
+DEP4_TREE_THREADS ?= 4
+.PHONY: dep4-clock-tree-record
+dep4-clock-tree-record:
+	mkdir -p $(DEP4_TREE_DIR)
+	LAYOUT_DIR=$(DEP4_BUILD)/layout TREE_DIR=$(DEP4_TREE_DIR) TREE_DEF=$(DEP4_BUILD)/layout/final.def \
+	  TREE_SDC=$(DEP4_BUILD)/constraints/func.sdc TREE_ACTIVITY=$(DEP4_SIGNOFF_RUN)/activity/activity.tcl \
+	  TREE_SPEF_SLOW=$(DEP4_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  TREE_SPEF_TYPICAL=$(DEP4_SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef \
+	  $(OPENROAD) -exit -no_splash -threads $(DEP4_TREE_THREADS) scripts/clock_tree_record.tcl \
+	  > $(DEP4_TREE_DIR)/record.log 2>&1 || { grep -v '^\[INFO' $(DEP4_TREE_DIR)/record.log | tail -5; exit 1; }
+	python3 scripts/clock_tree_record.py $(DEP4_TREE_DIR) --def-file $(DEP4_BUILD)/layout/final.def \
+	  --spec doc/spec.rst --targets "$(DEP4_TARGETS)" --signoff-power $(DEP4_SIGNOFF_RUN)/power \
+	  --signoff-report $(DEP4_SIGNOFF_RUN)/report.json \
+	  --inputs "slow and typical extraction and activity of the sign-off run in $(DEP4_SIGNOFF_RUN)" \
+	  --out $(DEP4_TREE_DIR)/clock_tree_record.txt
