@@ -12,8 +12,8 @@ the four-lane derivative (specification, section Four-lane derivative
 dalyan_dep4) was reviewed against the requirements, the plan and the built
 project's figures before its synthesis, and gave cases D1 to D5. Case D6 was
 found by the sign-off command's mutant check on the derivative, case D7 by the
-count of its first-word bound and case D8 by the chip-level reading of its
-views.
+count of its first-word bound, case D8 by the chip-level reading of its
+views and case D9 by the record of its clock tree as built.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -386,3 +386,18 @@ views.
        level's views.
      - run r029: 24 readings pass; ``make handoff-checks`` in ``make
        signoff`` (run r030)
+   * - D9
+     - The plan's ``clk`` structure for the derivative, a trunk down the
+       channel with a branch for each band and buffers on both sides of
+       each SRAM row, was neither built nor checked. As built, the tree
+       splits into east and west halves at level 3, lanes 1 and 2 share
+       branches down to level 10, three sinks share a leaf net across the
+       row between lane 1's SRAM B and lane 2's SRAM A, and 9 clock nets run
+       round an SRAM row's end, two of them SRAM branches laid straight
+       across that row.
+     - minor
+     - None for this layout, because every clock tree target is met (skew
+       0.275 ns, SRAM branches 0.52 to 0.69 ns early, clock slew within
+       150 ps). The specification describes the tree as built. A later tree
+       could lay the SRAM branches along the channel.
+     - run r028, ``make dep4-clock-tree-record``; run r023, clock slew check

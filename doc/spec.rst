@@ -1236,6 +1236,16 @@ on tree buffers whose wire ran past the length that their size drives within
 row, 400 um, left two nets of the middle buffer with 833 and 977 um of wire, up
 to 164.6 ps. At 300 um the tree meets the limit with no fix stage (run r023).
 
+The tree as built does not follow the plan's structure of a trunk down the
+channel with a branch for each band (run r028). The ``clk`` tree has 16 levels
+of cells and splits into an east and a west half at level 3. The relink band,
+lane 3 and lane 0 have branches of their own from levels 6 and 7, while lanes
+1 and 2 share branches down to level 10, and 9 clock nets run round the end
+of an SRAM row, eight of them at the row between lane 1's SRAM B and lane 2's
+SRAM A. The channel holds 44% of the ``clk`` registers. Every clock tree
+target is met (register skew 0.275 ns, SRAM branches 0.52 to 0.69 ns early at
+the slow corner on sign-off's extraction), so the tree was kept.
+
 .. list-table:: Cells added by the derivative's layout (run r023)
    :header-rows: 1
 
