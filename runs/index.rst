@@ -242,6 +242,44 @@ Runs
      - 0
      - 0
      -
+   * - r026 the four-lane derivative's surviving mutants 94 and 103 proved
+       on its own RTL
+     - ac48a66
+     - proofs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r027 lane order of the dispatcher
+     - 140ce9f
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r028 the four-lane derivative's clock trees as built
+     - 031549b (layout of cd892f8)
+     - record on the routed layout
+     - as r024
+     - as r024
+     - as r024
+     -
+     -
+     - 1,443,593
+   * - r029 hand-off views of the derivative, chip-level reading in every
+       mode
+     - 74a62b9
+     - hand-off views
+     - as r006, r012, r016, r024
+     -
+     - as r006, r012, r016, r024
+     -
+     -
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
