@@ -941,8 +941,9 @@ trees span a larger core, and the chip's clock tree must allow for that. The
 SRAM clock pins are reached 0.51 to 0.66 ns before the registers' mean at the
 slow corner (run r023).
 
-The eight scan chains hold 1,731 flops each in chains 0 to 6 and 351 in chain
-7 (run r024), in the modes of section Scan and test mode.
+The eight scan chains hold 1,730 flops in chains 0, 2 and 4, 1,731 in chains
+1, 3, 5 and 6 and 351 in chain 7 (runs r024 and r030), in the modes of section
+Scan and test mode.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

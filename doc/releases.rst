@@ -1,16 +1,80 @@
 Releases
 ========
 
-Dalyan-DEP is released at four levels: the base at 140 MHz for the first
+Dalyan-DEP is released at five levels: the base at 140 MHz for the first
 stepping, the eco1 revision with the first late change, the eco2 revision with
-both late changes for the next stepping, and the speed grade dalyan_dep160,
-which is the eco2 revision's function laid out anew at 160 MHz on the same
-outline and pins. The late changes are applied to the routed base layout as
+both late changes for the next stepping, the speed grade dalyan_dep160, which
+is the eco2 revision's function laid out anew at 160 MHz on the same outline
+and pins, and the four-lane derivative dalyan_dep4, the eco2 revision's
+function with four lanes and ten SRAMs at 140 MHz on an outline of its own. The late changes are applied to the routed base layout as
 engineering changes (Late changes). Each release below names its commit and
 the runs whose sign-off stands behind each level, with the verdict that the
 sign-off command gave with the release bars (``--release``). Every run named
-here has its record in Runs. The four-lane derivative dalyan_dep4 is not yet
-part of a release.
+here has its record in Runs. The derivative is released from release 1.2 on.
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section. Its sources of ``make
+signoff`` are those of commit a5726bc, from which one ``make signoff`` with
+the release bars on an empty clone, placed beside the locked limits so that
+the lock check applies, exits 0 on all five levels (run r030). The commits
+between them change the documents, CI and the derivative's clock tree record,
+which ``make signoff`` does not run.
+
+Changes since release 1.1.1:
+
+- The four-lane derivative dalyan_dep4 is released (Dalyan-DEP specification,
+  section Four-lane derivative dalyan_dep4). Its die area is bounded at
+  3,896,000 um2, its outline as built at the RTL freeze, in place of the first
+  four-lane synthesis's 4,110,000 um2. Its routed DEF begins bdec87a4, as in
+  its first sign-off (run r024).
+- The derivative's surviving mutants 94 and 103, the base's 93 and 101, are
+  proved on its own RTL (run r026), beside 104 (run r021). Mutant 14 stays
+  unproved, as on the base.
+- The specification states the dispatcher's lane order, and a checker bound
+  to the dispatcher holds every run of the derivative's testbench to it (run
+  r027).
+- The derivative's clock trees as built are recorded with their levels,
+  branches, insertion delays and power (run r028). They do not follow the
+  plan's structure of a branch for each band, and every clock tree target is
+  met, so they were kept.
+- Every level's hand-off views have timing models of the capture and shift
+  modes, the derivative has hand-off views, and the chip-level reading covers
+  the func, capture and shift modes at the slow and fast corners on all four
+  views (run r029). ``make signoff`` runs the reading and its self-tests
+  against its own sign-off runs.
+
+The base, eco1, eco2 and grade layouts are byte for byte those of release
+1.1.1 (routed DEF SHA-256 beginning 5c3bd45b, 311453b1, efa9c501 and
+8fc10643).
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r030
+     - SIGNOFF PASS dalyan_dep-base: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r030
+     - SIGNOFF PASS dalyan_dep-eco1: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - eco2
+     - r030
+     - SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - dalyan_dep160
+     - r030
+     - SIGNOFF PASS dalyan_dep160: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - dalyan_dep4
+     - r021 to r024, r026 to r030
+     - SIGNOFF PASS dalyan_dep4: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
 
 Release 1.1.1
 -------------

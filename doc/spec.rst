@@ -1284,7 +1284,8 @@ The planned size of the four-lane derivative is 80,827 placed cells, within 5%.
 
 The dense workload measures 48.00 cycles a pixel on the derivative with no
 relink wait in steady state (run r021), 1000 / (7.14 x 48.00) = 2.92
-Mpixel/s. Its first sign-off passed on the layout described here (run r024).
+Mpixel/s. Its first sign-off passed on the layout described here (run r024),
+and release 1.2 signed it off with the release bars (run r030).
 
 The derivative's RTL froze at commit f964aac, which added
 ``dalyan_dep4/rtl.patch``. Its testbench patch for design review case D1 came

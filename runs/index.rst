@@ -280,6 +280,15 @@ Runs
      -
      -
      -
+   * - r030 release run of release 1.2, every level from an empty clone
+     - a5726bc
+     - sign-off of every level, with the release bars
+     - +0.745 (base), +0.730 (eco2), +0.369 (grade), +0.440 (dalyan_dep4)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.031 (grade), +0.055 (dalyan_dep4)
+     - 0
+     - 0
+     -
 
 Each row names the one commit whose checkout builds that run's layout. The
 layouts of r003, r004 and r006 are the same DEF byte for byte.
