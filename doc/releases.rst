@@ -15,7 +15,7 @@ here has its record in Runs. The derivative is released from release 1.2 on.
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. Its sources of ``make
+Release 1.2 is commit 3e40668. Its sources of ``make
 signoff`` are those of commit a5726bc, from which one ``make signoff`` with
 the release bars on an empty clone, placed beside the locked limits so that
 the lock check applies, exits 0 on all five levels (run r030). The commits
