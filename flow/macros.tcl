@@ -195,6 +195,17 @@ foreach band [list relink lane$east_lane] height [share_height [list relink lane
   set band_height($band) $height
 }
 
+# a derivative that keeps its released outline keeps its band heights too
+if {[info exists ::env(BAND_HEIGHTS)] && $::env(BAND_HEIGHTS) ne ""} {
+  foreach {band height} $::env(BAND_HEIGHTS) {
+    if {![info exists band_height($band)]} {
+      error "macros: BAND_HEIGHTS names $band, which is not a band"
+    }
+    set band_height($band) $height
+    puts [format "macros: band %s held at %.3f um" $band $height]
+  }
+}
+
 # placement on the manufacturing grid
 proc snap {value} {
   global dbu grid

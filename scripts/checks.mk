@@ -169,3 +169,18 @@ $(SLEW_DIR)/flow_cuts/typical.spef: $(SLEW_LAYOUT)/final.odb flow/kit_spef.tcl
 	mkdir -p $(@D)
 	KIT_CUTS=database KIT_DB=$< KIT_SPEF=$@ $(PNR) -exit -no_splash -threads 1 flow/kit_spef.tcl \
 	  >$(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; rm -f $@; exit 1; }
+
+# Setup slack at every clock gate's enable pin at the slow corner, stage by stage, for the run
+# records. Placed paths are read with the margin that the tree later takes from them (a gate sits
+# up to four levels of about 0.13 ns above its registers); sign-off judges the routed gates.
+GATE_STAGES ?= place cts grt final
+GATE_MARGIN ?= 0.52
+.PHONY: report-gate-enables
+report-gate-enables: $(addprefix $(LAYOUT_DIR)/,$(addsuffix .odb,$(GATE_STAGES))) \
+  $(if $(filter final,$(GATE_STAGES)),$(SLEW_PARASITICS)/slow.spef)
+	@for stage in $(GATE_STAGES); do \
+	  GATE_STAGE=$$stage GATE_MARGIN=$(GATE_MARGIN) GATE_SPEF=$$([ $$stage = final ] && echo $(SLEW_PARASITICS)/slow.spef) \
+	    $(PNR) -exit -no_splash -threads $(THREADS) flow/gate_enables.tcl > $(LAYOUT_DIR)/gate_enables_$$stage.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/gate_enables_$$stage.log; exit 1; }; \
+	  grep '^gate enables' $(LAYOUT_DIR)/gate_enables_$$stage.log; \
+	done

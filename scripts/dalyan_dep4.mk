@@ -1,8 +1,14 @@
-# the four-lane derivative, dalyan_dep4: the second change's sources with four lanes, laid out
-# from synthesis on in a build folder of its own, on an outline derived from its own synthesis
+# the four-lane derivative, dalyan_dep4: the second change's sources with four lanes and its power
+# patch, laid out from synthesis on in a build folder of its own
 DEP4 := dalyan_dep4
 DEP4_BUILD := $(ECO_BUILD)/$(DEP4)
 DEP4_PIN_ORDER := dalyan_dep4/pin_order.txt
+
+# The outline, band heights and SRAM places stay those of release 1.2, which were derived from
+# that release's synthesis, so that the abstract stays the same for the chip. A new synthesis
+# would otherwise derive a new outline (specification, section Four-lane derivative dalyan_dep4).
+DEP4_CORE := 2225.28 1712.34
+DEP4_BANDS := lane0 391.868250 lane1 502.676831 lane2 391.634919 relink 634.184625 lane3 421.875375
 
 # Tree cells at most 300 um apart. On the first tree the nets over the clock slew limit at the
 # slow corner were tree buffers whose wire ran past the length that their size drives within
@@ -25,7 +31,8 @@ DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base 
   FIGURES_PLANNED="$(DEP4_PLANNED)" FIGURES_TARGETS="$(DEP4_TARGETS)" FIGURES_CASES='$(DEP4_FIGURES_CASES)' \
   SYNTH_NETLIST=$(DEP4_BUILD)/synth/synth.v SYNTH_SDC=$(DEP4_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
-  RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)"
+  RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)" \
+  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)"
 
 # any target of the flow for the derivative, such as dep4-place or dep4-layout
 dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
