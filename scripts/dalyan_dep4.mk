@@ -213,3 +213,64 @@ dep4-clock-tree-record:
 	  --signoff-report $(DEP4_SIGNOFF_RUN)/report.json \
 	  --inputs "slow and typical extraction and activity of the sign-off run in $(DEP4_SIGNOFF_RUN)" \
 	  --out $(DEP4_TREE_DIR)/clock_tree_record.txt
+
+# Power of the derivative on the workload at the typical corner, with the activity and extraction
+# of its sign-off run and the trees of its clock tree record: clock gates and their duty, register
+# groups with their clock pin power as gated, SRAM accesses, the tree below each gate, totals by
+# kind and band, and a budget of new gates. It fails on a missing input, a register clock pin or
+# gate output without activity, a power table line it cannot read, or totals that miss sign-off's
+# by more than 0.1%.
+DEP4_POWER_DIR ?= $(DEP4_BUILD)/power_record
+DEP4_POWER_THREADS ?= 4
+DEP4_POWER_TREE ?= $(DEP4_TREE_DIR)
+# proposed gates, one a line: name, register group patterns (comma separated), duty
+DEP4_POWER_PROPOSAL ?=
+dep4_power_tcl = PLATFORM_DIR=$(PLATFORM_DIR) POWER_DIR=$(1) POWER_DEF=$(DEP4_BUILD)/layout/final.def \
+  POWER_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(DEP4_SIGNOFF_RUN)/power/macro0.lib $(DEP4_SIGNOFF_RUN)/power/macro1.lib" \
+  POWER_SPEF=$(DEP4_SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef POWER_PORTS_SDC=$(DEP4_SIGNOFF_RUN)/power/ports.sdc \
+  POWER_SDC=$(DEP4_BUILD)/constraints/func.sdc POWER_ACTIVITY=$(2) POWER_SAMPLES=6 \
+  $(OPENROAD) -exit -no_splash -threads $(DEP4_POWER_THREADS) scripts/power_record.tcl
+dep4_power_py = python3 scripts/power_record.py $(1) --tree $(DEP4_POWER_TREE)/tree.tsv \
+  --geometry $(DEP4_POWER_TREE)/geometry.tsv --activity $(DEP4_SIGNOFF_RUN)/activity/activity.tcl \
+  --signoff-instances $(2) --def-file $(DEP4_BUILD)/layout/final.def \
+  $(if $(DEP4_POWER_PROPOSAL),--proposal $(DEP4_POWER_PROPOSAL)) \
+  --inputs "activity, typical extraction and power table of the sign-off run in $(DEP4_SIGNOFF_RUN)" \
+  --out $(1)/power_record.txt
+
+.PHONY: dep4-power-record dep4-power-record-selftest
+dep4-power-record:
+	mkdir -p $(DEP4_POWER_DIR)
+	$(call dep4_power_tcl,$(DEP4_POWER_DIR),$(DEP4_SIGNOFF_RUN)/activity/activity.tcl) \
+	  > $(DEP4_POWER_DIR)/record.log 2>&1 || { grep -v '^\[INFO' $(DEP4_POWER_DIR)/record.log | tail -5; exit 1; }
+	$(call dep4_power_py,$(DEP4_POWER_DIR),$(DEP4_SIGNOFF_RUN)/power/instances.tsv)
+
+# The record must fail on an activity file without one register's clock pin, on a sign-off power
+# table with a line cut short or 1 mW more on one cell, and without the clock tree record.
+# The bad inputs are made from the good ones here; the last three need the record's own run.
+dep4-power-record-selftest: dep4-power-record
+	@status=0; dir=$(DEP4_POWER_DIR)/selftest; rm -rf $$dir; mkdir -p $$dir/activity $$dir/cut $$dir/sum $$dir/tree; \
+	awk '!done && /\$$_DFF[^"]*\.CLK\)"/ {done = 1; next} {print}' $(DEP4_SIGNOFF_RUN)/activity/activity.tcl > $$dir/activity.tcl; \
+	awk -F'\t' 'NR == 1000 {print $$1 "\t" $$2 "\t" $$3; next} {print}' $(DEP4_SIGNOFF_RUN)/power/instances.tsv > $$dir/cut.tsv; \
+	awk -F'\t' -v OFS='\t' 'NR == 1000 {$$3 += 1e-3; $$6 += 1e-3} {print}' $(DEP4_SIGNOFF_RUN)/power/instances.tsv > $$dir/sum.tsv; \
+	cp $(DEP4_POWER_DIR)/*.tsv $$dir/cut/; cp $(DEP4_POWER_DIR)/*.tsv $$dir/sum/; cp $(DEP4_POWER_DIR)/*.tsv $$dir/tree/; \
+	for case in "activity|without activity|an activity file without one register's clock pin" \
+	  "cut|cannot parse|a sign-off power table with a line cut short" \
+	  "sum|sign-off's total is|a sign-off power table 1 mW over the record's" \
+	  "tree|is missing or empty|a missing clock tree record"; do \
+	  IFS='|' read -r name expect what <<< "$$case"; \
+	  log=$$dir/$$name.log; \
+	  case $$name in \
+	    activity) run() { $(call dep4_power_tcl,$$dir/activity,$$dir/activity.tcl); } ;; \
+	    cut) run() { $(call dep4_power_py,$$dir/cut,$$dir/cut.tsv); } ;; \
+	    sum) run() { $(call dep4_power_py,$$dir/sum,$$dir/sum.tsv); } ;; \
+	    tree) run() { $(call dep4_power_py,$$dir/tree,$(DEP4_SIGNOFF_RUN)/power/instances.tsv) --tree $$dir/no_tree.tsv; } ;; \
+	  esac; \
+	  if run > $$log 2>&1; then \
+	    echo "MISS $$what passed the power record"; status=1; \
+	  elif grep -q "$$expect" $$log; then \
+	    grep -m1 "$$expect" $$log; echo "ok   $$what fails the power record"; \
+	  else \
+	    tail -3 $$log; echo "MISS $$what did not fail on: $$expect"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
