@@ -16,7 +16,7 @@ eco_patches_dalyan_dep160 := $(eco_patches_eco2) $(wildcard grade/rtl.patch) gra
 eco_clocks_dalyan_dep160 := clk=6.25
 
 # the four-lane derivative: the second change's sources with four lanes and its own bench patches
-eco_patches_dalyan_dep4 := $(eco_patches_eco2) dalyan_dep4/rtl.patch dalyan_dep4/bench.patch dalyan_dep4/bench_fourth_slot.patch
+eco_patches_dalyan_dep4 := $(eco_patches_eco2) dalyan_dep4/rtl.patch dalyan_dep4/rtl_power.patch dalyan_dep4/bench.patch dalyan_dep4/bench_fourth_slot.patch
 
 eco_design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 eco_sources := $(shell find $(ECO_SOURCES) -type f)
