@@ -68,7 +68,10 @@ set free_core [expr {[um $core_width] * [um $core_height] - [um $keepout] * [um 
 set utilization [expr {($cell_area + $sram_area) / $free_core}]
 set what [format "utilization without the keep-out %.2f %% (cells %.0f um2, SRAMs %.0f um2)" \
   [expr {100 * $utilization}] $cell_area $sram_area]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && [info exists ::env(HELD_OUTLINE)] && $::env(HELD_OUTLINE) ne ""} {
+  # an outline kept from an earlier synthesis must still hold the cells at the starting utilization
+  verdict [expr {$utilization < $utilization_target + 0.005}] "$what, outline of $::env(HELD_OUTLINE), at most 46 %"
+} elseif {$stage eq "floorplan"} {
   verdict [expr {abs($utilization - $utilization_target) < 0.005}] "$what, target 46 %"
 } else {
   puts "note $what"

@@ -32,7 +32,7 @@ DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base 
   SYNTH_NETLIST=$(DEP4_BUILD)/synth/synth.v SYNTH_SDC=$(DEP4_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
   RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)" \
-  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)"
+  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2"
 
 # any target of the flow for the derivative, such as dep4-place or dep4-layout
 dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
