@@ -17,14 +17,21 @@ DEP4_BANDS := lane0 391.868250 lane1 502.676831 lane2 391.634919 relink 634.1846
 # and 977 um of wire (specification, section Four-lane derivative dalyan_dep4).
 DEP4_CTS_ARGS ?= $(CTS_ARGS) -distance_between_buffers 300
 
+# The routed layout is finished by the clock fix stage, as the grade's is. With the power patch's
+# 147 new gates the tree builder left weak buffers at the root and below some gates, and 21 clock
+# pins over the clock slew limit at the slow corner, up to 167.1 ps (specification, section
+# Power of the four-lane derivative). The stage aims at 140 ps on its own extraction and at a clk
+# register skew of 0.30 ns against the 0.35 ns target.
+DEP4_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOCK_FIX_SKEW=0.30
+
 # layout figures against the derivative's own planned size and clock tree targets, and the
 # self-test cases of that check for the derivative
 DEP4_PLANNED := The planned size of the four-lane derivative is
 DEP4_TARGETS := Clock tree targets of the four-lane derivative
-DEP4_FIGURES_CASES := "planned 70,000|placed cells 80827 are" \
+DEP4_FIGURES_CASES := "planned 70,000|placed cells 78334 are" \
   "drop-planned|states no single planned size" \
-  "skew clk 0.20|clk register skew 0.280 ns" \
-  "skew hclk 0.030|hclk register skew 0.040 ns" \
+  "skew clk 0.20|clk register skew 0.273 ns" \
+  "skew hclk 0.020|hclk register skew 0.027 ns" \
   "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers"
 
 DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base eco1 eco2" \
@@ -32,7 +39,7 @@ DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base 
   SYNTH_NETLIST=$(DEP4_BUILD)/synth/synth.v SYNTH_SDC=$(DEP4_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
   RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)" \
-  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2"
+  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2" $(DEP4_CLOCK_FIX)
 
 # any target of the flow for the derivative, such as dep4-place or dep4-layout
 dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
@@ -123,22 +130,24 @@ dep4-dispatch-check-selftest: $(DEP4_BUILD)/applied $(ECO_BUILD)/eco2/applied
 	exit $$status
 
 # Surviving mutants of the derivative's draw, each proved invisible at the ports of a scope of the
-# derivative's own copy, from reset and with scan off. 104, lane 3's sum_close without a reset, is
-# proved at lane 3 with the dispatcher and the reset synchronizer. 103 and 94 are the base's 101 and
+# derivative's own copy, from reset and with scan off. 105, lane 3's sum_close without a reset, is
+# proved at lane 3 with the dispatcher and the reset synchronizer. 104 and 94 are the base's 101 and
 # 93 and take the base's scopes. 94 holds only with the start-bit proof, which shows that the relink
-# reads the frame-start bit only with frame_start. 14 stays unproved, as on the base.
+# reads the frame-start bit only with frame_start. 14 stays unproved, as on the base. 10, the
+# output stage's ret_last without a reset, shows at a port and is caught by the four-state reset
+# run (dep4-mutant-reset).
 DEP4_PROOF_DIR = $(BUILD)/proofs/$(DEP4)
 # a proof that runs out of this time is undecided and fails; the longest took 74 s in run r026
 DEP4_PROOF_SECONDS ?= 600
 # sign-off's mutants.csv of the derivative, to hold each edit to the change that the report names
 DEP4_MUTANT_REPORT ?=
-DEP4_MUTANT_PROOFS ?= dalyan_dep4:104:dep_lane3_scope dalyan_dep4:103:dep_relink_scope \
+DEP4_MUTANT_PROOFS ?= dalyan_dep4:105:dep_lane3_scope dalyan_dep4:104:dep_relink_scope \
   dalyan_dep4:94:dep_hist_in_masked_scope
 # each scope must find apart a mutant that the testbench catches or a probe that its ports show:
-# probe 4 keeps lane 3's sum_close through the reset, 109 (the base's 105) raises the relink's wait
-# event, 92 stops every frame start in the input stage
-DEP4_MUTANT_PROOF_SELFTEST ?= probe:4:dep_lane3_scope dalyan_dep4:109:dep_relink_scope \
-  dalyan_dep4:92:dep_hist_in_masked_scope
+# probe 4 keeps lane 3's sum_close through the reset, 110 (the base's 105) raises the relink's wait
+# event, 91 stops every frame start in the input stage
+DEP4_MUTANT_PROOF_SELFTEST ?= probe:4:dep_lane3_scope dalyan_dep4:110:dep_relink_scope \
+  dalyan_dep4:91:dep_hist_in_masked_scope
 
 # PROVED, DIFFERENCE or UNDECIDED for one item, with the exit status of the proof in code
 define dep4_proof_run
@@ -191,6 +200,24 @@ dep4-mutant-proofs-selftest: $(DEP4_BUILD)/applied
 	  else echo "MISS $$name $$number was not found apart from the original"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Survivor 10 of the derivative's draw leaves ret_last without a reset. The testbench reads
+# ret_last only with ret_valid, and the four-state reset run of the project's checks must find it
+# unknown after the resets.
+.PHONY: dep4-mutant-reset
+dep4-mutant-reset: $(DEP4_BUILD)/applied
+	@work=$(DEP4_PROOF_DIR)/mutant_10; \
+	python3 scripts/mutant_patch.py dalyan_dep4 10 $(DEP4_BUILD) $$work \
+	  $(if $(DEP4_MUTANT_REPORT),--report $(DEP4_MUTANT_REPORT)) > /dev/null || exit 1; \
+	python3 scripts/eco_design.py design.json $$work > $$work/design.json && \
+	python3 scripts/reset_x_files.py $$work/reset_x --design $$work/design.json > /dev/null || exit 1; \
+	if $(FOUR_STATE_SIM) $$work/reset_x/files.f reset_x_tb > $$work/reset_x.log 2>&1; then \
+	  echo "MISS mutant 10 passed the four-state reset run"; exit 1; \
+	elif grep -qE "^FAIL .*: ret_last is x" $$work/reset_x.log; then \
+	  grep -m1 '^FAIL' $$work/reset_x.log; echo "ok   mutant 10 fails the four-state reset run"; \
+	else \
+	  tail -5 $$work/reset_x.log; echo "MISS mutant 10 did not fail on ret_last"; exit 1; \
+	fi
 
 # The derivative's clock trees as built: levels, the branch that feeds each band and SRAM row,
 # insertion delay at the slow corner and power at the typical corner, on the extraction and
@@ -271,6 +298,38 @@ dep4-power-record-selftest: dep4-power-record
 	    grep -m1 "$$expect" $$log; echo "ok   $$what fails the power record"; \
 	  else \
 	    tail -3 $$log; echo "MISS $$what did not fail on: $$expect"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# What the chip sees against release 1.2: outline, SRAM places and pins of the routed DEF, and the
+# size and pins of the abstract. DEP4_RELEASE_BUILD is the build folder of a checkout of release
+# 1.2 (commit 3e40668) after its make dep4-layout and make handoff.
+DEP4_RELEASE_BUILD ?=
+DEP4_ABSTRACT_DIR = $(DEP4_BUILD)/abstract_compare
+dep4_abstract_files = $(DEP4_RELEASE_BUILD)/dalyan_dep4/layout/final.def $(DEP4_BUILD)/layout/final.def \
+  $(DEP4_RELEASE_BUILD)/handoff/dalyan_dep4/dalyan_dep.lef $(BUILD)/handoff/dalyan_dep4/dalyan_dep.lef
+.PHONY: dep4-abstract-compare dep4-abstract-compare-selftest
+dep4-abstract-compare:
+	@test -n "$(DEP4_RELEASE_BUILD)" || { echo "FAIL dep4-abstract-compare needs DEP4_RELEASE_BUILD"; exit 1; }
+	python3 scripts/abstract_compare.py $(dep4_abstract_files)
+
+# a pin moved by 0.42 um in the routed DEF and an abstract one site wider must each fail
+dep4-abstract-compare-selftest:
+	@test -n "$(DEP4_RELEASE_BUILD)" || { echo "FAIL dep4-abstract-compare-selftest needs DEP4_RELEASE_BUILD"; exit 1; }
+	@mkdir -p $(DEP4_ABSTRACT_DIR); status=0; old=$(DEP4_RELEASE_BUILD)/dalyan_dep4/layout/final.def; \
+	lef=$(DEP4_RELEASE_BUILD)/handoff/dalyan_dep4/dalyan_dep.lef; \
+	sed 's/+ FIXED ( 2245080 1049580 ) N ;/+ FIXED ( 2245080 1050000 ) N ;/' $$old > $(DEP4_ABSTRACT_DIR)/moved.def; \
+	sed 's/^  SIZE 2245.44 BY 1735.02 ;/  SIZE 2245.92 BY 1735.02 ;/' $$lef > $(DEP4_ABSTRACT_DIR)/wide.lef; \
+	for case in "$$old $(DEP4_ABSTRACT_DIR)/moved.def|DIFF DEF pin ret_data\[7\]|a moved pin" \
+	  "$$old $$old $$lef $(DEP4_ABSTRACT_DIR)/wide.lef|DIFF LEF size|a wider abstract"; do \
+	  IFS='|' read -r files expect what <<< "$$case"; \
+	  if python3 scripts/abstract_compare.py $$files > $(DEP4_ABSTRACT_DIR)/selftest.log 2>&1; then \
+	    echo "MISS $$what passed the abstract comparison"; status=1; \
+	  elif grep -q "$$expect" $(DEP4_ABSTRACT_DIR)/selftest.log; then \
+	    echo "ok   $$what fails the abstract comparison"; \
+	  else \
+	    tail -3 $(DEP4_ABSTRACT_DIR)/selftest.log; echo "MISS $$what did not fail on: $$expect"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

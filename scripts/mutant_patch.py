@@ -100,7 +100,7 @@ MUTANTS = {
         [("                            && (frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n",
           "                            && !(frame_pixels[first_frame] <= {1'b0, first_row[6:0], 5'd0}));\n")],
         "sweep 1 takes a row past the frame's end as present and a row inside it as past the end"),
-    ("dalyan_dep4", 104): Mutation(
+    ("dalyan_dep4", 105): Mutation(
         "rtl/dep_lane.sv:113: g_lane[3].u_lane.sum_close is never reset",
         "rtl/dep_lane.sv",
         [("      sum_close <= 1'b0;\n", ""),
@@ -109,6 +109,13 @@ MUTANTS = {
           "    sum_close <= fill_close;\n"
           "    sum_half <= fill_half;\n")],
         "sum_close has no reset and loads in every cycle, the reset cycles too"),
+    # The output register keeps its value through the reset, as its reset assignment is left out.
+    ("dalyan_dep4", 10): Mutation(
+        "rtl/dep_ret_out.sv:75: u_ret_out.ret_last is never reset",
+        "rtl/dep_ret_out.sv",
+        [("      ret_last <= 1'b0;\n      ret_data <= '0;\n",
+          "      ret_data <= '0;\n")],
+        "ret_last has no reset, so it starts unknown and keeps its value through a reset"),
     # An edit of the project's own, not one of sign-off's draw: sum_close keeps its value through the
     # reset, which the outputs of dep_lane3_scope show, so the derivative's proof must find it apart.
     ("probe", 4): Mutation(
@@ -175,11 +182,11 @@ MUTANTS = {
 
 # base changes that the derivative's draw holds under numbers and lines of its own
 DERIVATIVE_SAME = {
-    92: (92, "rtl/dep_hist_in.sv:116: u_hist_in.bank_loaded stuck at 0"),
-    94: (93, "rtl/dep_hist_in.sv:163: u_hist_in.start_now inverted as the condition of 'if (start_now) begin', "
+    91: (92, "rtl/dep_hist_in.sv:132: u_hist_in.bank_loaded stuck at 0"),
+    94: (93, "rtl/dep_hist_in.sv:174: u_hist_in.start_now inverted as the condition of 'if (start_now) begin', "
              "in the logic of u_hist_in.frame_start_bit"),
-    103: (101, "rtl/dep_relink.sv:792: u_relink.operand_first is never reset"),
-    109: (105, "rtl/dep_relink.sv:504: 'lookup_act && !lookup_ready' stuck at 1 in "
+    104: (101, "rtl/dep_relink.sv:851: u_relink.operand_first is never reset"),
+    110: (105, "rtl/dep_relink.sv:517: 'lookup_act && !lookup_ready' stuck at 1 in "
                "'lookup_act && !lookup_ready && !lookup_empty', in the logic of u_relink.event_relink_wait"),
 }
 for number, (base, report) in DERIVATIVE_SAME.items():
