@@ -169,7 +169,8 @@ SIGNOFF_GRADE ?= $(GRADE)
 SIGNOFF_GRADE_CHECKS = grade-checks grade-check-layout-figures-selftest grade-check-clock-slew-selftest
 SIGNOFF_DEP4 ?= $(DEP4)
 SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-dispatch-check dep4-dispatch-check-selftest dep4-mutant-proofs \
-  dep4-mutant-proofs-selftest
+  dep4-mutant-proofs-selftest dep4-mutant-reset dep4-power-proofs dep4-power-proofs-selftest dep4-report-gate-enables \
+  dep4-clock-tree-record dep4-power-record dep4-power-record-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 # the hand-off views of every level read at a chip-level top against the sign-off runs above, with

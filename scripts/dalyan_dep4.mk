@@ -333,3 +333,107 @@ dep4-abstract-compare-selftest:
 	  fi; \
 	done; \
 	exit $$status
+
+# The power patch against the derivative as released. Each unit that the patch changes is proved
+# equal at its own ports to the released unit in every cycle from reset, with clock gates read as
+# enables, as in the mutant proofs above. The released copy takes the derivative's patches without
+# the power patch, the patched copy the same with the power patch (or another in DEP4_POWER_PATCH)
+# right after the LANES patch.
+DEP4_POWER_PATCH ?= dalyan_dep4/rtl_power.patch
+DEP4_POWER_DIR = $(DEP4_PROOF_DIR)/power
+dep4_released_patches = $(filter-out dalyan_dep4/rtl_power.patch $(DEP4_POWER_PATCH),$(eco_patches_$(DEP4)))
+dep4_power_patches = $(patsubst dalyan_dep4/rtl.patch,dalyan_dep4/rtl.patch $(DEP4_POWER_PATCH),$(dep4_released_patches))
+
+# unit:scope. The input and return stages have no scan_en until their first clock gate, so each
+# takes a scope that joins scan_en only where the unit has the port. The lane, the store and the
+# relink are their own scopes, every input free and the SRAMs cut as in the mutant proofs.
+DEP4_POWER_SCOPES ?= dep_hist_in:dep_hist_in_unit_scope dep_lane:dep_lane dep_store:dep_store \
+  dep_relink:dep_relink dep_ret_out:dep_ret_out_unit_scope
+
+# the power patch with the gate enables of the return stage's output and the store's pick widened,
+# so that each register loads in a cycle where it held, and the return stage's scan_en on test_mode
+DEP4_POWER_PROBE ?= tests/cases/dep4_power_enable_probe.patch
+
+# fresh copy of the sources in $(1) with the patches $(2) applied in order
+define dep4_power_copy
+rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_SOURCES) $(1)/ && \
+for patch in $(2); do \
+  patch -d $(1) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch > $(1)/patch.log 2>&1 \
+    || { cat $(1)/patch.log; echo "FAIL $$patch does not apply in order"; exit 1; }; \
+done
+endef
+
+# files that a patch changes
+dep4_patch_files = awk '/^\+\+\+ /{ print substr($$2, 3) }' $(1) | sort -u
+
+# PROVED, DIFFERENCE or UNDECIDED for the unit named in unit, of the copy in copy, with the exit
+# status in code. Every register of the two copies is first asserted equal as well, which holds
+# where a gate takes exactly the load condition that it replaces, so that the proof closes by
+# signal correspondence or else by 1-step induction. A register that differs fails that proof as a
+# DIFFERENCE, so then the outputs alone are proved, and that result stands.
+define dep4_power_proof
+scope=; for pair in $(DEP4_POWER_SCOPES); do [ $${pair%%:*} = $$unit ] && scope=$${pair#*:}; done; \
+if [ -z "$$scope" ]; then \
+  echo "$$unit: FAIL no scope proves this unit"; code=3; \
+else \
+  scope_file=; [ -f tests/proofs/$$scope.sv ] && scope_file="--scope-file tests/proofs/$$scope.sv"; \
+  proof="python3 scripts/mutant_proof.py --scope $$scope $$scope_file --original $(DEP4_POWER_DIR)/released \
+    --mutant $$copy --seconds $(DEP4_PROOF_SECONDS)"; \
+  result=$$($$proof --work $$copy/proofs/$$scope/registers --equal-registers=) && code=0 || code=$$?; \
+  echo "$$result" | sed "s/^/$$unit, registers and outputs: /"; \
+  if [ $$code -eq 2 ]; then \
+    result=$$($$proof --work $$copy/proofs/$$scope/induction --equal-registers= --engine induction) && code=0 || code=$$?; \
+    echo "$$result" | sed "s/^/$$unit, registers and outputs: /"; \
+  fi; \
+  if [ $$code -ne 0 ]; then \
+    result=$$($$proof --work $$copy/proofs/$$scope/outputs) && code=0 || code=$$?; \
+    echo "$$result" | sed "s/^/$$unit, outputs: /"; \
+  fi; \
+fi
+endef
+
+# The block's own file may only gain scan_en connections, for units that take their first clock
+# gate. scan_en is 0 in functional mode, as in every unit proof. A text check, not a proof.
+define dep4_power_block
+changed=$$(diff $(DEP4_POWER_DIR)/released/rtl/dalyan_dep.sv $$copy/rtl/dalyan_dep.sv | grep '^[<>]' || true); \
+other=$$(echo "$$changed" | grep -Ev '^> +\.scan_en *\( *scan_en *\),?$$' || true); \
+if [ -n "$$other" ]; then \
+  echo "dalyan_dep: FAIL the block changes more than scan_en connections:"; echo "$$other" | head -5; code=1; \
+else \
+  echo "dalyan_dep: CHECKED $$(echo "$$changed" | grep -c .) scan_en connections added and no other line changed"; code=0; \
+fi
+endef
+
+# the result for one file of a patch, with the exit status in code
+define dep4_power_file
+case $$file in \
+  rtl/dalyan_dep.sv) $(dep4_power_block);; \
+  rtl/*.sv) unit=$$(basename $$file .sv); $(dep4_power_proof);; \
+  *) echo "$$file: FAIL the patch changes a file outside the RTL, which no proof covers"; code=3;; \
+esac
+endef
+
+.PHONY: dep4-power-proofs dep4-power-proofs-selftest
+dep4-power-proofs:
+	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/released,$(dep4_released_patches))
+	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/patched,$(dep4_power_patches))
+	@status=0; copy=$(DEP4_POWER_DIR)/patched; files=$$($(call dep4_patch_files,$(DEP4_POWER_PATCH))); \
+	[ -n "$$files" ] || { echo "FAIL $(DEP4_POWER_PATCH) changes no file"; exit 1; }; \
+	for file in $$files; do \
+	  $(dep4_power_file); \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# the probe must be found apart from the released unit at every file that it changes
+dep4-power-proofs-selftest:
+	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/released,$(dep4_released_patches))
+	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/probe,$(dep4_power_patches) $(DEP4_POWER_PROBE))
+	@status=0; copy=$(DEP4_POWER_DIR)/probe; files=$$($(call dep4_patch_files,$(DEP4_POWER_PROBE))); \
+	[ -n "$$files" ] || { echo "FAIL $(DEP4_POWER_PROBE) changes no file"; exit 1; }; \
+	for file in $$files; do \
+	  $(dep4_power_file); \
+	  if [ $$code -eq 1 ]; then echo "ok   the probe's $$file is found apart from the released one"; \
+	  else echo "MISS the probe's $$file was not found apart from the released one"; status=1; fi; \
+	done; \
+	exit $$status

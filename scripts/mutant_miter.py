@@ -112,16 +112,23 @@ def gates_to_enables(netlist):
         if parameter(cell, "CLK_POLARITY", 1) != 1:
             sys.exit(f"mutant_miter: {name} takes the falling edge of a gated clock")
         cell["connections"]["CLK"] = clock
+        load = enable
         if cell["type"] in ("$dffe", "$adffe"):
-            own = cell["connections"]["EN"]
+            own = cell["connections"].pop("EN")
+            cell["port_directions"].pop("EN", None)
             if parameter(cell, "EN_POLARITY", 1) != 1:
                 own = netlist.unary("$not", own, 1)
-            cell["connections"]["EN"] = netlist.binary("$and", own, enable, 1)
-        else:
-            cell["connections"]["EN"] = enable
-            cell["port_directions"]["EN"] = "input"
-            cell["type"] = cell["type"] + "e"
-        cell["parameters"]["EN_POLARITY"] = 1
+            cell["parameters"].pop("EN_POLARITY", None)
+            cell["type"] = cell["type"][:-1]
+            load = netlist.binary("$and", own, enable, 1)
+        # the flop holds through a load of its own output, so that one without a reset holds the
+        # start value that pair_unreset shows, as the ungated copy's hold does
+        width = len(cell["connections"]["D"])
+        held = netlist.bits(width)
+        netlist.cell("$mux", {"WIDTH": width},
+                     {"A": cell["connections"]["Q"], "B": cell["connections"]["D"], "S": load, "Y": held},
+                     {"A": "input", "B": "input", "S": "input", "Y": "output"})
+        cell["connections"]["D"] = held
         converted += 1
     left = [name for name, cell in netlist.cells.items()
             if any(bit in by_clock for pin, conn in cell["connections"].items()
@@ -162,19 +169,33 @@ def pair_unreset(netlist):
                     unreset[names[bit]] = bit
                 else:
                     unnamed += 1
+    pairs = []
+    lone = {"gold": {}, "gate": {}}
+    for (copy, net, index), bit in sorted(unreset.items()):
+        partner = unreset.get(("gate" if copy == "gold" else "gold", net, index))
+        if partner is None:
+            lone[copy][bit] = (net, index)
+        elif copy == "gold":
+            pairs.append((bit, partner))
+    # a register that one copy moved or renamed still pairs where a wire of the other copy's
+    # register name reads it, such as an array assigned from the registers of a generate loop
+    aliases = {}
+    for name, net in netlist.module["netnames"].items():
+        if not net["hide_name"] and name[:5] in ("gold.", "gate."):
+            for index, bit in enumerate(net["bits"]):
+                if bit in lone[name[:4]]:
+                    aliases.setdefault((name[:4], name[5:], index), bit)
+    for bit, (net, index) in sorted(lone["gold"].items(), key=lambda item: item[1]):
+        partner = aliases.get(("gate", net, index))
+        if partner is not None and partner in lone["gate"]:
+            del lone["gate"][partner]
+            pairs.append((bit, partner))
+    free = {net for net, index in lone["gate"].values()}
     first = None
     mapping = {}
     keep = set()
     paired = 0
-    free = set()
-    for (copy, net, index), bit in sorted(unreset.items()):
-        partner = unreset.get(("gate" if copy == "gold" else "gold", net, index))
-        if partner is None:
-            if copy == "gate":
-                free.add(net)
-            continue
-        if copy != "gold":
-            continue
+    for bit, partner in pairs:
         if first is None:
             first = netlist.initstate()
         start = netlist.port(f"start_{paired}", 1)

@@ -105,9 +105,12 @@ MUTANTS = {
         "rtl/dep_lane.sv",
         [("      sum_close <= 1'b0;\n", ""),
          ("      sum_close <= fill_close;\n", ""),
-         ("    sum_half <= fill_half;\n",
+         ("  // the word sums are read only with sum_valid, so they hold between words\n",
+          "  always_ff @(posedge clk) begin\n"
           "    sum_close <= fill_close;\n"
-          "    sum_half <= fill_half;\n")],
+          "  end\n"
+          "\n"
+          "  // the word sums are read only with sum_valid, so they hold between words\n")],
         "sum_close has no reset and loads in every cycle, the reset cycles too"),
     # The output register keeps its value through the reset, as its reset assignment is left out.
     ("dalyan_dep4", 10): Mutation(
@@ -123,11 +126,14 @@ MUTANTS = {
         "rtl/dep_lane.sv",
         [("      sum_close <= 1'b0;\n", ""),
          ("      sum_close <= fill_close;\n", ""),
-         ("    sum_half <= fill_half;\n",
+         ("  // the word sums are read only with sum_valid, so they hold between words\n",
+          "  always_ff @(posedge clk) begin\n"
           "    if (rst_n) begin\n"
           "      sum_close <= fill_close;\n"
           "    end\n"
-          "    sum_half <= fill_half;\n")],
+          "  end\n"
+          "\n"
+          "  // the word sums are read only with sum_valid, so they hold between words\n")],
         "sum_close has no reset and keeps its value while the reset is asserted"),
     # An edit of the project's own, not one of sign-off's draw: the relink reads the frame-start bit
     # at a retire, outside frame starts, so the start-bit proof's two scopes must be found apart on it.
