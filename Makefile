@@ -18,7 +18,7 @@ CTS_ARGS ?=
 PIN_ORDER ?= flow/pin_order.txt
 ROUTED_NAME ?= final
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER CORE_SIZE BAND_HEIGHTS HELD_OUTLINE EAST_CHANNEL SETUP_MARGIN ROUTED_NAME \
-  CLOCK_FIX_SLEW CLOCK_FIX_ROUNDS CLOCK_FIX_SKEW
+  CLOCK_FIX_SLEW CLOCK_FIX_ROUNDS CLOCK_FIX_SKEW CLOCK_FIX_GATE_BUFFER CLOCK_FIX_SRAM_EARLY
 
 all: place
 
@@ -31,7 +31,7 @@ $(LAYOUT_DIR):
 # while the content stays the same, so make looks no further than it.
 define stage
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
-	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(BAND_HEIGHTS), bands $$(BAND_HEIGHTS))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))$$(if $$(filter clock_fix,$(1)), clock fix $$(CLOCK_FIX_SLEW) $$(CLOCK_FIX_ROUNDS) $$(CLOCK_FIX_SKEW))"; } >$$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(BAND_HEIGHTS), bands $$(BAND_HEIGHTS))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))$$(if $$(filter clock_fix,$(1)), clock fix $$(CLOCK_FIX_SLEW) $$(CLOCK_FIX_ROUNDS) $$(CLOCK_FIX_SKEW)$$(if $$(CLOCK_FIX_GATE_BUFFER), $$(CLOCK_FIX_GATE_BUFFER))$$(if $$(CLOCK_FIX_SRAM_EARLY), sram $$(CLOCK_FIX_SRAM_EARLY)))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_DIR)/$(1).sum

@@ -1055,9 +1055,11 @@ exactly as the second late change does. It is a full implementation from
 synthesis on, with an outline, floorplan, pin placement and clock tree of its
 own.
 
-Its sources are a copy of the second late change's with three patches of its
+Its sources are a copy of the second late change's with four patches of its
 own. ``dalyan_dep4/rtl.patch`` sets ``LANES`` to 4 in the top level and
-changes nothing else. ``dalyan_dep4/bench.patch`` changes two expectations of
+changes nothing else. ``dalyan_dep4/rtl_power.patch``, applied after it from
+release 1.3 on, puts clock gates in front of registers that load rarely
+(section Power of the four-lane derivative). ``dalyan_dep4/bench.patch`` changes two expectations of
 the second change's testbench that follow from three lanes: the relink wait
 counter must read zero in steady state, as in the base, because the relink
 binds the rate again, and the bound on a dense frame's first word is counted
@@ -1146,7 +1148,13 @@ standard-cell area of the floorplan's LEF count::
    height    = sqrt(core area / 1.3), rounded up to whole rows   = 1,712.34 um
 
 With the base's margins the die is 2,245.44 x 1,735.02 um, 3,895,883 um2. The
-utilization without the keep-out is 45.97% at the floorplan. The derivative's
+utilization without the keep-out is 45.97% at the floorplan. From release 1.3
+on, the derivative's make holds this core, the band heights below and the SRAM
+places, as the grade's make holds the base's core. A new synthesis would
+otherwise derive a new outline (342 um2 more cell area adds a site column and a
+die over the bound) and move the pins off the pin order's places. With the
+power patch the cells take 45.42% of the held core at the floorplan, and the
+floorplan check then holds them to at most the starting 46%. The derivative's
 die area is bounded at 3,896,000 um2, its outline as built at the RTL freeze.
 The first four-lane synthesis's bound of 4,110,000 um2 held until the first
 full pass.

@@ -181,6 +181,16 @@ proc fix_gate_output {gate net} {
   $buffer setPlacementStatus PLACED
   touch_inst $buffer
   puts "clock fix: [$buffer getName] moved beside [$gate getName]"
+
+  # where CLOCK_FIX_GATE_BUFFER names one, a larger buffer behind a gate is made that size, since
+  # the gate's output cannot drive the larger input within the limit
+  set largest [expr {[info exists ::env(CLOCK_FIX_GATE_BUFFER)] ? $::env(CLOCK_FIX_GATE_BUFFER) : ""}]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set master [[$buffer getMaster] getName]
+  if {$largest ne "" && [lsearch $sizes $master] > [lsearch $sizes $largest]} {
+    replace_cell [get_cells [$buffer getName]] $largest
+    puts "clock fix: [$buffer getName] $master -> $largest behind [$gate getName]"
+  }
 }
 
 # A weak tree buffer is made stronger; one behind a clock gate stops at buf_8, whose pin the
@@ -301,6 +311,23 @@ proc move_sinks {sinks net} {
 proc fix_long_net {driver net} {
   global block serial
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $driver ? [continue] : $iterm}}]
+  if {[llength $sinks] == 1} {
+    # one far sink gets a repeater halfway along the way to it
+    lassign [location [$driver findITerm X]] dx dy
+    lassign [centre_of $sinks] sx sy
+    incr serial
+    set branch [odb::dbNet_create $block clock_fix_net_$serial]
+    $branch setSigType CLOCK
+    lassign [along $dx $dy $sx $sy 0.5] x y
+    set copy [new_buffer [[ord::get_db] findMaster sg13g2_buf_16] clock_fix_buffer_$serial $x $y]
+    [$copy findITerm A] connect $net
+    move_sinks $sinks $branch
+    [$copy findITerm X] connect $branch
+    touch_net $net
+    puts [format "clock fix: %s has one sink, %s, which gets %s as a repeater at (%.1f, %.1f)" [$net getName] \
+      [[[lindex $sinks 0] getInst] getName] [$copy getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    return
+  }
   if {[llength $sinks] < 2} {
     puts "clock fix: [$net getName] has [llength $sinks] sink, left as it is"
     return
@@ -545,6 +572,53 @@ proc balance {what} {
       touch_net $net
     }
     puts "clock fix $what pass $pass: [dict size $held] branches held back by a buffer each"
+  }
+
+  # Where CLOCK_FIX_SRAM_EARLY sets a bound, an SRAM clocked earlier than that before the clk
+  # registers' mean, as held-back branches move the mean later, gets a buffer ahead of its clock pin.
+  set bound [expr {[info exists ::env(CLOCK_FIX_SRAM_EARLY)] ? $::env(CLOCK_FIX_SRAM_EARLY) : ""}]
+  for {set pass 1} {$bound ne "" && $pass <= 4} {incr pass} {
+    set total 0.0
+    set count 0
+    set srams {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+      lassign [clock_arrival $pin slow] name time
+      if {$name ne "clk"} {
+        continue
+      }
+      if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        lappend srams [list $pin $time]
+      } else {
+        set total [expr {$total + $time}]
+        incr count
+      }
+    }
+    set mean [expr {$total / $count}]
+    set moved 0
+    foreach entry $srams {
+      lassign $entry pin time
+      if {$mean - $time <= $bound} {
+        continue
+      }
+      incr serial
+      set input [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+      set net [$input getNet]
+      lassign [location $input] x y
+      set delay [new_buffer $buf4 clock_fix_delay_$serial $x $y]
+      set branch [odb::dbNet_create $block clock_fix_held_$serial]
+      $branch setSigType CLOCK
+      [$delay findITerm A] connect $net
+      $input disconnect
+      $input connect $branch
+      [$delay findITerm X] connect $branch
+      touch_net $net
+      puts [format "clock fix %s SRAM pass %d: %s clocked %.3f ns before the registers' mean, held back by %s" \
+        $what $pass [get_full_name $pin] [expr {$mean - $time}] [$delay getName]]
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
   }
   if {[llength $changed]} {
     place_and_route $what

@@ -22,16 +22,17 @@ DEP4_CTS_ARGS ?= $(CTS_ARGS) -distance_between_buffers 300
 # pins over the clock slew limit at the slow corner, up to 167.1 ps (specification, section
 # Power of the four-lane derivative). The stage aims at 140 ps on its own extraction and at a clk
 # register skew of 0.30 ns against the 0.35 ns target.
-DEP4_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOCK_FIX_SKEW=0.30
+DEP4_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOCK_FIX_SKEW=0.30 CLOCK_FIX_GATE_BUFFER=sg13g2_buf_8 \
+  CLOCK_FIX_SRAM_EARLY=0.75
 
 # layout figures against the derivative's own planned size and clock tree targets, and the
 # self-test cases of that check for the derivative
 DEP4_PLANNED := The planned size of the four-lane derivative is
 DEP4_TARGETS := Clock tree targets of the four-lane derivative
-DEP4_FIGURES_CASES := "planned 70,000|placed cells 78334 are" \
+DEP4_FIGURES_CASES := "planned 70,000|placed cells 79296 are" \
   "drop-planned|states no single planned size" \
-  "skew clk 0.20|clk register skew 0.273 ns" \
-  "skew hclk 0.020|hclk register skew 0.027 ns" \
+  "skew clk 0.15|clk register skew 0.166 ns" \
+  "skew hclk 0.015|hclk register skew 0.020 ns" \
   "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers"
 
 DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base eco1 eco2" \
