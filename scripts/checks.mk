@@ -37,15 +37,18 @@ check-reset-x:
 	$(FOUR_STATE_SIM) $(RESET_X_DIR)/check/files.f reset_x_tb 2>&1 | tee $(RESET_X_DIR)/check.log
 	@grep -q '^PASS reset' $(RESET_X_DIR)/check.log
 
-# a copy of the top with the output stage's reset tied high must fail on ret_last
+# a copy of the top with one unit's reset tied high must fail on that unit's control output: the
+# output stage and ret_last, unless a level names another
+RESET_X_BREAK ?= u_ret_out
+RESET_X_OUTPUT ?= ret_last
 check-reset-x-selftest:
-	python3 scripts/reset_x_files.py $(RESET_X_DIR)/selftest --design $(RESET_X_DESIGN) --break-reset u_ret_out
+	python3 scripts/reset_x_files.py $(RESET_X_DIR)/selftest --design $(RESET_X_DESIGN) --break-reset $(RESET_X_BREAK)
 	@if $(FOUR_STATE_SIM) $(RESET_X_DIR)/selftest/files.f reset_x_tb >$(RESET_X_DIR)/selftest.log 2>&1; then \
-	  echo "MISS the RTL without the output stage's reset passed"; exit 1; \
-	elif grep -qE "^FAIL .*: ret_last is x" $(RESET_X_DIR)/selftest.log; then \
-	  grep -m3 '^FAIL' $(RESET_X_DIR)/selftest.log; echo "ok   the RTL without the output stage's reset fails"; \
+	  echo "MISS the RTL without the reset of $(RESET_X_BREAK) passed"; exit 1; \
+	elif grep -qE "^FAIL .*: $(RESET_X_OUTPUT) is x" $(RESET_X_DIR)/selftest.log; then \
+	  grep -m3 '^FAIL' $(RESET_X_DIR)/selftest.log; echo "ok   the RTL without the reset of $(RESET_X_BREAK) fails"; \
 	else \
-	  tail -20 $(RESET_X_DIR)/selftest.log; echo "MISS the RTL without the output stage's reset did not fail on ret_last"; exit 1; \
+	  tail -20 $(RESET_X_DIR)/selftest.log; echo "MISS the RTL without the reset of $(RESET_X_BREAK) did not fail on $(RESET_X_OUTPUT)"; exit 1; \
 	fi
 
 # figures of the final layout that sign-off does not judge: placed cells against the planned

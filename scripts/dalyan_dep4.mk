@@ -18,12 +18,20 @@ DEP4_BANDS := lane0 391.868250 lane1 502.676831 lane2 391.634919 relink 634.1846
 DEP4_CTS_ARGS ?= $(CTS_ARGS) -distance_between_buffers 300
 
 # The routed layout is finished by the clock fix stage, as the grade's is. With the power patch's
-# 147 new gates the tree builder left weak buffers at the root and below some gates, and 21 clock
-# pins over the clock slew limit at the slow corner, up to 167.1 ps (specification, section
-# Power of the four-lane derivative). The stage aims at 140 ps on its own extraction and at a clk
-# register skew of 0.30 ns against the 0.35 ns target.
+# new gates the tree builder left weak buffers at the root, sg13g2_buf_16 behind gates and one
+# leaf 960 um from its driver round an SRAM row, and clock pins up to 197.9 ps at the slow corner.
+# The stage aims at 140 ps on its own extraction and at a clk register skew of 0.30 ns against the
+# 0.35 ns target. A gate drives at most an sg13g2_buf_8, and its skew passes, which move the
+# registers' mean later, are followed by buffers ahead of any SRAM clocked more than 0.75 ns before
+# that mean, against the 0.8 ns target (specification, section Power of the four-lane derivative).
 DEP4_CLOCK_FIX := ROUTED_NAME=routed CLOCK_FIX_SLEW=140 CLOCK_FIX_ROUNDS=3 CLOCK_FIX_SKEW=0.30 CLOCK_FIX_GATE_BUFFER=sg13g2_buf_8 \
   CLOCK_FIX_SRAM_EARLY=0.75
+
+# The four-state reset run's self-test breaks the input stage's reset. Without the output stage's
+# reset, the derivative's gated output register takes a known value at the first gated edge, since
+# the simulator passes an edge while the gate's enable is still unknown, so ret_last never shows
+# unknown there.
+DEP4_RESET_X_BREAK := RESET_X_BREAK=u_hist_in RESET_X_OUTPUT=hist_ready
 
 # layout figures against the derivative's own planned size and clock tree targets, and the
 # self-test cases of that check for the derivative
@@ -40,7 +48,8 @@ DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base 
   SYNTH_NETLIST=$(DEP4_BUILD)/synth/synth.v SYNTH_SDC=$(DEP4_BUILD)/constraints/func.sdc \
   RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
   RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)" \
-  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2" $(DEP4_CLOCK_FIX)
+  CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2" $(DEP4_CLOCK_FIX) \
+  $(DEP4_RESET_X_BREAK)
 
 # any target of the flow for the derivative, such as dep4-place or dep4-layout
 dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
