@@ -143,9 +143,7 @@ dep4-dispatch-check-selftest: $(DEP4_BUILD)/applied $(ECO_BUILD)/eco2/applied
 # derivative's own copy, from reset and with scan off. 105, lane 3's sum_close without a reset, is
 # proved at lane 3 with the dispatcher and the reset synchronizer. 104 and 94 are the base's 101 and
 # 93 and take the base's scopes. 94 holds only with the start-bit proof, which shows that the relink
-# reads the frame-start bit only with frame_start. 14 stays unproved, as on the base. 10, the
-# output stage's ret_last without a reset, shows at a port and is caught by the four-state reset
-# run (dep4-mutant-reset).
+# reads the frame-start bit only with frame_start. 14 stays unproved, as on the base.
 DEP4_PROOF_DIR = $(BUILD)/proofs/$(DEP4)
 # a proof that runs out of this time is undecided and fails; the longest took 74 s in run r026
 DEP4_PROOF_SECONDS ?= 600
@@ -211,22 +209,21 @@ dep4-mutant-proofs-selftest: $(DEP4_BUILD)/applied
 	done; \
 	exit $$status
 
-# Survivor 10 of the derivative's draw leaves ret_last without a reset. The testbench reads
-# ret_last only with ret_valid, and the four-state reset run of the project's checks must find it
-# unknown after the resets.
+# Probe 6 leaves ret_last without a reset, as survivor 10 of the draw of the power patch's first
+# form did. The testbench reads ret_last only with ret_valid, and the four-state reset run of the
+# project's checks must find it unknown after the resets.
 .PHONY: dep4-mutant-reset
 dep4-mutant-reset: $(DEP4_BUILD)/applied
-	@work=$(DEP4_PROOF_DIR)/mutant_10; \
-	python3 scripts/mutant_patch.py dalyan_dep4 10 $(DEP4_BUILD) $$work \
-	  $(if $(DEP4_MUTANT_REPORT),--report $(DEP4_MUTANT_REPORT)) > /dev/null || exit 1; \
+	@work=$(DEP4_PROOF_DIR)/probe_6; \
+	python3 scripts/mutant_patch.py probe 6 $(DEP4_BUILD) $$work > /dev/null || exit 1; \
 	python3 scripts/eco_design.py design.json $$work > $$work/design.json && \
 	python3 scripts/reset_x_files.py $$work/reset_x --design $$work/design.json > /dev/null || exit 1; \
 	if $(FOUR_STATE_SIM) $$work/reset_x/files.f reset_x_tb > $$work/reset_x.log 2>&1; then \
-	  echo "MISS mutant 10 passed the four-state reset run"; exit 1; \
+	  echo "MISS probe 6 passed the four-state reset run"; exit 1; \
 	elif grep -qE "^FAIL .*: ret_last is x" $$work/reset_x.log; then \
-	  grep -m1 '^FAIL' $$work/reset_x.log; echo "ok   mutant 10 fails the four-state reset run"; \
+	  grep -m1 '^FAIL' $$work/reset_x.log; echo "ok   probe 6 fails the four-state reset run"; \
 	else \
-	  tail -5 $$work/reset_x.log; echo "MISS mutant 10 did not fail on ret_last"; exit 1; \
+	  tail -5 $$work/reset_x.log; echo "MISS probe 6 did not fail on ret_last"; exit 1; \
 	fi
 
 # The derivative's clock trees as built: levels, the branch that feeds each band and SRAM row,

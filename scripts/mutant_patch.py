@@ -105,16 +105,14 @@ MUTANTS = {
         "rtl/dep_lane.sv",
         [("      sum_close <= 1'b0;\n", ""),
          ("      sum_close <= fill_close;\n", ""),
-         ("  // the word sums are read only with sum_valid, so they hold between words\n",
-          "  always_ff @(posedge clk) begin\n"
+         ("    sum_half <= fill_half;\n",
           "    sum_close <= fill_close;\n"
-          "  end\n"
-          "\n"
-          "  // the word sums are read only with sum_valid, so they hold between words\n")],
+          "    sum_half <= fill_half;\n")],
         "sum_close has no reset and loads in every cycle, the reset cycles too"),
-    # The output register keeps its value through the reset, as its reset assignment is left out.
-    ("dalyan_dep4", 10): Mutation(
-        "rtl/dep_ret_out.sv:75: u_ret_out.ret_last is never reset",
+    # An edit of the project's own, survivor 10 of the draw of the power patch's first form: the
+    # output register keeps its value through the reset, as its reset assignment is left out.
+    ("probe", 6): Mutation(
+        None,
         "rtl/dep_ret_out.sv",
         [("      ret_last <= 1'b0;\n      ret_data <= '0;\n",
           "      ret_data <= '0;\n")],
@@ -126,14 +124,11 @@ MUTANTS = {
         "rtl/dep_lane.sv",
         [("      sum_close <= 1'b0;\n", ""),
          ("      sum_close <= fill_close;\n", ""),
-         ("  // the word sums are read only with sum_valid, so they hold between words\n",
-          "  always_ff @(posedge clk) begin\n"
+         ("    sum_half <= fill_half;\n",
           "    if (rst_n) begin\n"
           "      sum_close <= fill_close;\n"
           "    end\n"
-          "  end\n"
-          "\n"
-          "  // the word sums are read only with sum_valid, so they hold between words\n")],
+          "    sum_half <= fill_half;\n")],
         "sum_close has no reset and keeps its value while the reset is asserted"),
     # An edit of the project's own, not one of sign-off's draw: the relink reads the frame-start bit
     # at a retire, outside frame starts, so the start-bit proof's two scopes must be found apart on it.
@@ -191,8 +186,8 @@ DERIVATIVE_SAME = {
     91: (92, "rtl/dep_hist_in.sv:132: u_hist_in.bank_loaded stuck at 0"),
     94: (93, "rtl/dep_hist_in.sv:174: u_hist_in.start_now inverted as the condition of 'if (start_now) begin', "
              "in the logic of u_hist_in.frame_start_bit"),
-    104: (101, "rtl/dep_relink.sv:851: u_relink.operand_first is never reset"),
-    110: (105, "rtl/dep_relink.sv:517: 'lookup_act && !lookup_ready' stuck at 1 in "
+    104: (101, "rtl/dep_relink.sv:853: u_relink.operand_first is never reset"),
+    110: (105, "rtl/dep_relink.sv:519: 'lookup_act && !lookup_ready' stuck at 1 in "
                "'lookup_act && !lookup_ready && !lookup_empty', in the logic of u_relink.event_relink_wait"),
 }
 for number, (base, report) in DERIVATIVE_SAME.items():
