@@ -13,7 +13,11 @@ dalyan_dep4) was reviewed against the requirements, the plan and the built
 project's figures before its synthesis, and gave cases D1 to D5. Case D6 was
 found by the sign-off command's mutant check on the derivative, case D7 by the
 count of its first-word bound, case D8 by the chip-level reading of its
-views and case D9 by the record of its clock tree as built.
+views and case D9 by the record of its clock tree as built. The plan of the
+derivative's power recovery (specification, section Power of the four-lane
+derivative) was reviewed against the requirements, the plan, the released
+project and the sign-off command's rules before its RTL work, and gave cases
+P1 to P9.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -401,3 +405,87 @@ views and case D9 by the record of its clock tree as built.
        150 ps). The specification describes the tree as built. A later tree
        could lay the SRAM branches along the channel.
      - run r028, ``make dep4-clock-tree-record``; run r023, clock slew check
+   * - P1
+     - A new synthesis moves the derivative's outline. Its make derived the
+       core from each synthesis, and 342 um2 more cell area adds a site
+       column, a die of 3,896,716 um2 over the bound, and pins off the pin
+       order's places.
+     - serious
+     - The derivative's make holds release 1.2's core, band heights and SRAM
+       places, as the grade's make holds the base's core. The floorplan
+       check then holds the cells to at most the starting 46%.
+     - run r032: the routed DEF's outline, SRAM places and 244 pins and the
+       abstract's size and 244 pins equal release 1.2's (``make
+       dep4-abstract-compare``, 0 differences); sign-off goal
+       ``die_area_um2`` 3,895,883 um2 (run r033)
+   * - P2
+     - A missed goal listed in a second pending list beside ``tb/pending``
+       makes two lists, and sign-off stops before any check on every level.
+     - serious
+     - Open items stay in ``tb/pending``, the project's one list. Only the
+       derivative's power goal could be listed, with its best figure.
+     - run r033: the goal was met, and nothing is listed
+   * - P3
+     - The plan's means aimed at power that cannot be recovered, and run
+       r028's figure for the register clock pins was taken for a full edge
+       on every register.
+     - serious
+     - Power was measured by gate, register group, SRAM and tree branch
+       before any RTL work, and the gates were chosen from a budget by group
+       that counts the tree below each group.
+     - run r031: measurement and budget (20.18 mW proposed, 14.2 mW with
+       the gates kept); run r032: power by kind, band and group before and
+       after
+   * - P4
+     - A gating setting in the one synthesis script would change the base's
+       netlist and routed DEF, and the late changes' and grade's rebuilds.
+     - serious
+     - No synthesis setting was changed: the gates are instances in the
+       derivative's RTL patch. The clock fix stage's new settings are set
+       by the derivative's make alone.
+     - run r033: base, eco1, eco2 and grade DEFs equal release 1.2's byte
+       for byte
+   * - P5
+     - Sizing leaf buffers for load instead of spacing drops the 300 um
+       bound, and a gate driving its registers' leaves directly cannot
+       hold 150 ps.
+     - serious
+     - The 300 um bound stays, each gate drives one buffer beside it of at
+       most ``sg13g2_buf_8``, and the clock slew check runs at every corner
+       and mode after each tree build.
+     - run r032: clock slew 135.8 / 90.7 / 76.1 ps slow / typical / fast in
+       every mode, after the clock fix stage had mended 197.9 ps on a lone
+       far leaf and gate outputs behind ``sg13g2_buf_16``
+   * - P6
+     - The locked pending row ``*`` lets the project list any item of any
+       level.
+     - minor
+     - The job lists at most the derivative's power goal.
+     - run r033: ``tb/pending`` lists nothing
+   * - P7
+     - Enable paths cannot be read with propagated clocks before the tree
+       exists, and a gate three levels above its registers is about 0.4 ns
+       early.
+     - minor
+     - Placed enable paths are read with a margin of 0.52 ns, and gating
+       slack is judged after the tree and after routing.
+     - run r032, ``make dep4-report-gate-enables``: worst enable slack
+       +1.056 ns placed after the margin, +0.998 ns after the tree, +1.124
+       ns routed, at the slow corner; sign-off timing
+   * - P8
+     - Equivalence of the netlist to the patched RTL passes any change that
+       the patch makes to the function.
+     - minor
+     - Each patched unit's outputs are proved equal to the released unit's
+       from reset, clock gates read as enables; the top may only gain
+       ``scan_en`` connections.
+     - run r032, ``make dep4-power-proofs``: five units PROVED, the top
+       CHECKED; its self-test finds a probe apart at every file
+   * - P9
+     - A stuck-at-1 on a new enable may change no output, and with the bench
+       locked the mutant margins are 2 of 30 and 3 of 20.
+     - minor
+     - The mutant check runs on the patched RTL before layout. Each gate's
+       enable replaces its registers' ``if``, so a stuck enable changes the
+       function.
+     - run r032: mutants on the patched RTL before layout and in sign-off

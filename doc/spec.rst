@@ -1299,3 +1299,82 @@ The derivative's RTL froze at commit f964aac, which added
 ``dalyan_dep4/rtl.patch``. Its testbench patch for design review case D1 came
 with commit 48adecb. A later change to the derivative's RTL patch needs a
 reason from a report of this level and a row in the design review.
+
+Power of the four-lane derivative
+---------------------------------
+
+Release 1.2's derivative draws 95.50 mW on the workload at the typical corner
+(run r024). Its 12,465 registers draw 36.89 mW at their clock pins, of which
+32.36 mW are the 6,115 registers on the free clock, and the clock tree 21.37
+mW, 10.25 mW of it in the leaf buffers of those registers (run r031). The SRAMs
+draw 24.44 mW on accesses that the function uses, and the relink's issue,
+operand and compare stages load every cycle. Release 1.3 puts clock gates in
+front of the registers that load rarely and leaves the rest, so that the
+derivative draws at most 85.0 mW, the specification's power goal, with its
+function, rate, ports, abstract and timing unchanged.
+
+Power is sign-off's own figure: the testbench's workload run simulated on the
+routed netlist, whole, in func mode at the typical corner. ``make
+dep4-power-record`` splits it by gate, register group, SRAM and tree branch on
+the same activity, and its kinds add up to sign-off's total within 0.1%.
+
+Gates
+~~~~~
+
+Each gate is an instance of the project's wrapper ``dep_clock_gate`` whose
+enable is the load condition of the registers behind it, with their ``if``
+taken out. The gated unit is therefore cycle for cycle the released unit when
+the gate is read as an enable, and a gate stuck open changes the function. The
+gate takes ``scan_en`` on its test pin, so shift clocks every register, and a
+gate in front of registers with an asynchronous reset is also open while the
+reset is asserted, so that a reset already low at power-on still reaches them
+in simulation. The input and output stages take ``scan_en`` for their first
+gates. No port changes in any cycle.
+
+.. list-table:: Gates added in release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers behind them
+   * - Each lane
+     - 16
+     - fill and read tags and noise sums (two pixels each), read thresholds,
+       threshold factor and shift register, best peak, third decision,
+       products, noise accumulator
+   * - Candidate store
+     - 16
+     - slot state of each of the eight slots, link payloads, pick, writeback,
+       SRAM commands
+   * - Relink
+     - 10
+     - operand information, result information, support, result and held
+       words, writeback, load buffer tag, frame pixel counts (two), sweep
+   * - Input stage
+     - 3
+     - skid register, position, frame end
+   * - Output stage
+     - 2
+     - skid register, output register
+
+The 95 new gates and the 87 of release 1.2 make 182. The lanes' pass pipeline
+(``stage*``, ``filter_*``, ``search_*``, ``peak_*``), the link and the
+decisions behind valid bits would have saved about 5.9 mW more, but their
+registers differ from the released lane's between valid cycles, so no proof of
+the patched lane closed on them, and they were left out. The settings copies
+``bank_sum`` and ``bank_noise_sum`` reload every other cycle with values that
+do not change on the workload, and have no load condition to gate.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder keeps its cells at most 300 um apart. Each gate drives one
+buffer beside it, at most an ``sg13g2_buf_8``, whose input the gate's output
+drives within the clock slew limit. The routed layout is finished by the clock
+fix stage, as the grade's is. On the derivative it also makes a larger buffer
+behind a gate an ``sg13g2_buf_8``, gives a lone far sink a repeater halfway
+along its way, and, after its skew passes have moved the registers' mean later,
+holds back an SRAM branch clocked more than 0.75 ns before that mean. The
+gates' enables leave the earliness of their clocks as margin at placement
+(0.52 ns, four levels of about 0.13 ns) and are judged after the tree and after
+routing.
