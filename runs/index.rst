@@ -242,6 +242,25 @@ Runs
      - 0
      - 0
      -
+   * - r031 power of release 1.2's derivative by gate, group and SRAM, and
+       the budget
+     - 307249a
+     - measurement on the sign-off run of release 1.2
+     - as r030
+     -
+     - as r030
+     -
+     -
+     -
+   * - r032 derivative with its power patch, 82.34 mW
+     - 71c5f5b
+     - sign-off of dalyan_dep4
+     - +0.760
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,443,787
    * - r026 the four-lane derivative's surviving mutants 94 and 103 proved
        on its own RTL
      - ac48a66
