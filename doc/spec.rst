@@ -1378,3 +1378,68 @@ holds back an SRAM branch clocked more than 0.75 ns before that mean. The
 gates' enables leave the earliness of their clocks as margin at placement
 (0.52 ns, four levels of about 0.13 ns) and are judged after the tree and after
 routing.
+
+Budget and result
+~~~~~~~~~~~~~~~~~
+
+A register stopped by a gate saves its clock pin, 4.6 to 6.0 uW at 140 MHz,
+and its share of the leaf buffers, about 1.7 uW, less the gate's own 2 to 4
+uW and its buffer. The budget counted each group's clock pins and leaf tree at
+the duty of its load condition in the RTL simulation of the workload (run
+r031).
+
+.. list-table:: Budget and result (mW)
+   :header-rows: 1
+
+   * - Groups
+     - Budget
+     - Kept in release 1.3
+   * - Lanes' once-a-pass and once-a-pixel registers
+     - 8.55
+     - yes, but for the offsets and the decisions behind valid bits
+   * - Lanes' pass pipeline, link and noise sums behind valid bits
+     - 4.12
+     - the accumulator only
+   * - Candidate store
+     - 3.67
+     - yes
+   * - Relink
+     - 2.42
+     - yes
+   * - Input and output stages
+     - 1.41
+     - yes
+   * - All
+     - 20.18
+     - about 14.2
+
+.. list-table:: Power of the derivative on the workload, typical corner (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2 (run r031)
+     - Release 1.3 (run r032)
+   * - Clock tree
+     - 21.37
+     - 19.36
+   * - Register clock pins
+     - 36.89
+     - 25.76
+   * - Register data
+     - 6.47
+     - 6.75
+   * - Logic
+     - 6.32
+     - 6.02
+   * - SRAMs
+     - 24.44
+     - 24.44
+   * - All
+     - 95.50
+     - 82.34
+
+The registers on the free clock fell from 6,115 to 3,783. The tree saves less
+than the registers, because a gate stops only its own leaves, and the clock fix
+stage added repeaters and 90 hold-back buffers. Setup slack at the slow corner
+rose from +0.440 to +0.760 ns and hold slack at the fast corner from +0.055 to
++0.061 ns, since the gated registers lost their enable multiplexers.
