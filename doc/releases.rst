@@ -12,6 +12,38 @@ the runs whose sign-off stands behind each level, with the verdict that the
 sign-off command gave with the release bars (``--release``). Every run named
 here has its record in Runs. The derivative is released from release 1.2 on.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the four-lane derivative's power on the workload from 95.50
+to 82.34 mW and changes nothing that the chip sees. One ``make signoff`` with
+the release bars on an empty clone of commit 94d5d17, placed beside the locked
+limits, exits 0 on all five levels (run r033).
+
+Changes since release 1.2:
+
+- The derivative's limits gain the goal ``power_mw`` at most 85.0.
+- The derivative takes a fourth patch, ``dalyan_dep4/rtl_power.patch``, which
+  puts 95 clock gates in front of registers that load rarely, each enabled by
+  its registers' load condition (Dalyan-DEP specification, section Power of
+  the four-lane derivative). Run r031 measured release 1.2's power by gate,
+  register group, SRAM and tree branch and gave the budget; run r032 signed off
+  the result.
+- The derivative's make holds release 1.2's core, band heights and SRAM
+  places, so its outline, pins and abstract are unchanged (``make
+  dep4-abstract-compare``: 0 differences). Its routed layout is finished by the
+  clock fix stage, with settings of its own.
+- ``make dep4-power-proofs`` proves each unit that the patch changes equal to
+  the released unit at its outputs, and the mutant miter now holds a gated
+  register without a reset at its paired start value.
+- The clock fix stage gives a lone far sink a repeater. The base, eco1, eco2
+  and grade layouts are those of release 1.2 byte for byte (routed DEF SHA-256
+  beginning 5c3bd45b, 311453b1, efa9c501 and 8fc10643).
+
+The derivative of release 1.2 is rebuilt from a checkout of commit 3e40668
+with ``make dep4-layout`` (routed DEF SHA-256 beginning bdec87a4), and its
+views with ``make handoff``.
+
 Release 1.2
 -----------
 
