@@ -155,8 +155,43 @@ extraction: its kinds add up to sign-off's 82.341 mW.
      - 33.578
      - 21.630
 
-Most of the gated registers sit in the center channel, which gives most of
-the saving. Registers on the free clock fell from 6,115 to 3,783, and their
+.. list-table:: Power by gate group (mW)
+   :header-rows: 1
+
+   * - Gates
+     - Gates' own
+     - Tree below them
+     - Their registers' clock pins
+   * - 95 new gates, release 1.3: lanes (64)
+     - 0.160
+     - 0.370
+     - 0.573
+   * - store (16)
+     - 0.040
+     - 0.046
+     - 0.042
+   * - relink (10)
+     - 0.030
+     - 0.160
+     - 0.180
+   * - input (3) and output (2) stages
+     - 0.013
+     - 0.027
+     - 0.052
+   * - 87 gates of release 1.2, before / after
+     - 0.219 / 0.219
+     - 2.582 / 2.732
+     - 4.530 / 4.550
+   * - Tree above the gates, before / after
+     - 
+     - 18.569 / 15.560
+     - 
+
+The clock pins of the registers on the free clock fell from 32.36 to 20.36
+mW and their leaf tree share from 10.25 to 6.63 mW, so the registers that moved
+behind the new gates drew about 12.0 and 3.6 mW there in release 1.2; behind
+the gates they draw 0.85 and 0.60 mW, and the gates themselves 0.24 mW. Most of the gated
+registers sit in the center channel, which gives most of the saving. Registers on the free clock fell from 6,115 to 3,783, and their
 clock pins from 32.36 to 20.36 mW. The registers behind a gate draw 5.40 mW at
 their clock pins. The budget of run r031 put the gates that were kept at about
 14.2 mW; 13.16 mW was recovered.
