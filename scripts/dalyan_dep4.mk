@@ -347,7 +347,7 @@ dep4-abstract-compare-selftest:
 # the power patch, the patched copy the same with the power patch (or another in DEP4_POWER_PATCH)
 # right after the LANES patch.
 DEP4_POWER_PATCH ?= dalyan_dep4/rtl_power.patch
-DEP4_POWER_DIR = $(DEP4_PROOF_DIR)/power
+DEP4_POWER_PROOF_DIR = $(DEP4_PROOF_DIR)/power
 dep4_released_patches = $(filter-out dalyan_dep4/rtl_power.patch $(DEP4_POWER_PATCH),$(eco_patches_$(DEP4)))
 dep4_power_patches = $(patsubst dalyan_dep4/rtl.patch,dalyan_dep4/rtl.patch $(DEP4_POWER_PATCH),$(dep4_released_patches))
 
@@ -384,7 +384,7 @@ if [ -z "$$scope" ]; then \
   echo "$$unit: FAIL no scope proves this unit"; code=3; \
 else \
   scope_file=; [ -f tests/proofs/$$scope.sv ] && scope_file="--scope-file tests/proofs/$$scope.sv"; \
-  proof="python3 scripts/mutant_proof.py --scope $$scope $$scope_file --original $(DEP4_POWER_DIR)/released \
+  proof="python3 scripts/mutant_proof.py --scope $$scope $$scope_file --original $(DEP4_POWER_PROOF_DIR)/released \
     --mutant $$copy --seconds $(DEP4_PROOF_SECONDS)"; \
   result=$$($$proof --work $$copy/proofs/$$scope/registers --equal-registers=) && code=0 || code=$$?; \
   echo "$$result" | sed "s/^/$$unit, registers and outputs: /"; \
@@ -402,7 +402,7 @@ endef
 # The block's own file may only gain scan_en connections, for units that take their first clock
 # gate. scan_en is 0 in functional mode, as in every unit proof. A text check, not a proof.
 define dep4_power_block
-changed=$$(diff $(DEP4_POWER_DIR)/released/rtl/dalyan_dep.sv $$copy/rtl/dalyan_dep.sv | grep '^[<>]' || true); \
+changed=$$(diff $(DEP4_POWER_PROOF_DIR)/released/rtl/dalyan_dep.sv $$copy/rtl/dalyan_dep.sv | grep '^[<>]' || true); \
 other=$$(echo "$$changed" | grep -Ev '^> +\.scan_en *\( *scan_en *\),?$$' || true); \
 if [ -n "$$other" ]; then \
   echo "dalyan_dep: FAIL the block changes more than scan_en connections:"; echo "$$other" | head -5; code=1; \
@@ -422,9 +422,9 @@ endef
 
 .PHONY: dep4-power-proofs dep4-power-proofs-selftest
 dep4-power-proofs:
-	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/released,$(dep4_released_patches))
-	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/patched,$(dep4_power_patches))
-	@status=0; copy=$(DEP4_POWER_DIR)/patched; files=$$($(call dep4_patch_files,$(DEP4_POWER_PATCH))); \
+	@$(call dep4_power_copy,$(DEP4_POWER_PROOF_DIR)/released,$(dep4_released_patches))
+	@$(call dep4_power_copy,$(DEP4_POWER_PROOF_DIR)/patched,$(dep4_power_patches))
+	@status=0; copy=$(DEP4_POWER_PROOF_DIR)/patched; files=$$($(call dep4_patch_files,$(DEP4_POWER_PATCH))); \
 	[ -n "$$files" ] || { echo "FAIL $(DEP4_POWER_PATCH) changes no file"; exit 1; }; \
 	for file in $$files; do \
 	  $(dep4_power_file); \
@@ -434,9 +434,9 @@ dep4-power-proofs:
 
 # the probe must be found apart from the released unit at every file that it changes
 dep4-power-proofs-selftest:
-	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/released,$(dep4_released_patches))
-	@$(call dep4_power_copy,$(DEP4_POWER_DIR)/probe,$(dep4_power_patches) $(DEP4_POWER_PROBE))
-	@status=0; copy=$(DEP4_POWER_DIR)/probe; files=$$($(call dep4_patch_files,$(DEP4_POWER_PROBE))); \
+	@$(call dep4_power_copy,$(DEP4_POWER_PROOF_DIR)/released,$(dep4_released_patches))
+	@$(call dep4_power_copy,$(DEP4_POWER_PROOF_DIR)/probe,$(dep4_power_patches) $(DEP4_POWER_PROBE))
+	@status=0; copy=$(DEP4_POWER_PROOF_DIR)/probe; files=$$($(call dep4_patch_files,$(DEP4_POWER_PROBE))); \
 	[ -n "$$files" ] || { echo "FAIL $(DEP4_POWER_PROBE) changes no file"; exit 1; }; \
 	for file in $$files; do \
 	  $(dep4_power_file); \
