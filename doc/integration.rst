@@ -818,15 +818,16 @@ Port timing of the derivative at a chip-level top
 section Port timing at a chip-level top in every mode at the slow and fast
 corners, with the same tolerance, and compares them with a slack run of the
 sign-off command on ``signoff/dalyan_dep4.toml``. The tables are from run
-r029, on the routed layout whose DEF begins bdec87a4.
+r033, on the routed layout of release 1.3 whose DEF begins f6457f21.
 
 .. include:: integration_slacks_dalyan_dep4.inc
 
 Every group lies within the tolerance in every mode at both corners. The
-input groups differ from sign-off by at most 9 ps (``hist_in`` hold, slow
-corner) and ``rst_n`` by at most 13 ps. The outputs read up to 204 ps lower
-and lie at least 31 ps inside their bounds, ``hist_ready`` setup at the slow
-corner being the nearest.
+input groups differ from sign-off by at most 2 ps and ``rst_n`` by at most 16
+ps (setup, slow corner). The outputs read up to 221 ps lower and lie at least
+31 ps inside their bounds, ``hist_ready`` setup at the slow corner being the
+nearest. In release 1.2 (run r029) ``hist_in`` hold read 9 ps below sign-off at
+the slow corner.
 
 Not checked for the derivative: the typical corner at the top, the SPEF and
 netlist views in a chip-level run and a chip floorplan with the abstract. The

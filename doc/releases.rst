@@ -44,6 +44,37 @@ The derivative of release 1.2 is rebuilt from a checkout of commit 3e40668
 with ``make dep4-layout`` (routed DEF SHA-256 beginning bdec87a4), and its
 views with ``make handoff``.
 
+The derivative's routed DEF of release 1.3 begins f6457f21, as in its
+sign-off of run r032. The commits after 94d5d17 change the documents and the
+name of the power proofs' work folder.
+
+.. list-table:: Release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r033
+     - SIGNOFF PASS dalyan_dep-base: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r033
+     - SIGNOFF PASS dalyan_dep-eco1: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - eco2
+     - r033
+     - SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - dalyan_dep160
+     - r033
+     - SIGNOFF PASS dalyan_dep160: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - dalyan_dep4
+     - r031 to r033
+     - SIGNOFF PASS dalyan_dep4: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
+
 Release 1.2
 -----------
 

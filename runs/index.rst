@@ -261,6 +261,15 @@ Runs
      - 0
      - 0
      - 1,443,787
+   * - r033 release run of release 1.3, every level from an empty clone
+     - 94d5d17
+     - sign-off of every level, with the release bars
+     - +0.745 (base), +0.730 (eco2), +0.369 (grade), +0.760 (dalyan_dep4)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.031 (grade), +0.061 (dalyan_dep4)
+     - 0
+     - 0
+     -
    * - r026 the four-lane derivative's surviving mutants 94 and 103 proved
        on its own RTL
      - ac48a66
