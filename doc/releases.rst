@@ -15,8 +15,9 @@ here has its record in Runs. The derivative is released from release 1.2 on.
 Release 1.3
 -----------
 
-Release 1.3 lowers the four-lane derivative's power on the workload from 95.50
-to 82.34 mW and changes nothing that the chip sees. One ``make signoff`` with
+Release 1.3 is commit 8065061. It lowers the four-lane derivative's power on
+the workload from 95.50 to 82.34 mW and changes nothing that the chip sees.
+One ``make signoff`` with
 the release bars on an empty clone of commit 94d5d17, placed beside the locked
 limits, exits 0 on all five levels (run r033).
 
