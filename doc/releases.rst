@@ -28,8 +28,8 @@ Changes since release 1.2:
   puts 95 clock gates in front of registers that load rarely, each enabled by
   its registers' load condition (Dalyan-DEP specification, section Power of
   the four-lane derivative). Run r031 measured release 1.2's power by gate,
-  register group, SRAM and tree branch and gave the budget; run r032 signed off
-  the result.
+  register group, SRAM and tree branch (``make dep4-power-record``) and gave
+  the budget; run r032 signed off the result.
 - The derivative's make holds release 1.2's core, band heights and SRAM
   places, so its outline, pins and abstract are unchanged (``make
   dep4-abstract-compare``: 0 differences). Its routed layout is finished by the
@@ -37,17 +37,179 @@ Changes since release 1.2:
 - ``make dep4-power-proofs`` proves each unit that the patch changes equal to
   the released unit at its outputs, and the mutant miter now holds a gated
   register without a reset at its paired start value.
+- The derivative's other survivors, 94, 104 and 105, are proved on its own
+  RTL (run r032). Mutant 14 stays unproved, as on the base.
 - The clock fix stage gives a lone far sink a repeater. The base, eco1, eco2
   and grade layouts are those of release 1.2 byte for byte (routed DEF SHA-256
   beginning 5c3bd45b, 311453b1, efa9c501 and 8fc10643).
 
 The derivative of release 1.2 is rebuilt from a checkout of commit 3e40668
 with ``make dep4-layout`` (routed DEF SHA-256 beginning bdec87a4), and its
-views with ``make handoff``.
+views with ``make handoff``. ``make dep4-abstract-compare
+DEP4_RELEASE_BUILD=DIR`` compares the derivative's outline, pins and abstract
+with such a build.
 
 The derivative's routed DEF of release 1.3 begins f6457f21, as in its
 sign-off of run r032. The commits after 94d5d17 change the documents and the
 name of the power proofs' work folder.
+
+Every level's figures against its targets are given below. Each column names
+the run that made its figures, and run r033 gave every verdict again with the
+release bars. No run records the eco1 revision's clock tree slew or its
+keep-out.
+
+.. list-table:: Targets and results at release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Base (r006)
+     - eco1 revision (r007)
+     - eco2 revision (r012)
+     - dalyan_dep160 (r016)
+     - dalyan_dep4 (r032, r033)
+   * - Core clock 140 MHz (grade 160 MHz), slow corner, 5% OCV, 0.2 ns
+       uncertainty
+     - setup slack +0.745 ns, TNS 0
+     - setup slack +0.735 ns, TNS 0
+     - setup slack +0.730 ns, TNS 0
+     - setup slack +0.369 ns at 6.25 ns, TNS 0
+     - setup slack +0.760 ns, TNS 0
+   * - Hold at every corner, 50 ps uncertainty
+     - +0.056 ns (fast)
+     - +0.056 ns (fast)
+     - +0.057 ns (fast)
+     - +0.031 ns (fast)
+     - +0.061 ns (fast)
+   * - AHB-Lite clock 50 MHz, asynchronous; capture and shift modes
+     - met in every mode, capture and shift +4.610 ns
+     - met in every mode, capture and shift +4.567 ns
+     - met in every mode, capture and shift +4.540 ns
+     - met in every mode, capture and shift +3.594 ns
+     - met in every mode, capture and shift +4.344 ns
+   * - Rate: at most 56 cycles a pixel with three lanes; grade at least
+       2.9 Mpixel/s
+     - 48.0 cycles a pixel on the dense workload
+     - 48 cycles a pixel (sign-off record)
+     - 53.81 cycles a pixel, bound by the lanes' fifth pass
+     - 53.81 cycles a pixel, 2.97 Mpixel/s
+     - 48.00 cycles a pixel, 2.92 Mpixel/s (limits 48.3 and 2.9)
+   * - About 33,000 placed cells (estimate); corrected plan 65,334 within 5%
+       (grade 68,636, derivative 80,827)
+     - 65,334
+     - 65,604
+     - 65,718
+     - 68,636
+     - 79,296
+   * - Late changes: at most 400 and 150 cells added or moved
+     - not applicable
+     - 366 added, 0 moved
+     - first change 366 added, 0 moved (r007); second 150 added, 0 moved
+     - not applicable (own layout)
+     - not applicable (own layout)
+   * - Frozen clock tree, pins, pin order, placement, outline, TopMetal1
+     - not applicable
+     - held; supply wiring unchanged
+     - held; supply wiring unchanged
+     - outline, pins, pin order, keep-out and supply plan of the base
+     - outline, SRAM places, pins and abstract of release 1.2, compared
+       with no difference (r032)
+   * - Equivalence with the RTL
+     - proved (sign-off ``equiv`` and ``rtl``)
+     - proved against the patched RTL
+     - proved against the patched RTL
+     - proved against the patched RTL
+     - proved against the patched RTL
+   * - Static IR drop within 3% per rail
+     - 0.07%
+     - 0.07%
+     - 0.07%
+     - 0.16%
+     - 0.11% (VSS), 0.09% (VDD)
+   * - Power on the workload, typical corner
+     - 78.0 mW
+     - 78.1 mW
+     - 78.7 mW
+     - 91.4 mW at 160 MHz
+     - 82.3 mW (goal at most 85.0 mW; release 1.2 95.5 mW)
+   * - Register skew, clk / hclk, slow corner (targets 0.35 / 0.15 ns; grade
+       0.31 / 0.15 ns)
+     - 0.260 / 0.038 ns
+     - 0.305 / 0.118 ns
+     - 0.305 / 0.118 ns
+     - 0.237 / 0.017 ns
+     - 0.166 / 0.020 ns (layout figures; 0.164 / 0.025 ns on sign-off's
+       extraction)
+   * - Clock slew at every clock pin, each corner and mode, on sign-off's
+       extraction (grade's own target, 150 ps)
+     - not a target; 165.1 ps slow at 52 clock buffer inputs, 115.0 ps
+       typical, 88.0 ps fast (r016)
+     - not a target; not measured
+     - not a target; 165.7 ps slow at 58 clock buffer inputs, 112.3 ps
+       typical, 87.8 ps fast (r016)
+     - 138.3 ps slow, 117.2 ps typical, 103.6 ps fast, in every mode
+       (register clock pins 82.3 ps)
+     - 135.8 ps slow, 90.7 ps typical, 76.1 ps fast, in every mode, after
+       the clock fix stage (register clock pins 52.6 ps typical)
+   * - 1.3:1 outline, die area at most 3,257,000 um2 (derivative 3,896,000
+       um2, its outline as built)
+     - 2,051.04 x 1,587.60 um (3,256,231 um2)
+     - the same
+     - the same
+     - the same
+     - 2,245.44 x 1,735.02 um (3,895,883 um2), derived from its release 1.2
+       synthesis and held since
+   * - Memories: ten SRAMs with the four planned lanes
+     - eight for the three lanes chosen in run r001, six 64 x 64 in the
+       lanes and two 256 x 64 in the store
+     - the same
+     - the same
+     - the same, the east column 25.28 um from the core edge
+     - ten for four lanes, eight 64 x 64 and two 256 x 64
+   * - 250 x 250 um keep-out in the south-east corner
+     - empty on every layer up to TopMetal1
+     - not recorded
+     - the same
+     - the same
+     - the same
+   * - Scan: eight chains, clock gating
+     - 1,477, 6 x 1,478 and 342 flops; shift clean
+     - 1,477, 1,482, 1,482, 1,481, 1,479, 2 x 1,478 and 350; shift clean
+     - 1,477, 1,495, 1,485, 1,481, 1,479, 2 x 1,478 and 351; shift clean
+     - 1,481, 6 x 1,482 and 351; shift clean
+     - 3 x 1,730, 4 x 1,731 and 351; shift clean; 182 clock gates, each
+       on ``scan_en``
+   * - DRC and LVS
+     - 0 DRC markers, LVS clean
+     - 0 DRC markers, LVS clean
+     - 0 DRC markers, LVS clean
+     - 0 DRC markers, LVS clean
+     - 0 DRC markers, LVS clean
+   * - Verdict
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars
+
+The specification explains the placed count against the estimate (section
+Size) and the 2,865 cells of the second change's provision, which the base
+carries unread (section Late changes).
+
+Run r033 read the hand-off views of the base, eco2, the grade and the
+derivative at a chip-level top in the func, capture and shift modes at the
+slow and fast corners, 24 readings, and nothing was listed as pending.
+
+The limits of CI, of the lock check and of the comparison with release 1.2
+at this release:
+
+- CI runs the grade's bench and mutants on eco2 only, whose RTL the grade
+  shares.
+- The lock check is not applicable in a clone that has no locked limits
+  beside it, so CI compares the limits with the lock on every landing.
+- The comparison of the derivative's outline, pins and abstract with release
+  1.2 needs a build of release 1.2 and is not part of ``make signoff``. Run
+  r032 found 0 differences, and run r033 did not run it. ``make
+  handoff-checks`` holds the abstract's pins to the pin order on every run.
 
 .. list-table:: Release 1.3
    :header-rows: 1
