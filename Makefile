@@ -18,7 +18,7 @@ CTS_ARGS ?=
 PIN_ORDER ?= flow/pin_order.txt
 ROUTED_NAME ?= final
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST CTS_ARGS PIN_ORDER CORE_SIZE BAND_HEIGHTS HELD_OUTLINE EAST_CHANNEL SETUP_MARGIN ROUTED_NAME \
-  CLOCK_FIX_SLEW CLOCK_FIX_ROUNDS CLOCK_FIX_SKEW CLOCK_FIX_GATE_BUFFER CLOCK_FIX_SRAM_EARLY
+  CLOCK_FIX_SLEW CLOCK_FIX_ROUNDS CLOCK_FIX_SKEW CLOCK_FIX_GATE_BUFFER CLOCK_FIX_SRAM_EARLY SPARE_PLAN
 
 all: place
 
@@ -28,14 +28,16 @@ $(LAYOUT_DIR):
 	mkdir -p $@
 
 # A stage is redone only when the checksum of its inputs changes. The .sum file keeps its date
-# while the content stays the same, so make looks no further than it.
+# while the content stays the same, so make looks no further than it. A fourth argument names a
+# script that works on the stage's database after it, within the same target.
 define stage
 $(LAYOUT_DIR)/$(1).sum: $(2) FORCE | $(LAYOUT_DIR)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "$$(PNR) $$(THREADS) $$(PLATFORM_DIR) $$(CTS_ARGS)$$(if $$(CORE_SIZE), core $$(CORE_SIZE))$$(if $$(BAND_HEIGHTS), bands $$(BAND_HEIGHTS))$$(if $$(EAST_CHANNEL), east channel $$(EAST_CHANNEL))$$(if $$(SETUP_MARGIN), setup margin $$(SETUP_MARGIN))$$(if $$(filter clock_fix,$(1)), clock fix $$(CLOCK_FIX_SLEW) $$(CLOCK_FIX_ROUNDS) $$(CLOCK_FIX_SKEW)$$(if $$(CLOCK_FIX_GATE_BUFFER), $$(CLOCK_FIX_GATE_BUFFER))$$(if $$(CLOCK_FIX_SRAM_EARLY), sram $$(CLOCK_FIX_SRAM_EARLY)))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(or $(3),$(1)).odb $(LAYOUT_DIR)/$(or $(3),$(1)).def &: $(LAYOUT_DIR)/$(1).sum
-	$$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+	$$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log$(if $(4),; \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(4).tcl 2>&1 | tee $(LAYOUT_DIR)/$(4).log)
 	@test -s $(LAYOUT_DIR)/$(or $(3),$(1)).odb && test -s $(LAYOUT_DIR)/$(or $(3),$(1)).def
 endef
 
@@ -58,7 +60,10 @@ $(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb $(LIBERTY_TCL) flow/macro
 $(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb $(LIBERTY_TCL) $(PIN_ORDER) flow/pins.tcl))
 $(eval $(call stage,scan_swap,$(LAYOUT_DIR)/pins.odb $(LIBERTY_TCL) flow/scan_swap.tcl))
 $(eval $(call stage,power_grid,$(LAYOUT_DIR)/scan_swap.odb $(LIBERTY_TCL) flow/power_grid.tcl))
-$(eval $(call stage,global_place,$(LAYOUT_DIR)/power_grid.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/global_place.tcl))
+# spare cells right after global placement, where SPARE_PLAN names a plan (the derivative), so that
+# the scan stitch takes their flops into the chains
+$(eval $(call stage,global_place,$(LAYOUT_DIR)/power_grid.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/global_place.tcl$(if \
+  $(SPARE_PLAN), $(SPARE_PLAN) flow/spares.tcl),,$(if $(SPARE_PLAN),spares)))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb $(LIBERTY_TCL) flow/scan_stitch.tcl))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(LIBERTY_TCL) $(SDC_FILES) flow/timing.tcl flow/place.tcl))
 

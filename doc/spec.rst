@@ -1300,6 +1300,167 @@ The derivative's RTL froze at commit f964aac, which added
 with commit 48adecb. A later change to the derivative's RTL patch needs a
 reason from a report of this level and a row in the design review.
 
+Spare cells
+~~~~~~~~~~~
+
+The derivative's stepping carries spare gates and spare flops, so that a late
+fix can be made by rewiring them in the metal layers alone. They are placed by
+the derivative's own spares stage, which follows global placement in the same
+make target and comes before the scan stitch, from the plan in
+``dalyan_dep4/spare_plan.txt``. The plan and the stepping's layout are fixed
+before the metal-only change is mapped onto them. A later change to the plan
+is recorded in a run record with its reason.
+
+The mix follows the cells that the two late changes added, counted by
+instance names that are new in the later routed netlist: 366 cells from the
+base to the first change and 150 from the first to the second. ``make
+dep4-spare-plan`` counts them with ``scripts/spare_mix.py`` and writes the
+plan, which is kept as generated. Each cell type is counted to a family of
+drive-1 cells (``nand3``, ``nand4`` and ``nand2b`` to NAND2, ``nor4`` and
+``nor2b`` to NOR2, ``and4`` to AND2, ``or3`` to OR2, ``a22oi`` and ``a221oi``
+to AOI21). An ``a21o`` counts as AOI21, since the inverters of the group give
+its output polarity. Two neighboring groups hold 20 gates, at least one of each
+family and the rest in proportion to the counts, so that OR2, XOR2, MUX2,
+OAI21 and the buffer sit in every second group. XOR2 is kept although neither
+change used it.
+
+.. list-table:: Spare mix from the late changes
+   :header-rows: 1
+
+   * - Family
+     - Spare cell
+     - First change
+     - Second change
+     - In two groups
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 78
+     - 32
+     - 4
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 14
+     - 31
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 48
+     - 22
+     - 2
+   * - AND2
+     - ``sg13g2_and2_1``
+     - 68
+     - 2
+     - 3
+   * - OR2
+     - ``sg13g2_or2_1``
+     - 8
+     - 2
+     - 1
+   * - XOR2
+     - ``sg13g2_xnor2_1``
+     - 0
+     - 0
+     - 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 4
+     - 0
+     - 1
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 77
+     - 39
+     - 4
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 32
+     - 2
+     - 1
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 17
+     - 3
+     - 1
+   * - Flop
+     - ``sg13g2_sdfrbpq_1``
+     - 20
+     - 17
+     - 1
+
+The groups alternate between two kinds as on a checkerboard. Each holds ten
+gates, an ``sg13g2_tiehi`` and an ``sg13g2_tielo``. Kind a holds two
+inverters, a NAND2, a NOR2, two AND2, a MUX2, two AOI21 and an OAI21 (88.9
+um2 of gates). Kind b holds two inverters, a NAND2, a NOR2, an AND2, an OR2,
+an XNOR2, two AOI21, a buffer and the flop (148.8 um2). With the tie cells a
+group takes 133.4 um2 on average.
+
+The groups stand on a grid. The core width is divided into 15 columns of
+148.35 um, and in each column every run of rows (a band between SRAM halos, the
+center channel and the strip west of the keep-out) is divided evenly into parts
+of at most 150 um, with a group at the middle of each part. A run that ends
+inside a column, as the strip west of the keep-out does, has its groups 15 um
+inside its end. Every place in the rows is then within 75 um of a group in x
+and in y. This takes 158 groups where the plan estimated about 130, because
+each band is divided on its own. No group stands in a halo, the keep-out or the
+20 um gaps between bands, which have no rows, nor within 40 um of an SRAM's pin
+edge, where the read capture flops and the pin wires lie. A group is placed as
+a cluster of three rows at its point, legalized with the logic and then held
+in place (FIRM), so that no later legalization moves it.
+
+Every gate input is on one of its group's two tie nets, in turn, and every
+gate output is open. The gates, the tie cells and the tie nets are dont_touch.
+A tie net drives up to 11 inputs. The timer does not apply the fanout limit of
+8 to the constant output of a tie cell.
+
+The spare flops are not dont_touch, because the clock tree builder stops at a
+dont_touch register. One flop in every group of kind b is on the free ``clk``,
+and four flops sit at the median place of the ``hclk`` registers, beside the
+register bank in lane 1's band. Each flop's clock pin is joined to the clock's
+root net, so that the tree builder makes it a sink of its nearest leaf. D is on
+the tie-low net and RESET_B on the tie-high net of the flop's group, and SCE is
+on ``scan_en``. The scan stitch takes the flops into the chains, which then
+hold 1,741 or 1,742 flops on each of the seven ``clk`` chains and 355 on the
+``hclk`` chain.
+
+.. list-table:: Spare cells of the stepping
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - Gates
+     - 1,580
+     - 13,760
+   * - Tie cells
+     - 318
+     - 2,308
+   * - Flops on ``clk``
+     - 79
+     - 5,017
+   * - Flops on ``hclk``
+     - 4
+     - 254
+   * - All
+     - 1,981
+     - 21,339
+
+The spares take 1.9% of the synthesized cell area. They are placed cells, so
+the layout figures count them. A spare flop on the free clock draws about 7.1
+uW on the workload at the typical corner: 5.4 uW at its clock pin and 1.75 uW
+in its share of the leaf buffers, from the 20.36 mW at the clock pins and 6.63
+mW in the leaf tree of the 3,783 registers on the free clock (run r032). The 79
+flops on ``clk`` draw about 0.56 mW, the four on ``hclk`` at 50 MHz about 0.01
+mW, and the leakage of all spares is about 0.3 uW. The data inputs are
+constant, so the spares add no switching beyond their clocks.
+
+``make dep4-checks`` compares the spares of the routed DEF with those that the
+spares stage wrote (``spares.def``): every spare must stand at the same place,
+in the same orientation and with the same master, every spare gate must keep
+its inputs on its group's tie nets and its output open, and every spare flop
+must keep D and RESET_B on its group's tie nets. The same check holds the seven
+``clk`` chains within one flop of each other and chain 7 on ``hclk``.
+
 Power of the four-lane derivative
 ---------------------------------
 

@@ -37,11 +37,16 @@ DEP4_RESET_X_BREAK := RESET_X_BREAK=u_hist_in RESET_X_OUTPUT=hist_ready
 # self-test cases of that check for the derivative
 DEP4_PLANNED := The planned size of the four-lane derivative is
 DEP4_TARGETS := Clock tree targets of the four-lane derivative
-DEP4_FIGURES_CASES := "planned 70,000|placed cells 79296 are" \
+DEP4_FIGURES_CASES := "planned 70,000|placed cells 81903 are" \
   "drop-planned|states no single planned size" \
-  "skew clk 0.15|clk register skew 0.166 ns" \
-  "skew hclk 0.015|hclk register skew 0.020 ns" \
+  "skew clk 0.15|clk register skew 0.213 ns" \
+  "skew hclk 0.015|hclk register skew 0.044 ns" \
   "window clk 0.6 0.8|u_macro/A_CLK is clocked 0.5[0-9]* ns before the clk registers"
+
+# Spare cells of the stepping, placed by the spares stage right after global placement. The plan
+# holds the mix of cell types that the two late changes added, counted from their routed netlists
+# by make dep4-spare-plan, and is kept as generated so that the stepping's base layers stay fixed.
+DEP4_SPARE_PLAN := dalyan_dep4/spare_plan.txt
 
 DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base eco1 eco2" \
   FIGURES_PLANNED="$(DEP4_PLANNED)" FIGURES_TARGETS="$(DEP4_TARGETS)" FIGURES_CASES='$(DEP4_FIGURES_CASES)' \
@@ -49,24 +54,35 @@ DEP4_MAKE = $(MAKE) --no-print-directory BUILD=$(DEP4_BUILD) ECO_VARIANTS="base 
   RTL_FILES="$(addprefix $(DEP4_BUILD)/,$(eco_design_files))" FLOW_SDC=$(DEP4_BUILD)/constraints/flow.sdc \
   RESET_X_DESIGN=$(DEP4_BUILD)/design.json PIN_ORDER=$(DEP4_PIN_ORDER) CTS_ARGS="$(DEP4_CTS_ARGS)" \
   CORE_SIZE="$(DEP4_CORE)" BAND_HEIGHTS="$(DEP4_BANDS)" HELD_OUTLINE="release 1.2" $(DEP4_CLOCK_FIX) \
-  $(DEP4_RESET_X_BREAK)
+  $(DEP4_RESET_X_BREAK) SPARE_PLAN=$(DEP4_SPARE_PLAN)
 
 # any target of the flow for the derivative, such as dep4-place or dep4-layout
 dep4-%: $(DEP4_BUILD)/synth/synth.v $(DEP4_BUILD)/design.json FORCE
 	$(DEP4_MAKE) $*
 
 # the derivative's flow through placement with its floorplan check, for CI
-.PHONY: dep4-ci-flow dep4-checks dep4-selftests
+.PHONY: dep4-ci-flow dep4-checks dep4-selftests dep4-spare-plan
 dep4-ci-flow: dep4-place dep4-check-floorplan
+
+dep4-spare-plan: $(LAYOUT_DIR)/final.v $(ECO_BUILD)/eco1/layout/final.v $(ECO_BUILD)/eco2/layout/final.v
+	python3 scripts/spare_mix.py $^ --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(DEP4_SPARE_PLAN)
+
+# the spares of the routed layout against those of the spares stage, and the chain lengths that the
+# floorplan check traced
+dep4_spare_check = python3 scripts/spare_check.py --reference $(DEP4_BUILD)/layout/spares.def \
+  --liberty $(eco_stdcell)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # the project's own checks on the derivative's routed layout: floorplan and pins, scan shift
 # through every chain, the four-state run of its RTL, the layout figures against its own targets
-# and the clock slew; each runs even when an earlier one fails
+# and the clock slew, and the spares as placed; each runs even when an earlier one fails
 dep4-checks: dep4-layout
 	@status=0; dir=$(DEP4_BUILD); \
 	CHECK_STAGE=placed CHECK_DEF=$$dir/layout/final.def $(OPENROAD) -exit -no_splash \
 	  -threads $(THREADS) scripts/check_floorplan.tcl > $$dir/check_floorplan.log 2>&1 || { echo "FAIL $(DEP4) floorplan check"; status=1; }; \
 	tail -3 $$dir/check_floorplan.log; \
+	$(dep4_spare_check) --routed $$dir/layout/final.def --chains $$dir/check_floorplan.log > $$dir/check_spares.log 2>&1 \
+	  || { echo "FAIL $(DEP4) spare check"; status=1; }; \
+	grep -E '^(ok|FAIL|spare check)' $$dir/check_spares.log; \
 	THREADS=$(THREADS) scripts/scan_shift.sh $$dir/layout/final.v $$dir/scan/check > $$dir/check_scan.log 2>&1 \
 	  || { echo "FAIL $(DEP4) scan shift"; status=1; }; \
 	grep -E '^(PASS|FAIL|chain)' $$dir/check_scan.log | tail -12; \
@@ -86,9 +102,31 @@ dep4-checks: dep4-layout
 
 # each of those checks must fail on a bad input of this level: the routed DEF with an SRAM turned
 # over, a chain broken in the routed netlist, the RTL without the output stage's reset, copies of
-# the specification with one target changed, and the clock slew cases
+# the specification with one target changed, the clock slew cases, and copies of the routed DEF
+# with a spare flop one site east, a spare flop of the next size and a spare inverter's input
+# taken off its tie net, and of the floorplan check's log with a clk chain five flops longer
 dep4-selftests: dep4-layout
 	@status=0; dir=$(DEP4_BUILD); \
+	cases=$$dir/spare_selftest; mkdir -p $$cases; def=$$dir/layout/final.def; chains=$$dir/check_floorplan.log; \
+	awk '!done && $$2 ~ /^spare_g.*_sdfrbpq_/ { $$7 += 480; done = 1 } { print }' $$def > $$cases/moved.def; \
+	awk '!done && $$2 ~ /^spare_g.*_sdfrbpq_/ { $$3 = "sg13g2_sdfrbpq_2"; done = 1 } { print }' $$def > $$cases/resized.def; \
+	awk '!done && /^ *- spare_g[0-9]+_[0-9]+_(low|high) / && sub(/ \( spare_g[0-9]+_[0-9]+_inv_[0-9]+ A \)/, "") { done = 1 } { print }' \
+	  $$def > $$cases/untied.def; \
+	awk '!done && /^ok +chain 0: / { $$4 += 5; done = 1 } { print }' $$chains > $$cases/chains.log; \
+	for case in "$$cases/moved.def|$$chains|FAIL spare spare_g.*_sdfrbpq_0 stands at|a spare flop one site east" \
+	  "$$cases/resized.def|$$chains|is sg13g2_sdfrbpq_2, placed as sg13g2_sdfrbpq_1|a spare flop of the next size" \
+	  "$$cases/untied.def|$$chains|FAIL spare gate spare_g.*_inv_[0-9]* has input A open|a spare inverter's input off its tie net" \
+	  "$$def|$$cases/chains.log|FAIL the clk chains hold|a clk chain five flops longer"; do \
+	  IFS='|' read -r routed log expect what <<< "$$case"; \
+	  if $(dep4_spare_check) --routed $$routed --chains $$log > $$cases/selftest.log 2>&1; then \
+	    echo "MISS $$what passed the spare check"; status=1; \
+	  elif grep -q "$$expect" $$cases/selftest.log; then \
+	    grep -m1 "$$expect" $$cases/selftest.log; echo "ok   $$what fails the spare check"; \
+	  else \
+	    tail -3 $$cases/selftest.log; echo "MISS $$what did not fail on: $$expect"; status=1; \
+	  fi; \
+	done; \
+	rm -f $$cases/*.def; \
 	python3 scripts/floorplan_break.py $$dir/layout/final.def $$dir/layout/floorplan_broken.def && \
 	if CHECK_STAGE=placed CHECK_DEF=$$dir/layout/floorplan_broken.def $(OPENROAD) -exit -no_splash -threads $(THREADS) \
 	  scripts/check_floorplan.tcl > $$dir/floorplan_selftest.log 2>&1; then \
@@ -309,9 +347,10 @@ dep4-power-record-selftest: dep4-power-record
 	done; \
 	exit $$status
 
-# What the chip sees against release 1.2: outline, SRAM places and pins of the routed DEF, and the
-# size and pins of the abstract. DEP4_RELEASE_BUILD is the build folder of a checkout of release
-# 1.2 (commit 3e40668) after its make dep4-layout and make handoff.
+# What the chip sees against an earlier release: outline, SRAM places and pins of the routed DEF,
+# and the size and pins of the abstract. DEP4_RELEASE_BUILD is the build folder of a checkout of
+# that release after its make dep4-layout and make handoff, such as release 1.2 (commit 3e40668)
+# or release 1.3 (commit 8065061).
 DEP4_RELEASE_BUILD ?=
 DEP4_ABSTRACT_DIR = $(DEP4_BUILD)/abstract_compare
 dep4_abstract_files = $(DEP4_RELEASE_BUILD)/dalyan_dep4/layout/final.def $(DEP4_BUILD)/layout/final.def \
