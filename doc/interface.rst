@@ -317,7 +317,7 @@ writes. The reset values are those after ``hresetn``.
      - ID
      - R
      - 0x44455001
-     - block identifier
+     - block identifier, by level (see Levels)
    * - 0x004
      - NOISE_K
      - RW
@@ -587,6 +587,34 @@ request or acknowledge before the register bank samples it out of reset. With
 3 ``hclk`` periods (120 ns). The 4 ``hclk`` cycles cover the settings crossing
 at any clock ratio, and the 8 ``clk`` cycles cover both crossings under
 ``hresetn``.
+
+Levels
+------
+
+The level dalyan_dep4_metal is the four-lane derivative with one change of
+function. It records return ``k`` only if ``Y > 0``, ``Y >= T_k`` and
+``a_k > 0``. A pass whose rounded amplitude ``a_k`` is 0 records no return and
+ends the peeling of its pixel, as a peak below the threshold does, so no
+return word of this level has amplitude 0 and RETURNS counts no word for such
+a pass. The fifth-peak flag in STATUS keeps the rule of the second late change
+and is set by a fifth pass with ``Y > 0`` and ``Y >= T_4``, whatever its
+amplitude. The arithmetic is in the Dalyan-DEP specification, section Metal-only
+change dalyan_dep4_metal. Ports, registers and timing are otherwise those of
+the four-lane derivative.
+
+Software tells the stepping with the change from the stepping without it by
+ID.
+
+.. list-table:: ID by level
+   :header-rows: 1
+
+   * - Level
+     - ID
+   * - base revision, both late changes, the speed grade dalyan_dep160 and the
+       four-lane derivative dalyan_dep4 (the stepping without the change)
+     - 0x44455001
+   * - dalyan_dep4_metal (the stepping with the change)
+     - 0x44455002
 
 Test ports
 ----------

@@ -343,7 +343,7 @@ Settings
      - ID
      - 31:0
      - 0x44455001
-     - block identifier, read-only
+     - block identifier, read-only (0x44455002 on the level dalyan_dep4_metal)
    * - 0x004
      - NOISE_K
      - 7:0
@@ -1604,3 +1604,58 @@ than the registers, because a gate stops only its own leaves, and the clock fix
 stage added repeaters and 90 hold-back buffers. Setup slack at the slow corner
 rose from +0.440 to +0.760 ns and hold slack at the fast corner from +0.055 to
 +0.061 ns, since the gated registers lost their enable multiplexers.
+
+Metal-only change dalyan_dep4_metal
+-----------------------------------
+
+Flight data showed returns recorded with amplitude 0. Where few photons arrive
+the threshold is 0, and one photon in one bin gives ``Y`` = 3 and, with the
+reset normalization, ``a_k = (3 x 216 + 2048) >> 12 = 0``, so the packer
+received points with no intensity. The level dalyan_dep4_metal is the four-lane
+derivative with two changes, made in the metal layers of the derivative's
+stepping by rewiring its spare cells (section Spare cells):
+
+1. A pass records return ``k`` only if ``Y > 0``, ``Y >= T_k`` and ``a_k > 0``.
+   A pass whose rounded amplitude is 0 records no return and finishes the
+   pixel, exactly as a peak below the threshold does. The fifth pass of the
+   second late change keeps its own rule and sets the fifth-peak flag when
+   ``Y > 0`` and ``Y >= T_4``, whatever its amplitude, because the flag's
+   requirement names a peak above the threshold.
+2. ID reads 0x44455002, so that software can tell the changed stepping from
+   the stepping without the change, whose ID reads 0x44455001.
+
+In each lane the product ``Y x R`` is built bit by bit in the registers
+``product_high`` and ``product_low``, and ``a_k`` is 0 exactly when the
+product's bits 25:11 are 0 (``product_high[12:0]`` and
+``product_low[12:11]``). Both factors have 13 bits, so the product stays below
+``2^26 - 2^11`` and the rounding never carries out of bit 25. An OR of these
+15 register bits, ANDed with the found bit, gives ``record``, which takes the
+found bit's place in the slot writes, the found bits and the finish of the
+pixel (``!record || last_pass``). The fifth-peak event keeps the found bit, so
+the test adds nothing to the flag's path across the die. The noise update
+keeps it as well, since a return of amplitude 0 would subtract nothing. The
+change is the same in all four lanes and adds no register.
+
+The sources are the derivative's copy, after its LANES, power and bench
+patches, with three patches of the level's own in ``dalyan_dep4/metal/``.
+``rtl.patch`` adds the zero test to the lane and sets the ID in the register
+bank. ``model.patch`` puts the rule above into the reference model and changes
+nothing else. ``bench.patch`` expects the new ID and adds frames to the
+testbench's peeling run in which ``Y > 0`` and ``Y >= T_k`` but ``a_k`` = 0:
+one photon at pass 0, one photon at pass 1 after an exact pulse of 85, and one
+photon at the fifth pass after four exact pulses of 85, 76, 62 and 48, which
+sets the fifth-peak flag on the stepping and on the change alike. A pulse
+above 85 is not exact under the reset template, since its weight-3 bin
+saturates at 255 and the next pass finds what it leaves. Each frame is a
+checkerboard of the case pixels and pixels with four returns at the cases'
+depths, so that every return of a case has the support to pass both relink
+sweeps at the reset thresholds, and the dispatcher deals cases to every lane
+in both pixels of a pair. The bench checks the return words, RETURNS and
+STATUS against the model. It fails on the stepping's RTL and passes on the
+change.
+
+The make builds the copy in ``build/dalyan_dep4_metal`` (``make
+dalyan_dep4_metal-bench`` and ``make dalyan_dep4_metal-synth``), and the
+level's sign-off configuration is ``signoff/dalyan_dep4_metal.toml``, named
+dalyan_dep4_metal, with the derivative's locked limits. The four-state reset
+run expects the ID that the level's own register bank holds.

@@ -4,7 +4,7 @@
 TOOLS_MK ?= tools/tools.mk
 ECO_BUILD ?= build
 ECO_SOURCES := rtl model tb constraints
-ECO_VARIANTS := base eco1 eco2 dalyan_dep160 dalyan_dep4
+ECO_VARIANTS := base eco1 eco2 dalyan_dep160 dalyan_dep4 dalyan_dep4_metal
 ECO_RUNS ?= all
 
 eco_patches_base :=
@@ -17,6 +17,10 @@ eco_clocks_dalyan_dep160 := clk=6.25
 
 # the four-lane derivative: the second change's sources with four lanes and its own bench patches
 eco_patches_dalyan_dep4 := $(eco_patches_eco2) dalyan_dep4/rtl.patch dalyan_dep4/rtl_power.patch dalyan_dep4/bench.patch dalyan_dep4/bench_fourth_slot.patch
+
+# the metal-only change of the derivative: a rounded amplitude of 0 records no return, and ID 0x44455002
+eco_patches_dalyan_dep4_metal := $(eco_patches_dalyan_dep4) dalyan_dep4/metal/rtl.patch dalyan_dep4/metal/model.patch \
+  dalyan_dep4/metal/bench.patch
 
 eco_design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 eco_sources := $(shell find $(ECO_SOURCES) -type f)

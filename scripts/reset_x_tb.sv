@@ -11,7 +11,8 @@ module reset_x_tb;
   localparam int RUN_HCLK_CYCLES = 300;
   localparam real TIMEOUT_NS = 20000.0;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] BLOCK_ID = 32'h44455001;
+  // identifier of the level under test, defined by the file list from its register bank
+  localparam logic [31:0] BLOCK_ID = `LEVEL_ID;
 
   // ports
   logic        clk = 1'b0;
@@ -98,7 +99,7 @@ module reset_x_tb;
         if (read_address == 12'h000) begin
           id_reads++;
           if (ahb_hrdata !== BLOCK_ID) begin
-            $display("FAIL %t: the block identifier reads 0x%08h", $realtime, ahb_hrdata);
+            $display("FAIL %t: the block identifier reads 0x%08h, expected 0x%08h", $realtime, ahb_hrdata, BLOCK_ID);
             unknowns++;
           end
         end
