@@ -156,6 +156,7 @@ include scripts/eco.mk
 include scripts/proofs.mk
 include scripts/grade.mk
 include scripts/dalyan_dep4.mk
+include scripts/dalyan_dep4_metal.mk
 
 # the whole sign-off of the base revision: every stage to GDS, the sign-off command and the
 # project's own checks; each runs even when an earlier one fails, and the target fails at the end
@@ -176,17 +177,21 @@ SIGNOFF_DEP4 ?= $(DEP4)
 SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-dispatch-check dep4-dispatch-check-selftest dep4-mutant-proofs \
   dep4-mutant-proofs-selftest dep4-mutant-reset dep4-power-proofs dep4-power-proofs-selftest dep4-report-gate-enables \
   dep4-clock-tree-record dep4-power-record dep4-power-record-selftest
+# the metal-only change on the derivative's stepping (SIGNOFF_METAL= leaves it out)
+SIGNOFF_METAL ?= $(METAL)
+SIGNOFF_METAL_CHECKS = metal-checks metal-report-gate-enables
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 # the hand-off views of every level read at a chip-level top against the sign-off runs above, with
 # the self-tests of the views' checks and of that reading; only when every level is signed off
-SIGNOFF_HANDOFF ?= $(if $(and $(filter base,$(SIGNOFF_VARIANTS)),$(filter eco2,$(SIGNOFF_VARIANTS)),$(SIGNOFF_GRADE),$(SIGNOFF_DEP4)),handoff-checks)
+SIGNOFF_HANDOFF ?= $(if $(and $(filter base,$(SIGNOFF_VARIANTS)),$(filter eco2,$(SIGNOFF_VARIANTS)),$(SIGNOFF_GRADE),$(SIGNOFF_DEP4),$(SIGNOFF_METAL)),handoff-checks)
 signoff_integration = INTEGRATION_SIGNOFF_base=$(BUILD)/signoff/dalyan_dep-base INTEGRATION_SIGNOFF_eco2=$(BUILD)/signoff/dalyan_dep-eco2 \
-  INTEGRATION_SIGNOFF_$(GRADE)=$(BUILD)/signoff/$(GRADE) INTEGRATION_SIGNOFF_$(DEP4)=$(BUILD)/signoff/$(DEP4)
-signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach level,$(SIGNOFF_GRADE) $(SIGNOFF_DEP4),$(level):)
+  INTEGRATION_SIGNOFF_$(GRADE)=$(BUILD)/signoff/$(GRADE) INTEGRATION_SIGNOFF_$(DEP4)=$(BUILD)/signoff/$(DEP4) \
+  INTEGRATION_SIGNOFF_$(METAL)=$(BUILD)/signoff/$(METAL)
+signoff_runs = $(foreach variant,$(SIGNOFF_VARIANTS),dalyan_dep:$(variant)) $(foreach level,$(SIGNOFF_GRADE) $(SIGNOFF_DEP4) $(SIGNOFF_METAL),$(level):)
 .PHONY: signoff
 signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.png $(ECO_BUILD)/eco2/layout/final.png \
-  $(if $(SIGNOFF_GRADE),grade-layout grade-picture) $(if $(SIGNOFF_DEP4),dep4-layout dep4-picture)
+  $(if $(SIGNOFF_GRADE),grade-layout grade-picture) $(if $(SIGNOFF_DEP4),dep4-layout dep4-picture) $(if $(SIGNOFF_METAL),metal-layout metal-picture)
 	@status=0; runs=; mkdir -p $(BUILD)/signoff_logs; \
 	for run in $(signoff_runs); do \
 	  config=$${run%%:*}; variant=$${run#*:}; name=$$config$${variant:+-$$variant}; \
@@ -200,7 +205,7 @@ signoff: layout picture eco1-layout eco2-layout $(ECO_BUILD)/eco1/layout/final.p
 	  wait $${run%%:*} || status=1; \
 	  echo "sign-off of $${run#*:}: $$(tail -1 $(BUILD)/signoff_logs/$${run#*:}.log)"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)) $(if $(SIGNOFF_DEP4),$(SIGNOFF_DEP4_CHECKS)) \
+	for check in $(SIGNOFF_CHECKS) $(if $(SIGNOFF_GRADE),$(SIGNOFF_GRADE_CHECKS)) $(if $(SIGNOFF_DEP4),$(SIGNOFF_DEP4_CHECKS)) $(if $(SIGNOFF_METAL),$(SIGNOFF_METAL_CHECKS)) \
 	  $(SIGNOFF_HANDOFF); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final $(signoff_integration) || { echo "FAIL $$check"; status=1; }; \
 	done; \

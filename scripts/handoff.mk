@@ -1,15 +1,16 @@
-# hand-off views of the base, the eco2 revision, the 160 MHz grade and the four-lane derivative;
+# hand-off views of the base, the eco2 revision, the 160 MHz grade, the four-lane derivative and its
+# metal-only change;
 # handoff-one makes those of one routed layout, the base unless told otherwise, e.g.
 # make handoff-one HANDOFF_LAYOUT=build/eco2/layout HANDOFF_DIR=build/handoff/eco2 HANDOFF_CONSTRAINTS=build/eco2/constraints
 
 .PHONY: handoff handoff-one handoff-selftest
-HANDOFF_VIEWS := base eco2 $(GRADE) $(DEP4)
+HANDOFF_VIEWS := base eco2 $(GRADE) $(DEP4) $(METAL)
 
 # the layout, folder and constraints of each view; the base's are the defaults
 handoff_args = $(if $(filter-out base,$(1)),HANDOFF_LAYOUT=$(ECO_BUILD)/$(1)/layout HANDOFF_DIR=$(BUILD)/handoff/$(1) \
-  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/$(1)/constraints)$(if $(filter $(DEP4),$(1)), PIN_ORDER=$(DEP4_PIN_ORDER))
+  HANDOFF_CONSTRAINTS=$(ECO_BUILD)/$(1)/constraints)$(if $(filter $(DEP4) $(METAL),$(1)), PIN_ORDER=$(DEP4_PIN_ORDER))
 
-handoff: layout eco2-layout grade-layout dep4-layout
+handoff: layout eco2-layout grade-layout dep4-layout metal-layout
 	$(foreach view,$(HANDOFF_VIEWS),$(MAKE) --no-print-directory handoff-one $(call handoff_args,$(view)) && ) true
 
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)

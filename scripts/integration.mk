@@ -7,7 +7,7 @@
   handoff-integration-table
 
 INTEGRATION_DIR ?= $(BUILD)/integration
-INTEGRATION_VARIANTS ?= base eco2 $(GRADE) $(DEP4)
+INTEGRATION_VARIANTS ?= base eco2 $(GRADE) $(DEP4) $(METAL)
 INTEGRATION_MODES ?= func capture shift
 INTEGRATION_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 INTEGRATION_VARIANT ?= base
@@ -21,7 +21,7 @@ INTEGRATION_TOLERANCE ?= 0.035
 # layout, constraints and sign-off configuration of each revision; the base and the late changes are
 # variants of one configuration, and the grade and the derivative are levels of their own, each
 # with a build folder of its own
-integration_levels := $(GRADE) $(DEP4)
+integration_levels := $(GRADE) $(DEP4) $(METAL)
 integration_def = $(if $(filter base,$(1)),$(LAYOUT_DIR)/final.def,$(ECO_BUILD)/$(1)/layout/final.def)
 integration_constraints = $(if $(filter base,$(1)),constraints,$(ECO_BUILD)/$(1)/constraints)
 integration_config = $(if $(filter $(integration_levels),$(1)),signoff/$(1).toml,signoff/dalyan_dep.toml)
