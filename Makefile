@@ -179,7 +179,7 @@ SIGNOFF_DEP4_CHECKS = dep4-checks dep4-selftests dep4-dispatch-check dep4-dispat
   dep4-clock-tree-record dep4-power-record dep4-power-record-selftest
 # the metal-only change on the derivative's stepping (SIGNOFF_METAL= leaves it out)
 SIGNOFF_METAL ?= $(METAL)
-SIGNOFF_METAL_CHECKS = metal-checks metal-report-gate-enables
+SIGNOFF_METAL_CHECKS = metal-checks metal-report-gate-enables metal-eco-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 # the hand-off views of every level read at a chip-level top against the sign-off runs above, with

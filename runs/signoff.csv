@@ -59,17 +59,33 @@ dalyan_dep160,synth_cells,56380
 dalyan_dep160,timed_endpoints,96099
 dalyan_dep160,wire_length_um,3.95811e+06
 dalyan_dep4,bench_cycles_per_pixel,48
-dalyan_dep4,cell_area_um2,1.44379e+06
+dalyan_dep4,cell_area_um2,1.46427e+06
 dalyan_dep4,core_area_um2,3.81044e+06
 dalyan_dep4,die_area_um2,3.89588e+06
-dalyan_dep4,excepted_endpoints,15275
+dalyan_dep4,excepted_endpoints,15358
 dalyan_dep4,exceptions,51
-dalyan_dep4,hold_slack_ns,0.060561
+dalyan_dep4,hold_slack_ns,0.054242
 dalyan_dep4,max_delays_ns,7.14
 dalyan_dep4,period_ns,7.14
 dalyan_dep4,pixel_rate_mpixel_s,2.91783
-dalyan_dep4,power_mw,82.3409
-dalyan_dep4,setup_slack_ns,0.759779
+dalyan_dep4,power_mw,82.2109
+dalyan_dep4,setup_slack_ns,0.759865
 dalyan_dep4,synth_cells,65260
-dalyan_dep4,timed_endpoints,110133
-dalyan_dep4,wire_length_um,4.62359e+06
+dalyan_dep4,timed_endpoints,110465
+dalyan_dep4,wire_length_um,4.67578e+06
+dalyan_dep4_metal,bench_cycles_per_pixel,48
+dalyan_dep4_metal,cell_area_um2,1.46427e+06
+dalyan_dep4_metal,core_area_um2,3.81044e+06
+dalyan_dep4_metal,die_area_um2,3.89588e+06
+dalyan_dep4_metal,eco_cells,0
+dalyan_dep4_metal,excepted_endpoints,15358
+dalyan_dep4_metal,exceptions,51
+dalyan_dep4_metal,hold_slack_ns,0.054242
+dalyan_dep4_metal,max_delays_ns,7.14
+dalyan_dep4_metal,period_ns,7.14
+dalyan_dep4_metal,pixel_rate_mpixel_s,2.91783
+dalyan_dep4_metal,power_mw,82.2421
+dalyan_dep4_metal,setup_slack_ns,0.759902
+dalyan_dep4_metal,synth_cells,65174
+dalyan_dep4_metal,timed_endpoints,110465
+dalyan_dep4_metal,wire_length_um,4.68936e+06
