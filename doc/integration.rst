@@ -788,6 +788,183 @@ r017:
    * - Check
      - Result
    * - Constraints, each mode and corner
+     - inputs within 0.1 ps, outputs up to 61 ps (slow), 46 ps (typical)
+       and 50 ps (fast) lower, within the spread of 165, 106 and 72 ps
+   * - Timing models
+     - 436 arcs. Clock-to-output at the smallest slew and load has a median
+       of 2.047 / 1.312 / 0.899 ns (slow / typical / fast). The minimum
+       period of ``clk`` is 5.847 ns at the slow corner
+   * - Bounded inputs of the timing models
+     - ``rst_n`` setup 0.730 ns at the smallest slews, slow corner, of
+       which 0.227 ns is the lead of the test-mode reset multiplexer over the
+       synchronizer
+   * - Clock pins of the timing models
+     - ``clk`` 0.0837 of 0.1003 pF, ``hclk`` 0.0717 of 0.1029 pF, slow
+       corner
+   * - Abstract
+     - 242 signal pins, 6 layers closed, the keep-out open
+
+Port timing of the grade at a chip-level top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-integration`` reads the grade's views at the top of section
+Port timing at a chip-level top at 6.25 ns, with the same tolerance, and
+compares them with a slack run of the sign-off command on
+``signoff/dalyan_dep160.toml``. The tables below are from run r029, in every
+mode, on the layout that the clock fix stage finishes (DEF 8fc10643). The checks of the
+views above and the terms of ``scan_in[5]`` and ``rst_n`` below are from run
+r017, on the layout before that stage (DEF 7726b10d).
+
+.. include:: integration_slacks_dalyan_dep160.inc
+
+Every group lies within the tolerance at both corners, the outputs by their
+clock's spread, so the check passes for the grade. The input groups differ
+from sign-off by at most 7 ps (``hresetn`` and ``scan_in_hclk`` hold, slow
+corner) and ``rst_n`` by 6 ps. The outputs lie at least 29 ps inside their
+bounds.
+
+The grade's clock ports have the longest wires to their trees, and the clock
+pin loads matter most here. For ``scan_in[5]`` at the slow corner the data side
+of the top and of the block's flat timing on sign-off's parasitics agree within
+0.2 ps, and the model's setup arc, read at the top's slews, equals the flat
+path from the pin with those slews within 0.1 ps. The difference lay in the
+clock pin. With the whole 0.1003 pF on ``clk``, the top's ``sg13g2_buf_8`` took
+0.0578 ns (early derate) against 0.0483 ns on the extracted net, and the
+model's clock path, written with an ideal ramp at the pin, took 5.2 ps longer
+than sign-off's from the pin to the register. The top then read 14.5 ps more
+setup slack and 16 ps less hold slack than sign-off (run r017). With the load
+of 0.0837 pF the driver takes sign-off's 0.0483 ns, and the top reads 2.832 and
+0.973 ns against sign-off's 2.833 and 0.973 ns.
+
+In the first reading of the grade's views (run r015), ``rst_n`` read 0.233 ns
+(slow) and 0.096 ns (fast) more slack at the top than in sign-off. Sign-off's
+worst path from ``rst_n`` ends at the input of the test-mode reset multiplexer
+that bypasses the synchronizer. In the func mode ``test_mode`` holds that
+multiplexer on the synchronizer, but the maximum delay still bounds the path.
+On the grade's layout that input lies 0.225 ns further from the pin than the
+synchronizer (slow corner, views' parasitics), and the model's arc ended at the
+synchronizer. The arc now includes that lead, and the top reads 5.405 against
+sign-off's 5.408 ns at the slow corner and 5.915 against 5.921 ns at the fast
+corner (run r017).
+
+Not checked for the grade: the typical corner at the top, the SPEF and
+netlist views in a chip-level run and a chip floorplan with the abstract. The GDS is not checked again here. Its DRC and
+LVS are those of the grade's own sign-off.
+
+Four-lane derivative dalyan_dep4
+--------------------------------
+
+The derivative dalyan_dep4 runs the eco2 revision's function with four lanes
+and ten SRAMs at 140 MHz. It is a hard block of its own, 2,245.44 x 1,735.02
+um, with eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` in the lanes and the two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` of the candidate store. Its synthesis,
+floorplan, pins, clock tree and routing are its own. Its ports, their
+behaviour, the modes, the resets, the port budgets, the drivers and loads and
+the tolerance of the chip-level reading are the base's, and the Dalyan-DEP
+specification, section Four-lane derivative dalyan_dep4, gives its floorplan.
+The cell is ``dalyan_dep``, as in every revision, and the chip takes one of
+them.
+
+The derivative runs at 48 cycles a pixel on the dense workload, 2.92
+Mpixel/s, against the base's three lanes, which the relink binds at the same
+48 cycles. Its gain is the margin over the eco2 revision's 53.81 cycles, whose
+lanes bind the rate.
+
+Power and keep-out
+~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps north to south, 2.2 um wide, ``VDD`` and
+``VSS`` alternating with a strap of each net every 75.6 um, 29 of ``VDD`` and
+30 of ``VSS``. They span the core from about y = 11 um to y = 1,724 um, and
+the seven straps east of x = 1,985.36 um start at y = 264.62 um, above the
+keep-out. The block takes 95.5 mW on the sustained workload at the typical
+corner, and its own static IR drop is 0.080% on ``VDD`` and 0.134% on ``VSS``
+with every strap held at the supply (run r024), which leaves the chip 2.86% per
+rail.
+
+The keep-out is the box from (1,985.36, 0) to (2,245.44, 261.34) um in block
+coordinates, the 250 x 250 um corner of the core extended to the die edges,
+with the rules of section Keep-out and routing over the block.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the base's edges, layers and order, placed anew on the larger
+edges. The pin order is ``dalyan_dep4/pin_order.txt``, copied with the views.
+
+.. list-table:: Pin edges of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, from the low coordinate
+     - Span
+   * - North, over the center channel
+     - Metal2
+     - ``hist_data[31:0]``, ``hist_ready``, ``hist_sof``, ``hist_valid``,
+       ``clk``, ``rst_n``, ``hist_data[63:32]``
+     - x = 809.28 to 1,436.16 um, ``clk`` at x = 1,131.84 um
+   * - East, within the relink band
+     - Metal3
+     - ``ret_data[31:0]``, ``ret_last``, ``ret_ready``, ``ret_valid``,
+       ``ret_data[63:32]``
+     - y = 985.32 to 1,590.12 um
+   * - West, at lane 1's band
+     - Metal3
+     - ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_haddr``, ``ahb_hwdata``
+     - y = 628.74 to 1,105.86 um, ``hclk`` at y = 820.68 um
+   * - South, below the center channel
+     - Metal2
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - x = 822.24 to 1,423.20 um
+
+Clocks and scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock arrivals of the derivative
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Clock
+     - Mean arrival at the registers, early to late (slow / typical / fast)
+   * - ``clk``
+     - 1.902 to 2.102 / 1.205 to 1.332 / 0.824 to 0.911 ns
+   * - ``hclk``
+     - 1.031 to 1.140 / 0.657 to 0.726 / 0.451 to 0.498 ns
+
+The arrivals are those of the derivative's hand-off in run r029, with
+sign-off's extraction at each corner. ``clk`` arrives 0.22 to 0.24 ns later
+than in the base at the slow corner and ``hclk`` 0.34 to 0.38 ns later, because the
+trees span a larger core, and the chip's clock tree must allow for that. The
+SRAM clock pins are reached 0.51 to 0.66 ns before the registers' mean at the
+slow corner (run r023).
+
+The eight scan chains hold 1,730 flops in chains 0, 2 and 4, 1,731 in chains
+1, 3, 5 and 6 and 351 in chain 7 (runs r024 and r030), in the modes of section
+Scan and test mode.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views into ``build/handoff/dalyan_dep4``
+with the base's file names. The rule is that of the other revisions, with the
+derivative's pin order::
+
+   make handoff-one HANDOFF_LAYOUT=build/dalyan_dep4/layout \
+     HANDOFF_DIR=build/handoff/dalyan_dep4 HANDOFF_CONSTRAINTS=build/dalyan_dep4/constraints \
+     PIN_ORDER=dalyan_dep4/pin_order.txt
+
+The checks of section Checks passed on the derivative's views in run r029.
+
+.. list-table:: Checks of the derivative's views
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Check
+     - Result
+   * - Constraints, each mode and corner
      - inputs within 0.1 ps, outputs up to 115 ps (slow), 99 ps (typical)
        and 42 ps (fast) lower, within the spread of 217, 137 and 94 ps
    * - Timing models, each mode
