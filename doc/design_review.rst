@@ -17,7 +17,11 @@ views and case D9 by the record of its clock tree as built. The plan of the
 derivative's power recovery (specification, section Power of the four-lane
 derivative) was reviewed against the requirements, the plan, the released
 project and the sign-off command's rules before its RTL work, and gave cases
-P1 to P9.
+P1 to P9. The plan of the spare cells and the metal-only change
+dalyan_dep4_metal (specification, sections Spare cells and Metal-only change
+dalyan_dep4_metal) was reviewed against the requirements, the plan, the
+released project and the sign-off command's notes before any script was
+written, and gave cases M1 to M10.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -489,3 +493,89 @@ P1 to P9.
        enable replaces its registers' ``if``, so a stuck enable changes the
        function.
      - run r032: mutants on the patched RTL before layout and in sign-off
+   * - M1
+     - ANDing the zero test into the found bit also gates the fifth-peak
+       flag's event. Four exact pulses of 90, 76, 62 and 48 and one photon
+       leave n_4 = 1, T_4 = 0, Y_4 = 3 and a_4 = 0, which must set the flag,
+       and the zero test would lengthen the flag's cross-die path.
+     - serious
+     - The flag keeps its own rule (Y > 0 and Y >= T_4, whatever the
+       amplitude). The zero test goes into the slot writes, the found bits
+       and the finish of the pixel only.
+     - ``peeling``, case c in every lane (n_4 = 1, T_4 = 0, Y_4 = 3,
+       a_4 = 0), passing on the stepping and the change and failing on a copy
+       with the zero test in the flag's event; run r035: sign-off timing of
+       the change
+   * - M2
+     - A frozen table that counts only added and moved cells passes an
+       in-place swap of a spare NAND2 for a NOR2 of the same size, which
+       changes the base layers.
+     - serious
+     - The frozen table keeps ``base_layers``, and the goal counts added,
+       removed, resized and moved cells, at most 0. The project writes no
+       comparison of its own.
+     - run r035: sign-off's frozen check (eight items) and goal eco_cells 0
+   * - M3
+     - A dont_touch spare flop stops the tree builder.
+     - serious
+     - Spare gates and ties are dont_touch. Spare flops are left free and
+       held in place after legalization, and a check after routing compares
+       every spare's place and master with the spare stage's.
+     - run r034: the tree takes all 83 spare flops as sinks; ``make
+       dep4-checks`` spare check, with its self-test cases
+   * - M4
+     - A 75 um reach in straight line needs about 264 groups, far over a
+       budget near 1% of the cell area.
+     - serious
+     - Groups on a grid of about 150 um, so that every row place is within
+       75 um of a group in x and in y, with shared tie cells, and the change
+       timed at the reach as built.
+     - run r034: 158 groups, 21,339 um2, every sampled row place within
+       74.2 um in x and y; run r035: worst new path at the slow corner
+   * - M5
+     - The four-state reset run expects the first stepping's ID on every
+       level, so the changed level would fail it.
+     - serious
+     - Every project check that expects the ID reads it from the level's
+       own RTL copy.
+     - run r035: ``make metal-checks``, four-state reset run on
+       dalyan_dep4_metal
+   * - M6
+     - Eight chains within one flop cannot hold, since the hclk chain has
+       351 flops against 1,730.
+     - minor
+     - The seven clk chains are kept within one flop and the hclk chain
+       apart.
+     - run r034: chains of 1,741 and 1,742 flops and an hclk chain of 355,
+       scan shift clean
+   * - M7
+     - An isolated one-photon pixel is pruned by the relink at the reset
+       support thresholds, so a directed case alone gives the same return
+       words on the stepping and the change.
+     - minor
+     - The cases sit among supporting neighbors, and the bench checks the
+       return words, RETURNS and STATUS.
+     - run r035: ``peeling`` with the change's cases fails on the stepping
+       (cases a and b) and passes on the change
+   * - M8
+     - The ECO script's antenna repair inserts diode cells, which adds cells
+       and changes the base layers.
+     - minor
+     - Antennas are cured by the router's layer changes and metal bridges
+       alone, and the stage fails if the cell count changes.
+     - run r035: sign-off antenna check and frozen ``base_layers``
+   * - M9
+     - The router also rewires neighbors and clock trunks, which the frozen
+       check does not see, with clock slew at 135.8 of 150 ps.
+     - minor
+     - The project's clock slew check at every tree pin, corner and mode and
+       the register skew run again on the changed layout.
+     - run r035: ``make metal-checks``, clock slew and layout figures on
+       dalyan_dep4_metal
+   * - M10
+     - Spare flop power was taken as 5 uW, where release 1.3's figures give
+       about 7.1 uW with the leaf share.
+     - minor
+     - The specification's estimate uses about 7.1 uW a flop.
+     - run r034: sign-off power of the stepping, 82.21 mW; the 83 spare
+       flops draw 0.50 mW at their own pins

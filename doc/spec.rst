@@ -1410,8 +1410,9 @@ in place (FIRM), so that no later legalization moves it.
 
 Every gate input is on one of its group's two tie nets, in turn, and every
 gate output is open. The gates, the tie cells and the tie nets are dont_touch.
-A tie net drives up to 11 inputs. The timer does not apply the fanout limit of
-8 to the constant output of a tie cell.
+A tie net drives up to 11 inputs, over the library's fanout limit of 8. The
+limit does not bind a constant output, and sign-off's electrical check passes
+the tie nets (run r034).
 
 The spare flops are not dont_touch, because the clock tree builder stops at a
 dont_touch register. One flop in every group of kind b is on the free ``clk``,
@@ -1452,7 +1453,10 @@ in its share of the leaf buffers, from the 20.36 mW at the clock pins and 6.63
 mW in the leaf tree of the 3,783 registers on the free clock (run r032). The 79
 flops on ``clk`` draw about 0.56 mW, the four on ``hclk`` at 50 MHz about 0.01
 mW, and the leakage of all spares is about 0.3 uW. The data inputs are
-constant, so the spares add no switching beyond their clocks.
+constant, so the spares add no switching beyond their clocks. Sign-off of the stepping
+(run r034) measured 0.497 mW at the 83 spare flops' own pins, 6.0 uW each, and
+82.21 mW in all against 82.34 mW before the spares (run r032), since the new
+clock tree came out 0.66 mW lighter.
 
 ``make dep4-checks`` compares the spares of the routed DEF with those that the
 spares stage wrote (``spares.def``): every spare must stand at the same place,
@@ -1659,3 +1663,28 @@ dalyan_dep4_metal-bench`` and ``make dalyan_dep4_metal-synth``), and the
 level's sign-off configuration is ``signoff/dalyan_dep4_metal.toml``, named
 dalyan_dep4_metal, with the derivative's locked limits. The four-state reset
 run expects the ID that the level's own register bank holds.
+
+The change is made on the stepping's routed database by a stage of its own
+(``make metal-layout``), and no cell is added, removed, moved or resized.
+``scripts/metal_eco.py`` simulates the stepping's routed netlist and the
+synthesis of the changed RTL on the same random register, SRAM and port
+values, with each lane's product bits cleared together in half the words, and
+takes every register input, clock gate enable and port whose value differs as
+changed. For each lane it builds the zero test as a tree of 14 two-input
+functions of either polarity and the gated found bit as one more, each on the
+nearest free spare that gives the function, with unused inputs on its group's
+tie cells. Every load of ``decide3_found`` that reaches only changed inputs
+moves to the gated found bit. A gate that reaches both changed and kept
+inputs, such as the NAND2 of ``decide3_valid`` and ``decide3_found`` that also
+feeds the flag, is copied on a spare of the same function, and its loads are
+split in the same way. The ID changes two read data bits: the pin that brings
+the ID select into ``ahb_hrdata[0]`` is moved to a tie cell, and one spare ORs
+the select into ``ahb_hrdata[1]``. The patched netlist must equal the changed
+RTL's synthesis at every register, gate and port input in three random runs,
+or the script stops. ``flow/metal_eco.tcl`` then rewires the pins on the
+stepping's routed database, releasing and restoring dont_touch around the
+edits, removes the wires of the touched nets and routes them again. Antenna
+violations are cured by the router's layer changes and, if needed, metal
+bridges, never by diodes, and the stage stops if the cell count changes.
+Sign-off's frozen check, from the stepping's routed DEF with the base layers
+kept, judges that the change is in the metal layers alone.
