@@ -44,7 +44,10 @@ handed off for a stepping of its own. The speed grade dalyan_dep160 has the
 eco2 revision's function on a layout of its own, and section Speed grade
 dalyan_dep160 gives what differs for it. The four-lane derivative dalyan_dep4
 has that function with four lanes on a larger outline of its own, and section
-Four-lane derivative dalyan_dep4 gives it.
+Four-lane derivative dalyan_dep4 gives it. From release 1.4 the derivative's
+stepping carries spare cells, and dalyan_dep4_metal is a change of its
+function made in the metal layers of that stepping alone, given in section
+Metal-only change dalyan_dep4_metal.
 
 Power
 -----
@@ -877,10 +880,11 @@ The supply pins are TopMetal1 straps north to south, 2.2 um wide, ``VDD`` and
 ``VSS`` alternating with a strap of each net every 75.6 um, 29 of ``VDD`` and
 30 of ``VSS``. They span the core from about y = 11 um to y = 1,724 um, and
 the seven straps east of x = 1,985.36 um start at y = 264.62 um, above the
-keep-out. The block takes 95.5 mW on the sustained workload at the typical
-corner, and its own static IR drop is 0.080% on ``VDD`` and 0.134% on ``VSS``
-with every strap held at the supply (run r024), which leaves the chip 2.86% per
-rail.
+keep-out. The block takes 82.2 mW on the sustained workload at the typical
+corner, and its own static IR drop is 0.066% on ``VDD`` and 0.068% on ``VSS``
+with every strap held at the supply (runs r034 and r036), which leaves the chip
+2.93% per rail. Release 1.2's derivative took 95.5 mW and release 1.3's 82.3
+mW.
 
 The keep-out is the box from (1,985.36, 0) to (2,245.44, 261.34) um in block
 coordinates, the 250 x 250 um corner of the core extended to the die edges,
@@ -930,20 +934,22 @@ Clocks and scan of the derivative
    * - Clock
      - Mean arrival at the registers, early to late (slow / typical / fast)
    * - ``clk``
-     - 1.902 to 2.102 / 1.205 to 1.332 / 0.824 to 0.911 ns
+     - 2.437 to 2.693 / 1.547 to 1.710 / 1.064 to 1.175 ns
    * - ``hclk``
-     - 1.031 to 1.140 / 0.657 to 0.726 / 0.451 to 0.498 ns
+     - 1.283 to 1.418 / 0.800 to 0.884 / 0.531 to 0.587 ns
 
-The arrivals are those of the derivative's hand-off in run r029, with
-sign-off's extraction at each corner. ``clk`` arrives 0.22 to 0.24 ns later
-than in the base at the slow corner and ``hclk`` 0.34 to 0.38 ns later, because the
-trees span a larger core, and the chip's clock tree must allow for that. The
-SRAM clock pins are reached 0.51 to 0.66 ns before the registers' mean at the
-slow corner (run r023).
+The arrivals are those of the derivative's hand-off in release 1.4 (run
+r036), with sign-off's extraction at each corner. The tree of release 1.4 is
+built anew around the spare cells, and ``clk`` arrives 0.37 to 0.41 ns later at
+the slow corner than in release 1.3 (2.062 to 2.280 ns) and 0.54 to 0.59 ns
+later than in release 1.2 (1.902 to 2.102 ns, run r029), so the chip's clock
+tree must take the latency from the views of the release it integrates. The
+SRAM clock pins are reached 0.54 to 0.69 ns before the registers' mean at the
+slow corner (run r034).
 
-The eight scan chains hold 1,730 flops in chains 0, 2 and 4, 1,731 in chains
-1, 3, 5 and 6 and 351 in chain 7 (runs r024 and r030), in the modes of section
-Scan and test mode.
+The eight scan chains hold 1,741 flops in chain 0, 1,742 in chains 1 to 6 and
+355 in chain 7 (runs r034 and r036), in the modes of section Scan and test
+mode. The spare flops are links of the chains with their data input tied low.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -980,7 +986,9 @@ The checks of section Checks passed on the derivative's views in run r029.
      - 242 signal pins as in the derivative's pin order, ``VDD`` and ``VSS``
        on TopMetal1, 6 layers closed, the keep-out open
 
-The figures are those of release 1.3's views (run r032). Release 1.2's views
+The figures are those of release 1.3's views (run r032). Release 1.4's views
+passed the same checks and self-tests in run r036, and their figures were not
+tabled again. Release 1.2's views
 (run r029) had outputs up to 108 ps lower at the slow corner, a median
 clock-to-output of 3.028 ns at the slow corner, and ``clk`` and ``hclk`` pins
 of 0.0346 and 0.0383 pF.
@@ -995,18 +1003,52 @@ Port timing of the derivative at a chip-level top
 section Port timing at a chip-level top in every mode at the slow and fast
 corners, with the same tolerance, and compares them with a slack run of the
 sign-off command on ``signoff/dalyan_dep4.toml``. The tables are from run
-r033, on the routed layout of release 1.3 whose DEF begins f6457f21.
+r036, on the routed layout of release 1.4 whose DEF begins 86363a66.
 
 .. include:: integration_slacks_dalyan_dep4.inc
 
 Every group lies within the tolerance in every mode at both corners. The
-input groups differ from sign-off by at most 2 ps and ``rst_n`` by at most 16
-ps (setup, slow corner). The outputs read up to 221 ps lower and lie at least
-31 ps inside their bounds, ``hist_ready`` setup at the slow corner being the
-nearest. In release 1.2 (run r029) ``hist_in`` hold read 9 ps below sign-off at
-the slow corner.
+input groups and ``rst_n`` differ from sign-off by at most 3 ps. The outputs
+read up to 263 ps lower, by the wider spread of the new tree, and lie at least
+28 ps inside their bounds, ``ret_out`` setup at the slow corner being the
+nearest. In release 1.3 (run r033) the inputs differed by at most 2 ps,
+``rst_n`` by 16 ps and the outputs by up to 221 ps, and in release 1.2 (run
+r029) ``hist_in`` hold read 9 ps below sign-off at the slow corner.
 
 Not checked for the derivative: the typical corner at the top, the SPEF and
 netlist views in a chip-level run and a chip floorplan with the abstract. The
 GDS is not checked again here. Its DRC and LVS are those of the derivative's
 own sign-off.
+
+Metal-only change dalyan_dep4_metal
+-----------------------------------
+
+dalyan_dep4_metal is the derivative's stepping of release 1.4 with a change of
+its function made in the metal layers alone: a pass whose rounded amplitude is
+0 records no return and finishes the pixel, and ID reads 0x44455002 (Dalyan-DEP
+interface, section Levels). Its cells, their places, the clock tree, the power
+grid, the pins, the outline and the abstract are the stepping's, as
+sign-off's frozen check shows with the base layers kept (run r035), so section
+Four-lane derivative dalyan_dep4 holds for it in full. Software tells the two
+apart by ID.
+
+The block takes 82.2 mW on the workload, within 0.04 mW of the stepping, and
+its static IR drop is that of the stepping. Its clocks arrive within 1 ps of
+the stepping's at every corner, and its scan chains are the stepping's.
+
+``make handoff`` writes its views into ``build/handoff/dalyan_dep4_metal``
+with the base's file names and the derivative's pin order. They passed the
+checks of section Checks and their self-tests in run r036, and ``make
+handoff-integration`` reads them at the top in every mode at the slow and fast
+corners against a sign-off run on ``signoff/dalyan_dep4_metal.toml``. The
+tables are from run r036, on the routed layout whose DEF begins 66804a39.
+
+.. include:: integration_slacks_dalyan_dep4_metal.inc
+
+Every group lies within the tolerance in every mode at both corners, with the
+same differences as the stepping: inputs and ``rst_n`` within 3 ps, outputs up
+to 263 ps lower and at least 29 ps inside their bounds.
+
+Not checked for dalyan_dep4_metal: as for the derivative, the typical corner
+at the top, the SPEF and netlist views in a chip-level run and a chip
+floorplan with the abstract.

@@ -1,16 +1,118 @@
 Releases
 ========
 
-Dalyan-DEP is released at five levels: the base at 140 MHz for the first
+Dalyan-DEP is released at six levels: the base at 140 MHz for the first
 stepping, the eco1 revision with the first late change, the eco2 revision with
 both late changes for the next stepping, the speed grade dalyan_dep160, which
 is the eco2 revision's function laid out anew at 160 MHz on the same outline
-and pins, and the four-lane derivative dalyan_dep4, the eco2 revision's
-function with four lanes and ten SRAMs at 140 MHz on an outline of its own. The late changes are applied to the routed base layout as
+and pins, the four-lane derivative dalyan_dep4, the eco2 revision's function with
+four lanes and ten SRAMs at 140 MHz on an outline of its own, and from release
+1.4 dalyan_dep4_metal, a change of the derivative's function made in the metal
+layers of its stepping. The late changes are applied to the routed base layout as
 engineering changes (Late changes). Each release below names its commit and
 the runs whose sign-off stands behind each level, with the verdict that the
 sign-off command gave with the release bars (``--release``). Every run named
 here has its record in Runs. The derivative is released from release 1.2 on.
+
+Release 1.4
+-----------
+
+Release 1.4 gives the four-lane derivative's stepping spare cells and adds
+the level dalyan_dep4_metal, the first change made on them in the metal layers
+alone. One ``make signoff`` with the release bars on an empty clone of commit
+4d4e887, placed beside the locked limits, exits 0 on all six levels (run
+r036). The locked limits are unchanged.
+
+Changes since release 1.3:
+
+- The derivative's stepping carries 1,981 spare cells in 158 groups from the
+  plan of the specification (section Spare cells): gates in the proportions of
+  the two late changes' new cells, a tie-high and a tie-low cell in each
+  group, and 83 spare scan flops that the tree and the scan chains take in. A
+  spares step after global placement places them, for the derivative only
+  (run r034). Its function, RTL, patches, outline, band heights, SRAM places,
+  pins and pin order are those of release 1.3, and its power on the workload is
+  82.21 mW.
+- A check after routing holds every spare at the place and with the master
+  that the spares step gave it (``make dep4-checks``), with four self-test
+  cases.
+- The level dalyan_dep4_metal (Dalyan-DEP specification, section Metal-only
+  change dalyan_dep4_metal): a pass whose rounded amplitude is 0 records no
+  return and finishes the pixel, and ID reads 0x44455002. Its patches in
+  ``dalyan_dep4/metal/`` follow the derivative's, its bench adds cases to the
+  ``peeling`` run that fail on the stepping and pass on the change, and its
+  layout is the stepping's routed database with 66 spares rewired by ``make
+  metal-layout`` (run r035). Sign-off's frozen check keeps the base layers,
+  and the goal eco_cells counts added, removed, resized and moved cells, at
+  most 0.
+- The four-state reset run takes the expected ID from the level's own RTL.
+- ``make signoff``, the hand-off views and the chip-level reading cover
+  dalyan_dep4_metal, and CI runs its bench.
+- The README is short again. The full targets table of release 1.3 moved here.
+
+The derivative of release 1.3 is rebuilt from a checkout of commit 8065061
+with ``make dep4-layout THREADS=8``, which gave the routed DEF of release 1.3
+again (SHA-256 beginning f6457f21) on this release's machine, and its views
+with ``make handoff``. The stepping of release 1.4 is rebuilt from this
+release's commit with the same target, and ``make metal-layout`` then makes
+dalyan_dep4_metal on it.
+
+.. list-table:: Release 1.4
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict with ``--release``
+   * - base
+     - r036
+     - SIGNOFF PASS dalyan_dep-base: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - eco1
+     - r036
+     - SIGNOFF PASS dalyan_dep-eco1: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - eco2
+     - r036
+     - SIGNOFF PASS dalyan_dep-eco2: 31 passed; not applicable: rebuilt,
+       levels, faults
+   * - dalyan_dep160
+     - r036
+     - SIGNOFF PASS dalyan_dep160: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults
+   * - dalyan_dep4
+     - r034, r036
+     - SIGNOFF PASS dalyan_dep4: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults
+   * - dalyan_dep4_metal
+     - r035, r036
+     - SIGNOFF PASS dalyan_dep4_metal: 31 passed; not applicable: rebuilt,
+       levels, faults
+
+The base, eco1, eco2 and grade layouts are those of release 1.3 byte for byte
+(routed DEF SHA-256 beginning 5c3bd45b, 311453b1, efa9c501 and 8fc10643). The
+derivative's routed DEF begins 86363a66 and dalyan_dep4_metal's 66804a39, as in
+runs r034 and r035. The project's checks printed 215 ok lines and no MISS, the
+30 chip-level readings passed, and nothing was listed as pending. The
+derivative's clock arrives about 0.4 ns later at the slow corner than in
+release 1.3, since its tree is built anew around the spares, and its views give
+the new latency (integration notes, section Clocks and scan of the
+derivative).
+
+Open at this release besides those of the README:
+
+- The four-state reset run passes a gated clock's edge while the gate's
+  enable is unknown, so it cannot show a register without a reset behind a
+  gate as unknown. Its self-test on the derivative breaks the input stage's
+  reset, not the output stage's.
+- The derivative's clock tree does not follow the plan's structure of a
+  branch for each band, though every clock tree target is met (runs r028,
+  r032 and r034).
+- The grade's clock fix stage decides on the router's extraction, which reads
+  about 2.4% more capacitance than sign-off's, so the clock slew check on
+  sign-off's extraction judges its result (run r016).
+- The spares step runs in the derivative's global placement target and
+  rewrites its database, since the scan stitch reads that name, so placement
+  without spares is kept only in its logs (run r034).
 
 Release 1.3
 -----------

@@ -270,6 +270,35 @@ Runs
      - 0
      - 0
      -
+   * - r034 spare cells in the derivative's stepping, 1,981 in 158 groups
+     - 4d4e887
+     - sign-off of dalyan_dep4
+     - +0.760
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1,464,273
+   * - r035 metal-only change dalyan_dep4_metal on 66 spares
+     - 4d4e887
+     - sign-off of dalyan_dep4_metal
+     - +0.760
+     - 0
+     - +0.054
+     -
+     - 0
+     - 1,464,273
+   * - r036 release run of release 1.4, every level from an empty clone
+     - 4d4e887
+     - sign-off of every level, with the release bars
+     - +0.745 (base), +0.730 (eco2), +0.369 (grade), +0.760 (dalyan_dep4 and
+       dalyan_dep4_metal)
+     - 0
+     - +0.056 (base), +0.057 (eco2), +0.031 (grade), +0.054 (dalyan_dep4 and
+       dalyan_dep4_metal)
+     - 0
+     - 0
+     -
    * - r026 the four-lane derivative's surviving mutants 94 and 103 proved
        on its own RTL
      - ac48a66

@@ -143,3 +143,7 @@ Weaknesses
   them.
 - The clock slew at the typical corner rose from 90.7 to 104.0 ps, and the
   sign-off skew from 0.164 to 0.237 ns, both within their limits.
+- The tree is built anew, and the mean ``clk`` insertion delay at the slow
+  corner rose from 2.085 to 2.463 ns (layout figures). The pins and abstract
+  are unchanged, but the views give a later clock arrival than release 1.3's,
+  which the chip's clock tree must take (integration notes).

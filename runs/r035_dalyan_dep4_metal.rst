@@ -104,6 +104,45 @@ bit is set again, since uniform words almost never clear 15 bits at once.
      - ``mux2`` 1
      - 36.3
 
+.. list-table:: Places of the spares taken (um, block coordinates)
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - x
+     - y
+     - Groups
+   * - lane 0
+     - 17
+     - 819 to 984
+     - 934 to 1,228
+     - g05_07, g06_06, g06_07, g06_08
+   * - lane 1
+     - 16
+     - 820 to 980
+     - 507 to 798
+     - g05_03, g05_05, g06_03, g06_04, g06_05
+   * - lane 2
+     - 16
+     - 1,116 to 1,274
+     - 79 to 363
+     - g07_00, g07_01, g07_02, g08_01
+   * - lane 3
+     - 16
+     - 1,120 to 1,281
+     - 370 to 658
+     - g07_03, g07_04, g08_02, g08_03, g08_04
+   * - ``ahb_hrdata[1]``
+     - 1
+     - 372
+     - 1,047
+     - g02_06
+   * - ``ahb_hrdata[0]``, tie-high
+     - (tie cell)
+     -
+     -
+     - g03_06, 45.9 um from the NAND4
+
 In lanes 1 to 3 the NAND2 of ``decide3_valid`` and ``decide3_found`` feeds two
 gates toward the slot writes and found bits and one toward the flag. It is
 copied on a spare with the gated found bit in place of ``decide3_found``, and
