@@ -17,11 +17,12 @@ here has its record in Runs. The derivative is released from release 1.2 on.
 Release 1.4
 -----------
 
-Release 1.4 gives the four-lane derivative's stepping spare cells and adds
-the level dalyan_dep4_metal, the first change made on them in the metal layers
-alone. One ``make signoff`` with the release bars on an empty clone of commit
+Release 1.4 is commit 7a38ead. It gives the four-lane derivative's stepping
+spare cells and adds the level dalyan_dep4_metal, the first change made on
+them in the metal layers alone. One ``make signoff`` with the release bars on an empty clone of commit
 4d4e887, placed beside the locked limits, exits 0 on all six levels (run
-r036). The locked limits are unchanged.
+r036). The locked limits are unchanged. The commits after 4d4e887 change the
+documents and run records only.
 
 Changes since release 1.3:
 
