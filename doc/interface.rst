@@ -156,8 +156,8 @@ the number of peeling lanes and changes no port.
      - scan chain outputs
 
 ``hist_ready`` and every ``ret_`` output are driven straight from registers, and
-every ``hist_`` input and ``ret_ready`` go straight into registers. The
-external budgets at the slow corner are given below. They are set by the
+no path runs from an input to an output without a register. The external
+budgets at the slow corner are given below. They are set by the
 neighbouring blocks and are held by the timing constraints.
 
 .. list-table:: Port timing budgets
@@ -200,8 +200,9 @@ start that would happen anyway.
 
 The block takes the first beat of a frame and at most one beat after it, and
 then holds ``hist_ready`` low until the frame can start. A frame starts once
-the frame two before it has sent its word with ``ret_last``, because at most
-two frames are in flight, and once the settings of the frame are loaded (see
+the frame two before it has passed its word with ``ret_last`` to the output
+stage, where that word may still wait for ``ret_ready``, because at most two
+frames are in flight, and once the settings of the frame are loaded (see
 Settings and frames). ``hist_ready`` is also low while the core is in reset and
 while the lanes have no free buffer.
 
@@ -346,9 +347,10 @@ writes. The reset values are those after ``hresetn``.
      - 15:0 ``T2``, second-sweep support threshold
    * - 0x018
      - AMP_FLOOR
-     - R
+     - RW
      - 0x00000000
-     - reserved for the amplitude floor of the first late change
+     - 3:0 ``F``, amplitude floor; reads 0 and ignores writes in the base
+       revision
    * - 0x020
      - SNAP_CTRL
      - RW
@@ -358,7 +360,7 @@ writes. The reset values are those after ``hresetn``.
      - FRAMES
      - R
      - 0x00000000
-     - frames started
+     - frames whose first beat has gone on to a lane
    * - 0x028
      - PIXELS
      - R
@@ -382,7 +384,8 @@ writes. The reset values are those after ``hresetn``.
 
 The reset template is 0, 1, 2, 3, 2, 1, 0, 0 from tap 0 to tap 7, with
 ``R`` = 216. Software writes ``R`` with every template, rounded from 4096
-divided by the sum of the squared weights.
+divided by the sum of the squared weights. Software may write any ``R`` from 0
+to 4,096, and the amplitude formula uses it as written.
 
 FRAMES to STATUS are snapshot registers. They hold the counters and the status
 word of the core as copied by the last snapshot, and read 0 after ``hresetn``
@@ -414,14 +417,15 @@ until the first snapshot. The counters are 32 bits and wrap.
      - clear the cut flag with the snapshot
    * - 21
      - W
-     - reserved for the fifth-peak flag of the second late change, ignored
+     - clear the fifth-peak flag with the snapshot; ignored in the base
+       revision and eco1
    * - 31
      - R
      - busy, a snapshot is running
 
-The clear bits act only in a write that starts a snapshot, and only when byte
-lane 2 is written. A byte write of 0x01 to address 0x020 takes a snapshot
-without a clear.
+Bits 21:16 read 0. The clear bits act only in a write that starts a snapshot,
+and only when byte lane 2 is written. A byte write of 0x01 to address 0x020
+takes a snapshot without a clear.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -432,9 +436,21 @@ without a clear.
      - cut flag, set when ``hist_sof`` cuts a frame short and held until
        cleared
    * - 1
-     - reserved for the fifth-peak flag of the second late change, reads 0
+     - fifth-peak flag, sticky; reads 0 in the base revision and eco1
    * - 14:8
-     - reserved for the row of that pixel, reads 0
+     - row of the pixel of the latest fifth peak; reads 0 in the base
+       revision and eco1
+
+The amplitude floor and the fifth-peak flag are the two late changes. Every
+level but the base revision has the floor, and every level but the base
+revision and eco1 has the flag (see Levels). A neighbor candidate counts
+toward support in both relink sweeps, and can be linked to, only when its
+8-bit amplitude ``a >= F``, so ``F`` = 0 counts every candidate. The flag is
+set when a pixel that gave four returns has a fifth peak with ``Y > 0`` and
+``Y >= T_4`` (Dalyan-DEP specification, section Late changes). When lanes
+find fifth peaks in one ``clk`` cycle, the row of the lowest-numbered lane is
+taken. A clear leaves the row as it was until the next fifth peak, and the row
+reads 0 after a core reset until the first one.
 
 Settings and frames
 -------------------
@@ -442,14 +458,15 @@ Settings and frames
 The core holds two banks of settings. Every frame uses one bank, chosen by a
 frame bit that alternates from frame to frame, for all its pixels and both of
 its relink sweeps. Once the first beat of a frame has been taken and the frame
-two before it has sent its last word, the core asks the register bank for a
-copy of NOISE_K, TEMPLATE, DEPTH_GATE, SUPPORT_T1 and SUPPORT_T2 and loads it
+two before it has passed its word with ``ret_last`` to the output stage, the
+core asks the register bank for a copy of NOISE_K, TEMPLATE, DEPTH_GATE,
+SUPPORT_T1, SUPPORT_T2 and, where it is read-write, AMP_FLOOR and loads it
 into the bank of the new frame. The other bank still serves the frame before,
 whose sweeps may not be finished. The frame starts once its bank is loaded.
 
 The copy is taken at one rising edge of ``hclk``, the third after the core's
 request. A write whose data phase ends before that edge is in the copy,
-and a later write is not. The five registers are copied at the same edge, but
+and a later write is not. The registers are copied at the same edge, but
 software that changes several of them while frames are arriving can see a
 frame start between two of its writes. A write during a frame never changes the
 settings of that frame.
@@ -457,7 +474,8 @@ settings of that frame.
 The copy is held in registers that stay unchanged until the core has loaded
 it, so the bank receives one consistent set. The load is complete between
 3 ``hclk`` periods plus 4 ``clk`` periods and 4 ``hclk`` periods plus 5 ``clk``
-periods after the request, which is 13 to 17 ``clk`` cycles in the func mode.
+periods after the request, which is 13 to 17 ``clk`` cycles in the func mode
+with ``clk`` at 7.14 ns and 14 to 18 with the grade dalyan_dep160's 6.25 ns.
 A synchronizer that samples its input as it changes can add one period of its
 clock to this and to every other crossing time in this manual. A frame that
 starts less than about 100 ns after the previous frame's load waits in addition
@@ -472,17 +490,22 @@ Software reads the counters by a snapshot:
 2. Read SNAP_CTRL until bit 31 reads 0.
 3. Read FRAMES, PIXELS, RETURNS, RELINK_WAIT and STATUS.
 
-The four counters and the cut flag are copied in the same ``clk`` cycle, the
+The four counters and the status word are copied in the same ``clk`` cycle, the
 snapshot cycle, so the five values belong together. The snapshot cycle comes 2
 to 3 ``clk`` periods after the end of the write's data phase. A snapshot shows
 the events up to the cycle before the snapshot cycle. Each counter or flag
 named in the clear bits is cleared in the snapshot cycle, and an event in the
 snapshot cycle is counted after the clear, so no event is lost or counted twice
-between two snapshots. Events reach the counters one or two ``clk`` cycles
-after they are seen at the ports, so a snapshot taken while the streams move
-leaves the last few events to the next snapshot. In the func mode the snapshot
-registers are loaded at one edge 4 ``hclk`` cycles after the end of the write's
-data phase, and busy reads 0 from 8 or 9 cycles after it.
+between two snapshots. A transferred beat or word reaches PIXELS or RETURNS one
+or two ``clk`` cycles after its transfer, so a snapshot taken while the streams
+move leaves the last few events to the next snapshot. FRAMES counts a frame
+when its first beat goes on to a lane, and a cut sets the cut flag when the
+``hist_sof`` beat reaches the head of the input buffer, so both can lag the
+port for as long as the lanes stay full. In the func mode with ``clk`` at
+7.14 ns the snapshot registers are loaded at one edge 4 ``hclk`` cycles after
+the end of the write's data phase, and busy reads 0 from 8 or 9 cycles after
+it. With the grade dalyan_dep160's 6.25 ns they are loaded 3 or 4 ``hclk``
+cycles after, and busy reads 0 from 7 or 8.
 
 While busy reads 1, a read of a snapshot register returns the previous snapshot
 or the new one. Once busy reads 0, all five hold the new snapshot. A snapshot
@@ -551,10 +574,11 @@ high.
      - Effect
    * - ``rst_n``
      - Frames in flight are dropped, and a frame whose words were leaving is
-       not completed, so no ``ret_last`` is sent for it. The counters and the
-       cut flag clear. The banks take the reset values of the settings
-       registers, and the first frame after the reset asks for its settings
-       again, so it uses the values software has programmed. The register bank
+       not completed, so no ``ret_last`` is sent for it. The counters, the cut
+       flag, the fifth-peak flag and its row clear. The banks take the reset
+       values of the settings registers, and the first frame after the reset
+       asks for its settings again, so it uses the values software has
+       programmed. The register bank
        keeps working. AHB transfers complete, the settings registers keep
        their values, and a snapshot asked for waits and then shows the counts
        since the reset. A snapshot running when the reset is asserted shows
@@ -590,6 +614,12 @@ at any clock ratio, and the 8 ``clk`` cycles cover both crossings under
 
 Levels
 ------
+
+The first late change (eco1) adds the amplitude floor to the base revision,
+and the second (eco2) adds the fifth-peak flag to eco1. The speed grade
+dalyan_dep160, the four-lane derivative dalyan_dep4 and dalyan_dep4_metal carry
+both. Crossing times follow ``clk``, as given in Settings and frames and in
+Snapshots.
 
 The level dalyan_dep4_metal is the four-lane derivative with one change of
 function. It records return ``k`` only if ``Y > 0``, ``Y >= T_k`` and

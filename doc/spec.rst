@@ -6,7 +6,8 @@ lidar's readout processor. For every pixel of a 128 x 32 detector it receives a
 histogram of 256 8-bit bins, finds up to four returns in it by greedy peeling,
 prunes the returns that no neighbor supports, links each kept return to its
 best neighbor and streams the kept returns to the point-cloud packer. It is one
-flat block in IHP SG13G2 with ten SRAMs, clocked at 140 MHz.
+flat block in IHP SG13G2 with eight SRAMs (ten in the four-lane derivative),
+clocked at 140 MHz.
 
 This document is the plan of the block and the reference for its model, its
 testbench and its RTL. The port-level and register-level behaviour is given
@@ -100,11 +101,13 @@ received pixel are not swept. Every frame gives exactly one word with
 
 Each frame has a frame bit, which alternates from frame to frame and selects the
 settings bank of the frame. At most two frames are in flight between their
-start and their last return word. The input stage takes the first beat of a
-frame, and at most one beat after it, into its buffer, since a registered
-``hist_ready`` cannot see ``hist_sof`` in time. The frame then starts, and its
-beats go on to the lanes, only when the frame two before it has left the relink
-and when the settings of the frame have been loaded into its bank.
+start and the passing of their word with ``ret_last`` to the output stage,
+where that word may still wait for ``ret_ready``. The input stage takes the
+first beat of a frame, and at most one beat after it, into its buffer, since a
+registered ``hist_ready`` cannot see ``hist_sof`` in time. The frame then
+starts, and its beats go on to the lanes, only when the frame two before it
+has left the relink (passed that word to the output stage) and when the
+settings of the frame have been loaded into its bank.
 
 Settings at a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +163,8 @@ Template and noise
 The pulse template has eight taps ``w[0]`` to ``w[7]`` of two bits. Its sum is
 ``Sw = w[0] + ... + w[7]`` (0 to 24). The normalization ``R`` (13 bits, 0 to
 4,096) is written by software with the template, as
-``R = round(4096 / (w[0]^2 + ... + w[7]^2))``.
+``R = round(4096 / (w[0]^2 + ... + w[7]^2))``. Software may write any ``R``
+from 0 to 4,096, and the amplitude formula uses it as written.
 
 While a pixel is written into a lane, the lane sums its bins,
 ``n_0 = h[0] + ... + h[255]`` (16 bits). ``K`` is the noise multiple, 8 bits in
@@ -374,8 +378,8 @@ Settings
      - AMP_FLOOR
      - 3:0
      - 0
-     - reserved for the amplitude floor of the first late change; reads 0,
-       writes are ignored in the base revision
+     - ``F``, amplitude floor of the first late change; reads 0 and ignores
+       writes in the base revision
 
 Status and counters
 -------------------
@@ -403,11 +407,12 @@ snapshot shows its value from before that cycle.
      - 0, 31, 21:16
      - bit 0 write 1: take a snapshot; 31 read: busy; 21:16 write: clear mask
        (16 FRAMES, 17 PIXELS, 18 RETURNS, 19 RELINK_WAIT, 20 cut flag,
-       21 fifth-peak flag)
+       21 fifth-peak flag, ignored in the base revision and the first late
+       change), read 0
    * - 0x024
      - FRAMES
      - 31:0
-     - frames started
+     - frames whose first beat has gone on to a lane
    * - 0x028
      - PIXELS
      - 31:0
@@ -423,9 +428,9 @@ snapshot shows its value from before that cycle.
    * - 0x034
      - STATUS
      - 31:0
-     - bit 0: a frame was cut short (sticky); bit 1: fifth peak seen (sticky,
-       reserved for the second late change); 14:8: row of that pixel
-       (reserved); other bits 0
+     - bit 0: a frame was cut short (sticky); bit 1: fifth peak seen (sticky);
+       14:8: row of the pixel of the latest fifth peak; other bits 0. Bits 1
+       and 14:8 read 0 in the base revision and the first late change
 
 A write of 1 to bit 0 of SNAP_CTRL while busy reads 1 is ignored. Reads of any
 other address return 0, and writes to them are ignored.
@@ -852,11 +857,13 @@ Speed grade dalyan_dep160
 The grade dalyan_dep160 runs the second stepping's function (the revision with
 both late changes) with ``clk`` at 6.25 ns (160 MHz), for 2.97 Mpixel/s with
 three lanes. Its RTL is that of the second late change, and at the ports it
-behaves exactly as that revision does. Unlike the late changes it is a full
-implementation: synthesis, scan, floorplan, grid, placement, clock tree and
-routing are its own. It keeps the base's outline (2,051.04 x 1,587.60 um), pins
-with their sides, order and shapes, keep-out and supply plan, so that it takes
-the same place on the chip.
+behaves exactly as that revision does, with its crossing times following its
+clock (Dalyan-DEP interface, sections Settings and frames and Snapshots).
+Unlike the late changes it is a full implementation: synthesis, scan,
+floorplan, grid, placement, clock tree and routing are its own. It keeps the
+base's outline (2,051.04 x 1,587.60 um), pins with their sides, order and
+shapes, keep-out and supply plan, so that it takes the same place on the
+chip.
 
 .. list-table:: Clocks of the grade
    :header-rows: 1
